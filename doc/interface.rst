@@ -255,7 +255,9 @@ that ends cycle c.
 The slice counts its own frame cycle from 0 to 95. The slice frame cycle is
 0 in the cycle that follows a cycle in which ``frame_start`` is high, and
 counts up from there. A slice that has not seen ``frame_start`` since its
-reset is idle: its lanes visit no tone and its samples are 0. The top drives
+reset is idle: its lanes visit no tone and its samples are 0. The slice
+expects ``frame_start`` every 96 cycles, and an early one restarts the
+count at 0. The top drives
 ``frame_start`` to every slice with the same latency, so that slice frame
 cycle 0 is top frame cycle 4, and slice frame F is the same frame as top
 frame F.
@@ -268,7 +270,8 @@ is the sum of tone sample ``k`` over all tones of all running lanes.
 The slice's output register takes sample ``k`` of frame F with
 ``sample_valid`` high for one cycle in slice frame cycle ``24k + 20`` of
 frame F+1. In every other cycle ``sample_valid`` is low and
-``sample_data`` holds. After reset ``sample_data`` is 0.
+``sample_data`` holds. After reset ``sample_data`` is 0, and
+``sample_valid`` first rises in frame 1, with the samples of frame 0.
 
 Tone state
 ----------
@@ -443,7 +446,8 @@ two links therefore always carry the same sample periods. While the core is
 in reset both ``valid`` outputs are low.
 
 When the switched group is clamped, channels 4 to 7 carry 0 and link 1 keeps
-its timing.
+its timing. Entering ``GROUP_RESET`` clears slices 4 to 7, which then
+present 0 and ignore moves until they are loaded and enabled again.
 
 Host port
 ---------
@@ -605,9 +609,20 @@ as ``o``:
 Other lane offsets get ``ERROR``.
 
 A lane runs a frame when its ``LANE_ENABLE`` bit is 1 at slice frame cycle
-88 of the frame before. A lane that runs reads the table every cycle, so a
-table access while ``LANE_ENABLE`` is 1 gets ``ERROR``. When the bit is 0
-but the lane has not yet stopped, the table access waits until it has.
+88 of the frame before, so no lane runs in frame 0 after a slice leaves
+idle. A ``SLICE_CTRL`` write takes effect in the cycle of its answer. A
+``SHIFT`` change applies to the samples presented more than three cycles
+after that answer. A write to ``SLICE_INFO`` is ignored and answered
+``OKAY``.
+
+A lane that runs reads the table every cycle, so a table access while
+``LANE_ENABLE`` is 1 gets ``ERROR``. When the bit is 0 but the lane still
+runs the current or the next frame, the table access waits until it runs
+neither. An all-lanes table write gets ``ERROR`` if any lane is enabled and
+otherwise waits for every lane. An all-lanes write to a lane region that
+names a lane the slice does not have gets ``ERROR``. While ``bist_sel`` is
+high, every lane-region access gets ``ERROR``, and ``SLICE_CTRL`` and
+``SLICE_INFO`` stay accessible.
 
 A table write to half 0 is held in a register of the lane and a write to
 half 1 writes the whole entry, with the held half. Software writes half 0
@@ -636,8 +651,10 @@ within two visits unless a move holds them.
   the same word in the same cycle return the value before the write-back.
 * From the cycle in which ``move_cmd`` is sampled until the last write-back
   of the move frame, the slice holds every host access to tone state in its
-  queue, and carries it out after the move frame. A host write therefore
-  never mixes two moves or is overwritten by one.
+  queue, and carries it out from cycle 0 of the frame after the move frame.
+  A host write therefore never mixes two moves or is overwritten by one.
+* Unless a move holds it, a tone-state access answers within 8 cycles, and
+  a register access or a refused one within 2.
 
 Resets
 ------
