@@ -1,0 +1,242 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := test
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+
+# build folders
+BUILD = build
+VIEWS = $(BUILD)/views
+SRAM_VIEWS = $(abspath $(VIEWS))
+SLICE_VIEWS = $(abspath $(VIEWS)/dds_slice)
+
+# sources
+SLICE_JSON = designs/dds_slice.json
+TOP_JSON = design.json
+SLICE_RTL = $(shell jq -r '.files[]' $(SLICE_JSON))
+TOP_RTL = $(shell jq -r '.files[]' $(TOP_JSON))
+SRAM_MACROS = fakeram_256x64 fakeregfile_64x64
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(VIEWS)/$(macro).lib)
+SRAM_MODELS = $(wildcard tb/macros/*.v)
+KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+LINT_FLAGS = --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps scripts/lint.vlt
+LINT_MODELS = $(SRAM_MODELS) $(addprefix -v ,$(KIT_MODELS))
+
+# slice flow
+# a LANES other than the RTL's default builds a trial in its own folder
+SLICE_CONFIG = flow/dds_slice/config.mk
+SLICE_CORES = 8
+SLICE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+ifdef LANES
+SLICE_NAME = dds_slice_lanes$(LANES)
+else
+SLICE_NAME = dds_slice
+endif
+SLICE_WORK = $(BUILD)/orfs/$(SLICE_NAME)
+SLICE_RESULTS = $(SLICE_WORK)/results/asap7/dds_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/dds_slice/base
+SLICE_LOGS = $(SLICE_WORK)/logs/asap7/dds_slice/base
+SLICE_STAMPS = $(SLICE_WORK)/stamps
+SLICE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(SLICE_CONFIG)) \
+  WORK_HOME=$(abspath $(SLICE_WORK)) \
+  NUM_CORES=$(SLICE_CORES) \
+  SRAM_VIEWS=$(SRAM_VIEWS) \
+  DONT_USE_CELLS='$(SLICE_DONT_USE)' \
+  $(if $(LANES),LANES=$(LANES))
+
+# top flow
+TOP_CONFIG = flow/dds_top/config.mk
+TOP_CORES ?= 8
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+TOP_WORK = $(BUILD)/orfs/dds_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/dds_top/base
+TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
+  WORK_HOME=$(abspath $(TOP_WORK)) \
+  NUM_CORES=$(TOP_CORES) \
+  SRAM_VIEWS=$(SRAM_VIEWS) \
+  SLICE_VIEWS=$(SLICE_VIEWS) \
+  DONT_USE_CELLS='$(TOP_DONT_USE)'
+SLICE_ABSTRACT = $(SLICE_VIEWS)/dds_slice.lef \
+  $(SLICE_VIEWS)/dds_slice_slow.lib \
+  $(SLICE_VIEWS)/dds_slice_typical.lib \
+  $(SLICE_VIEWS)/dds_slice_fast.lib
+
+# stage stamps
+# a stage is redone when the content of its inputs changes. each stamp
+# holds a hash of the input files and settings and is rewritten only when
+# that hash changes, so file dates play no part. a stage's stamp includes
+# the stamp of the stage before it, whose result is only an order-only
+# prerequisite.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE lint model cases test views \
+  slice-synth slice-floorplan slice-place slice-report slice-abstract \
+  top-synth top-floorplan top-place early clean-slice
+
+# checks
+lint:
+	$(PYTHON) scripts/check_file_lists.py $(SLICE_JSON) $(TOP_JSON)
+	verilator $(LINT_FLAGS) --top-module dds_slice $(SLICE_RTL) $(LINT_MODELS)
+	verilator $(LINT_FLAGS) --top-module dds_top $(TOP_RTL) $(LINT_MODELS)
+	$(SIGNOFF) validate signoff/dds_slice.toml
+	$(SIGNOFF) validate signoff/dds_top.toml
+
+model:
+	$(PYTHON) -m pytest -q tests/model
+
+cases:
+	$(PYTHON) model/make_cases.py
+
+test: model
+	$(PYTHON) model/make_cases.py --check
+	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff_test/dds_slice
+	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff_test/dds_top
+
+# SRAM views without internal power
+views: $(SRAM_LIBS)
+
+$(VIEWS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_internal_power.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/strip_internal_power.py $< $@
+
+# slice stages
+SLICE_SYNTH_INPUTS = $(SLICE_JSON) $(SLICE_RTL) $(SRAM_LIBS) constraints/dds_slice.sdc \
+  $(SLICE_CONFIG) flow/common/asap7.mk
+SLICE_FLOORPLAN_INPUTS = flow/dds_slice/layout.mk flow/dds_slice/floorplan.tcl \
+  flow/dds_slice/tapcell.tcl flow/dds_slice/pdn.tcl flow/common/scan_swap.tcl
+SLICE_PLACE_INPUTS = flow/dds_slice/global_place.tcl flow/common/scan_stitch.tcl
+
+$(SLICE_STAMPS)/synth: FORCE | $(SRAM_LIBS)
+	$(call stamp,$(SLICE_SYNTH_INPUTS),$(LANES) $(SLICE_DONT_USE))
+
+$(SLICE_STAMPS)/floorplan: $(SLICE_STAMPS)/synth FORCE
+	$(call stamp,$< $(SLICE_FLOORPLAN_INPUTS),)
+
+$(SLICE_STAMPS)/place: $(SLICE_STAMPS)/floorplan FORCE
+	$(call stamp,$< $(SLICE_PLACE_INPUTS),)
+
+$(SLICE_STAMPS)/report: $(SLICE_STAMPS)/place FORCE
+	$(call stamp,$< flow/dds_slice/placed_report.tcl,)
+
+$(SLICE_STAMPS)/abstract: $(SLICE_STAMPS)/place FORCE
+	$(call stamp,$< flow/dds_slice/abstract.tcl,)
+
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth | $(SRAM_LIBS)
+	rm -rf $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@grep -E "cells$$|Chip area" $(SLICE_REPORTS)/synth_stat.txt | tail -2
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan | $(SLICE_RESULTS)/1_synth.odb
+	rm -f $(SLICE_RESULTS)/2_* $(SLICE_RESULTS)/3_*
+	$(SLICE_ORFS) do-floorplan
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_STAMPS)/place | $(SLICE_RESULTS)/2_floorplan.odb
+	rm -f $(SLICE_RESULTS)/3_* $(SLICE_REPORTS)/placed_timing.rpt
+	$(SLICE_ORFS) do-place
+
+$(SLICE_REPORTS)/placed_timing.rpt: $(SLICE_STAMPS)/report | $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/placed_report.tcl) RUN_LOG_NAME_STEM=placed_report
+	@sed -n '1,/^$$/p' $@
+
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-place: $(SLICE_RESULTS)/3_place.odb $(SLICE_REPORTS)/placed_timing.rpt
+slice-report: $(SLICE_REPORTS)/placed_timing.rpt
+
+# slice abstract, one session for each corner and one for the LEF
+slice-abstract: $(SLICE_ABSTRACT)
+
+$(SLICE_VIEWS)/dds_slice_%.lib: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
+	  ABSTRACT_VIEW=$* ABSTRACT_DIR=$(SLICE_VIEWS)
+
+$(SLICE_VIEWS)/dds_slice.lef: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_lef \
+	  ABSTRACT_VIEW=lef ABSTRACT_DIR=$(SLICE_VIEWS)
+
+clean-slice:
+	rm -rf $(SLICE_WORK)
+
+# top stages
+# the top's configuration and hooks are in flow/dds_top
+TOP_SYNTH_INPUTS = $(TOP_JSON) $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constraints/dds_top.sdc \
+  $(TOP_CONFIG) flow/common/asap7.mk
+TOP_FLOW_INPUTS = $(filter-out $(TOP_CONFIG),$(wildcard flow/dds_top/*)) \
+  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+$(TOP_STAMPS)/synth: FORCE | $(SRAM_LIBS) $(SLICE_ABSTRACT)
+	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
+
+$(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
+	$(call stamp,$< $(TOP_FLOW_INPUTS),)
+
+$(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
+	$(call stamp,$< $(TOP_FLOW_INPUTS),)
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth | $(SRAM_LIBS) $(SLICE_ABSTRACT)
+	rm -rf $(TOP_RESULTS)
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan | $(TOP_RESULTS)/1_synth.odb
+	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place | $(TOP_RESULTS)/2_floorplan.odb
+	rm -f $(TOP_RESULTS)/3_*
+	$(TOP_ORFS) do-place
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+
+# constraints and taps before routing
+# the top is judged on its placed database when it has one, else on its
+# synthesized netlist
+early: $(SLICE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) --early $(SLICE_RESULTS)/3_place.odb
+	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES) \
+	  --early $(if $(wildcard $(TOP_RESULTS)/3_place.odb),$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/1_2_yosys.v)
+
+# top flow
+# The floorplan check of both placed levels and its bad-input test, the
+# top's placed report, its global route and pictures of both levels.
+FLOORPLAN_CHECK = openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+IMAGES = $(BUILD)/orfs/dds_top_images
+
+.PHONY: floorplan-check floorplan-test top-report top-grt layout-images
+
+floorplan-check: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	FLOORPLAN_LEVEL=slice FLOORPLAN_DB=$(SLICE_RESULTS)/3_place.odb FLOORPLAN_CONFIG=$(SLICE_CONFIG) $(FLOORPLAN_CHECK)
+	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_CONFIG=$(TOP_CONFIG) $(FLOORPLAN_CHECK)
+
+floorplan-test: $(TOP_RESULTS)/3_place.odb
+	FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb tclsh tests/floorplan/run.tcl
+
+top-report: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/dds_top/placed_report.tcl) RUN_LOG_NAME_STEM=placed_report
+	@sed -n '1,/^$$/p' $(TOP_WORK)/reports/asap7/dds_top/base/placed_timing.rpt
+
+top-grt: $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) do-cts do-grt
+	@grep -A12 'Final congestion report' $(TOP_WORK)/logs/asap7/dds_top/base/5_1_grt.log
+
+layout-images: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(IMAGES)
+	IMAGE_DB=$(SLICE_RESULTS)/3_place.odb IMAGE_PNG=$(IMAGES)/dds_slice_placed.png \
+	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
+	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(IMAGES)/dds_top_placed.png \
+	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl

@@ -1,0 +1,61 @@
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/dds_top
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = dds_top
+export DESIGN_NICKNAME = dds_top
+
+# synthesis
+# The slice comes from its abstract. Its RTL, which design.json lists for
+# simulation, is left out, because the slang frontend would turn the
+# slice's genvars into parameters of the black box.
+TOP_RTL := $(shell jq -r '.files[]' $(PROJECT_ROOT)/design.json)
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/slice/%,$(TOP_RTL)))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dds_top.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.89
+
+# slice abstract
+# The slow view goes with the slow corner and the fast view with the fast
+# one, beside the SRAM views that the common settings add.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/views/dds_slice
+SRAM_LIB_FILES := $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS += $(SLICE_VIEWS)/dds_slice.lef
+export ADDITIONAL_LIBS += $(SLICE_VIEWS)/dds_slice_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB_FILES) $(SLICE_VIEWS)/dds_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB_FILES) $(SLICE_VIEWS)/dds_slice_fast.lib
+
+# floorplan
+# The die is the bounding box less the link PHY's notch in the lower-right
+# corner. grid.tcl derives both from the size of the slice abstract, so
+# that the channels stay at 12 um whatever the slice's size. For the first
+# abstract of 104.76 um square the die was 362.286 by 346.14 um with a
+# notch of 112.752 by 112.59 um, a tenth of the box.
+SLICE_GRID = $(shell tclsh $(TOP_FLOW)/grid.tcl $(SLICE_VIEWS)/dds_slice.lef)
+export DIE_AREA = $(wordlist 1,12,$(SLICE_GRID))
+export CORE_AREA = $(wordlist 13,24,$(SLICE_GRID))
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/slices.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TOP_FLOW)/taps.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/switched_grid.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# scan
+# The flops become scan twins after the floorplan and are stitched by
+# location after global placement, two chains on core_clk and one on
+# fabric_clk. The TAP's test clock domain is not scanned, and no chain ends
+# on the first stage of a synchronizer.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export SCAN_SKIP_INSTANCES = u_tap.*
+export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[17] core_clk} \
+  {scan_in[18] scan_out[18] fabric_clk}
+export SCAN_CHAIN_END_AVOID = *stage_first* *reset_sync.stages*
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
