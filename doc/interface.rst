@@ -135,7 +135,8 @@ Channel ``s`` is slice ``s``. Slices 0 to 3 are on ``VDD`` and slices 4 to 7
 on ``VDD_SW``. Scan chains ``2s`` and ``2s+1`` belong to slice ``s``
 (bits 0 to 15). Bits 16 and 17 are the top's core-domain chains and bit 18
 the fabric-domain chain. In functional use ``scan_en``, ``scan_mode`` and
-``scan_in`` are held at 0, and ``scan_out`` is 0.
+``scan_in`` are held at 0, and ``scan_out`` shows the last flop of each
+chain, which has no defined value.
 
 Ports of dds_slice
 ------------------
@@ -681,8 +682,10 @@ one reset unit.
 
 The AHB slave is reset by ``fabric_rst_n`` directly and takes a transfer in
 the first cycle after it rises. An outstanding AHB transfer at a reset ends
-with ``ERROR``. Until the bridge's core half reports that it is out of
-reset, every transfer that needs the core domain answers ``ERROR``. The
+with ``ERROR``, except that one whose answer is already crossing back may
+still end ``OKAY`` with its own data within 6 fabric cycles of the
+assertion. Until the bridge's core half reports that it is out of reset,
+every transfer that needs the core domain answers ``ERROR``. The
 bridge never carries a request or a response across a reset, so no old
 request is carried out again and no old answer is returned.
 
