@@ -81,7 +81,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: FORCE lint model cases test views \
+.PHONY: FORCE lint model cases test mutants views \
   slice-synth slice-floorplan slice-place slice-report slice-abstract \
   top-synth top-floorplan top-place early clean-slice
 
@@ -103,6 +103,10 @@ test: model
 	$(PYTHON) model/make_cases.py --check
 	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff_test/dds_slice
 	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff_test/dds_top
+
+mutants:
+	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff_mutants/dds_slice
+	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff_mutants/dds_top
 
 # SRAM views without internal power
 views: $(SRAM_LIBS)

@@ -146,8 +146,10 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] 
 # no hold relation on the held fail mask
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_tap?u_data_shift*]
 
-# the fabric reset into the core half of the host bridge, through its reset synchronizer
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
+# the fabric reset into the core half of the host bridge, through its reset
+# synchronizer. the pin already carries the AHB input budget of 1.8 ns, so
+# the bound is one fabric period, which the 4-cycle minimum reset covers.
+set_max_delay -ignore_clock_latency $fabric_period -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
 # no hold relation on a reset taken by a synchronizer
 set_false_path -hold -from [get_ports fabric_rst_n] -to [get_clocks core_clk]
 
