@@ -219,7 +219,7 @@ early: $(SLICE_RESULTS)/3_place.odb
 # The floorplan check of both placed levels and its bad-input test, the
 # top's placed report, its global route and pictures of both levels.
 FLOORPLAN_CHECK = openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
-IMAGES = $(BUILD)/orfs/dds_top_images
+IMAGES = doc/images
 
 .PHONY: floorplan-check floorplan-test top-report top-grt layout-images
 
@@ -234,8 +234,11 @@ top-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/dds_top/placed_report.tcl) RUN_LOG_NAME_STEM=placed_report
 	@sed -n '1,/^$$/p' $(TOP_WORK)/reports/asap7/dds_top/base/placed_timing.rpt
 
+# The clock tree here is the stock one, built without the project's tree
+# settings, so the repair after global route would chase meaningless
+# slack. It is skipped until the tree is designed.
 top-grt: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) do-cts do-grt
+	$(TOP_ORFS) do-cts do-grt SKIP_INCREMENTAL_REPAIR=1
 	@grep -A12 'Final congestion report' $(TOP_WORK)/logs/asap7/dds_top/base/5_1_grt.log
 
 layout-images: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb

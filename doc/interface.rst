@@ -435,7 +435,9 @@ beats:
 
 A beat transfers in a cycle in which ``valid`` and ``ready`` are both high.
 A beat that is presented (``valid`` high) stays on ``data`` and ``last``
-until it transfers. Each link has a FIFO of 8 beats. With both FIFOs empty
+until it transfers. Each link has a FIFO of 8 beats, the presented beat
+included, and the drop decision for sample ``k`` is taken on the count at
+the start of top frame cycle ``24k + 26``. With both FIFOs empty
 and ``ready`` high, beat 0 of sample ``k`` of frame F is presented in top
 frame cycle ``24k + 28`` of frame F+1 (for ``k`` = 3, cycle 4 of frame F+2)
 and beat 1 in the next cycle.
@@ -443,8 +445,8 @@ and beat 1 in the next cycle.
 When a sample period arrives and either FIFO has fewer than two free
 entries, the whole sample period is dropped on both links, no beat already
 in a FIFO changes, and the sticky bit ``LINK_STATUS.OVERFLOW`` is set. The
-two links therefore always carry the same sample periods. While the core is
-in reset both ``valid`` outputs are low.
+two links therefore always carry the same sample periods. While ``core_rst_n`` is low both ``valid`` outputs are low, forced
+directly by the pin.
 
 When the switched group is clamped, channels 4 to 7 carry 0 and link 1 keeps
 its timing. Entering ``GROUP_RESET`` clears slices 4 to 7, which then
@@ -550,10 +552,15 @@ Top registers
      - 0
      - bits 7 to 0, mask of the slices that step i moves (i = 0 to 15)
 
-Unnamed bits read 0 and ignore writes. An accepted trigger takes the mask
-of step ``SEQ_INDEX``, then sets ``SEQ_INDEX`` to the next step, wrapping to
-0 after ``SEQ_LENGTH - 1``. A write to the step table or the index takes
-effect at the next accepted trigger. A move whose mask names a slice that is
+Unnamed bits read 0 and ignore writes, and a write to a read-only register
+is ignored and answered ``OKAY``. An accepted trigger takes the mask of step
+``SEQ_INDEX``, then sets ``SEQ_INDEX`` to the next step, wrapping to 0 after
+``SEQ_LENGTH - 1`` or when the index is at or past ``SEQ_LENGTH``. A write
+to the step table or the index takes effect at the next accepted trigger,
+and a write to ``SEQ_INDEX`` in the cycle of an advance wins over it. A
+``MOVE_IGNORED`` write in the cycle of an ignored trigger clears the count
+without it, and an overflow in the cycle of a ``LINK_STATUS`` clear leaves
+the bit set. A move whose mask names a slice that is
 held in reset has no effect on that slice.
 
 While ``CLAMP`` is 1 every output of slices 4 to 7 is forced to 0 at the
@@ -680,13 +687,17 @@ one reset unit.
      - 20 ns
      - the TAP controller and its registers, asynchronously
 
-The AHB slave is reset by ``fabric_rst_n`` directly and takes a transfer in
-the first cycle after it rises. An outstanding AHB transfer at a reset ends
-with ``ERROR``, except that one whose answer is already crossing back may
-still end ``OKAY`` with its own data within 6 fabric cycles of the
-assertion. Until the bridge's core half reports that it is out of reset,
-every transfer that needs the core domain answers ``ERROR``. The
-bridge never carries a request or a response across a reset, so no old
+The AHB slave is reset by ``fabric_rst_n`` directly, holds
+``ahb_hreadyout`` high while it is low, and takes a transfer in the first
+cycle after it rises. A fabric reset also resets the AHB master, so a
+transfer in progress then is abandoned without an answer. An outstanding
+AHB transfer at a core reset ends with ``ERROR``, except that one whose
+answer is already crossing back may still end ``OKAY`` with its own data
+within 6 fabric cycles of the assertion. Until the bridge's core half
+reports that it is out of reset, every transfer that needs the core domain
+answers ``ERROR``. A transfer that the slave refuses itself (size,
+alignment, unmapped address, broadcast read) answers ``ERROR`` at any
+time. The bridge never carries a request or a response across a reset, so no old
 request is carried out again and no old answer is returned.
 
 When ``fabric_rst_n`` falls while a request is in the core domain, the core
@@ -722,13 +733,17 @@ register that resets to ``IDCODE``.
      - 0xF, every other code
      - 1 bit
 
-The ``MBIST`` register captures ``{fail[7:0], done, request}`` (bit 0 is
+``test_tdo`` is 0 outside the Shift-IR and Shift-DR states. The ``MBIST``
+register captures ``{fail[7:0], done, request}`` (bit 0 is
 ``request``) and its update stage holds ``request``. Updating it to 1 asks
 the core to run memory BIST and updating it to 0 asks it to stop. In the
 core, a rising ``request`` sets the BIST select, which switches all SRAM
 ports to the slices' BIST engines, and starts every accessible slice.
 ``done`` is set when every started slice has finished, and ``fail[s]`` when
-slice s found a fault. A falling ``request`` clears the select. The lanes
+slice s found a fault. Only the slices that are accessible at the rising edge of ``request`` are
+started, and ``done`` and ``fail`` hold until the next request. A falling
+``request`` clears the select. A request still at 1 when the core leaves
+reset starts BIST again. The lanes
 keep running while BIST owns the SRAMs, so their samples are not defined
 then, and the tone states and tables must be loaded again afterwards.
 

@@ -1,0 +1,338 @@
+Kootenay-DDS implementation plan
+================================
+
+Kootenay-DDS is the AOD tone engine of a neutral-atom rearrangement
+controller, built in ASAP7 for a 1.125 GHz core clock at the SS corner
+(0.63 V, 100 C). Eight identical channel slices (``dds_slice``) each sum up
+to 48 tones into the complex baseband of one AOD axis, 16-bit I and Q at
+46.875 MS/s. The top level (``dds_top``) is an L around the DAC link PHY and
+holds the AHB-Lite host port, the move sequencer, the output formatter with
+two sample links, memory BIST with its TAP, and the clamps of the four
+slices on the switched supply. The ports, registers, arithmetic and cycle
+timing are given in the Kootenay-DDS interface specification. This document
+is the specification of the implementation: levels, clocks, floorplan,
+power and the sizes and margins derived from them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - placed
+   * - ``dds_slice``
+     - ``LANES`` tone lanes, combiner, configuration decoder and host queue,
+       BIST engine, three SRAMs a lane
+     - hardened once, placed eight times
+   * - ``dds_top``
+     - AHB-Lite slave and host bridge, register file, configuration
+       distribution, frame timer and move sequencer, output formatter, TAP
+       and MBIST controller, clamps, reset synchronizers
+     - the L-shaped top
+
+The slice RTL is instantiated eight times with no parameter override.
+Slices 0 to 3 are on ``VDD`` and slices 4 to 7 on ``VDD_SW``. Slices ``2p``
+and ``2p+1`` drive AOD pair ``p``, so switching off the group removes two
+whole pairs.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - domain
+   * - ``core_clk``
+     - 888.89 ps
+     - 26.7 ps
+     - 8 ps
+     - slices, distribution, sequencer, formatter, bridge core half
+   * - ``fabric_clk``
+     - 4 ns
+     - 120 ps
+     - 8 ps
+     - AHB-Lite slave, bridge fabric half
+   * - ``test_clk``
+     - 20 ns
+     - 600 ps
+     - 8 ps
+     - TAP
+
+The three clocks are asynchronous. Every crossing passes a two-flop
+synchronizer or the host bridge FIFO, and is bounded in the constraints by
+a maximum delay of one destination period with the hold check removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``core_clk``
+     - ``fabric_clk``
+     - ``test_clk``
+     - held
+   * - ``func``
+     - 888.89 ps
+     - 4 ns
+     - 20 ns
+     - ``scan_mode`` and ``scan_en`` at 0, BIST select at 0
+   * - ``func_swoff``
+     - 888.89 ps
+     - 4 ns
+     - 20 ns
+     - as ``func``, clamps closed, outputs of slices 4 to 7 unknown
+   * - ``mbist``
+     - 888.89 ps
+     - 4 ns
+     - 20 ns
+     - BIST select at 1, SRAM ports driven by the BIST engines at speed
+   * - ``scan_shift``
+     - 10 ns
+     - 10 ns
+     - unused
+     - ``scan_mode`` and ``scan_en`` at 1
+
+The slice has the modes ``func``, ``mbist`` and ``scan_shift``. Timing
+carries 5% on-chip variation on cells and nets, early and late, and 10% on
+the SRAM macros, whose views are typical only. Every figure that rests on
+the SRAM timing is therefore an estimate.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the block
+     - modes
+   * - AHB-Lite (``ahb_*``)
+     - 45% of 4 ns (1.8 ns)
+     - ``func``, ``func_swoff``, ``mbist``
+   * - move trigger (``move_*``)
+     - 50% of 888.89 ps (444 ps)
+     - ``func``, ``func_swoff``, ``mbist``
+   * - sample links (``link*``)
+     - 35% of 888.89 ps (311 ps)
+     - ``func``, ``func_swoff``, ``mbist``
+
+The slice's ports are registered on both sides. Its inputs come from the
+last register of the distribution bus in the channel beside it and its
+outputs go to the clamp and the channel register, so each side of the slice
+edge gets half of the cycle less the clock uncertainty.
+
+Frame timing
+------------
+
+A frame is 96 core cycles and carries four samples of every channel. Each
+lane visits each of its 24 tones for four cycles per frame, makes one tone
+sample per cycle, and writes the advanced state back. The cycle numbers
+that verification relies on are in the interface specification. The
+latencies that follow from them are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency
+   * - top frame cycle 0 to slice frame cycle 0
+     - 4 cycles (timer, two distribution stages, slice input register)
+   * - trigger accepted to ``move_cmd`` at the slices
+     - at slice frame cycle 80 of the frame before the move frame
+   * - cutoff
+     - 24 cycles before the frame boundary (top frame cycle 72)
+   * - slice output register to formatter input register
+     - 2 cycles, clamp included
+   * - sample ``k`` of frame F on the link
+     - top frame cycle ``24k + 28`` of frame F+1
+
+Two loops limit the lane: the phase step, one 32-bit adder behind the load
+select, and the partial-sum accumulate, one adder and one select. Both
+start from registers, the phase step from the registered SRAM output.
+Every other stage holds at most about 600 ps of logic at SS.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - per lane
+     - per slice
+     - total
+     - use
+   * - ``fakeregfile_64x64`` (1R1W, bit mask)
+     - 8.36 x 28.0
+     - 2
+     - 4
+     - 32
+     - live and staged tone state
+   * - ``fakeram_256x64`` (1RW)
+     - 16.72 x 42.0
+     - 1
+     - 2
+     - 16
+     - octant table
+
+Both have typical timing only (218 ps clock to output, 50 ps setup and
+hold). Their signal pins are on the left edge, on M4. Every macro sits
+behind a wrapper that holds the BIST multiplexer and gates the macro's
+clocks to the slots in use. The project's own simulation models follow the
+LEF pin names, because the kit's models have other ports or OR the write
+data into the array.
+
+Sizes and margins
+-----------------
+
+The slice was planned at 27,000 cells (about 3,000 um2) and 2,341 um2 of
+macros, which at 54% utilization gives a core of 9,890 um2, about
+100 x 100 um. Its first synthesis with two lanes gave 28,540 cells and
+3,625 um2 of standard cells after the multipliers were split into Booth
+reduction and add stages, with 15,494 cells for one lane and 41,870 for
+three. Two lanes come nearest the planned size, so ``LANES`` stays at 2.
+The core is sized at 54% from a synthesis of 3,702 um2 of cells, with the
+growth of its 3,208 flops into scan twins (0.073 um2 each) and the SRAMs
+added. That is 11,537 um2, a core of 107.46 um square on the placement grid
+with a margin of 0.54 um for the pins, so the slice is 108.54 x 108.54 um.
+After placement 53.1% of it is used.
+
+The top follows from the slice. With a 20 um west strip, channels of
+12 um (11.99 um vertical and 11.88 um horizontal on the grid) and 4 um
+margins, the slices lie at x 20.0, 140.5 and 261.1 um and y 4.1, 124.5 and
+244.9 um, in a bounding box of 373.6 x 357.5 um (133,560 um2). The notch
+for the link PHY is 116.5 x 116.4 um in the lower-right corner (x from
+257.1 um, y up to 116.4 um), 10% of the box. It reaches 4 um into the
+channels beside slices 1 and 5 and leaves strips of 8.0 and 8.1 um along
+them, which carry only link wires. The flow derives the die, the notch and
+the slice origins from the slice's LEF, so they follow its size.
+
+The sample path is the longest core wire. Slice 3's output pins are on its
+south edge at y 245, about 300 um of Manhattan wire from the formatter at
+the junction of the lower and the right channel, and about 340 um from its
+far corner. A register halfway in the channel splits that into two cycles of
+about 165 um each, well within a cycle on repeated M4 to M6 wire.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+    north   +-------------+-------------+-------------+
+            |  slice 3    |  slice 6    |  slice 7    |
+     west   |  (VDD)      |  (VDD_SW)   |  (VDD_SW)   |
+     strip  +-------------+-------------+-------------+
+     pins   |  slice 2    |  slice 4    |  slice 5    |
+     AHB    |  (VDD)      |  (VDD_SW)   |  (VDD_SW)   |
+     move   +-------------+-------------+---- link1 --+
+     TAP    |  slice 0    |  slice 1    |l            |
+     scan   |  (VDD)      |  (VDD)      |i  link PHY  |
+            |             |             |n  (notch)   |
+            +-------------+-------------+k0-----------+
+
+The slice's pins are on its south edge, on M5. Slices 0, 1 and 5 are
+mirrored to face north and slices 2, 3, 4, 6 and 7 face south, so the lower
+channel serves slices 0, 1, 2 and 4 and the upper channel slices 3, 5, 6
+and 7. No slice wire runs in the strips beside the notch. The formatter
+sits in the lower channel just west of the junction. Link 0's pins are on
+the notch's west edge (M4 and M6) and link 1's on its north edge (M5 and
+M7), within 30 um of the notch corner, where ``core_clk`` also enters. The
+west strip holds the AHB slave, the bridge, the registers, the sequencer,
+the TAP and the MBIST controller, and the first register of every west
+input.
+
+Over the slices the top routes only on M7, which runs vertically.
+Horizontal top wiring runs in the channels on M2, M4 and M6. The stock tap
+insertion skips rows under 14 um, so the rows in the channels get their
+taps from the project's own script.
+
+Inside the slice the six SRAMs stand along the west and east core edges
+with their pin edges facing the lane logic in the middle, the two tables
+and four register files placed by lane so that each lane's logic lies
+between its own macros.
+
+Power
+-----
+
+The slice has M1 and M2 rails, M5 and M6 straps, and macro grids that join
+the SRAMs' M4 rails to M5. Its M6 straps are its supply pins. The top has M7
+straps that drop onto the slices' M6 pins and M8 and M9 straps for power
+only. Bumps lie on a 50 um pitch. Over the rectangle of slices 4 to 7 the
+power bumps are ``VDD_SW``, elsewhere ``VDD``, and the ``VSS`` bumps are
+shared. Top rows are on ``VDD`` everywhere, so the switched rectangle
+carries interleaved ``VDD`` and ``VDD_SW`` straps.
+
+Static IR must stay within 3% at 1.25 times the peak power, which is 2.4%
+at peak because the drop is linear in current. It is shared as 1.9% for the
+top grid and 0.5% inside a slice.
+
+The SRAM power for IR is 3 mW per 256x64 and 1 mW per 64x64, 10 mW a slice.
+The kit's views charge a placeholder 1.345 pJ per clock edge, which would
+count each macro about 3 mW per clock pin again, so sign-off reads copies
+of the views with the internal power removed and the timing and leakage
+kept. With about 15 mW of logic and clock, a slice draws about 25 mW and
+the chip about 215 mW with the top.
+
+The hand estimate of the drop per bump is as follows. The switched
+rectangle (x 132 to 344, y 116 to 328, 45,000 um2) holds 18 bump sites, of
+which a third carry ``VDD_SW``: 100 mW at 0.7 V is 143 mA, or 24 mA a bump.
+The always-on region draws 115 mW (164 mA) over about 8 ``VDD`` bumps, or
+21 mA a bump. The top share of 1.9% of 0.7 V is 13.3 mV, so the grid from a
+bump to the slice pins under it may have at most 0.55 ohm. A bump spreads
+its current radially over about 25 um into M9 and M8. With a sheet
+resistance of 0.4 ohm a square on M9 and straps covering a third of the
+layer, the spreading resistance is about
+``(1.2 / (2 pi)) ln(25 / 8) = 0.22 ohm``, 5 mV at 24 mA, before the vias
+and M7. M8 and M9 are therefore sized for 25 mA a bump, and each bump is
+given to sign-off as points over its pad footprint.
+
+Resets
+------
+
+``core_rst_n`` passes a two-stage reset synchronizer in the west strip and
+reaches the core logic and the slices as a synchronous reset, because the
+kit's scan flops have no asynchronous reset. ``fabric_rst_n`` is the
+AHB-Lite system reset and resets the slave directly. ``test_trst_n`` resets
+the TAP controller and instruction register asynchronously with the kit's
+``DFFASRHQNx1``. The host bridge is one reset unit. The minimum reset
+lengths are given in the interface specification.
+
+Test
+----
+
+Each slice has two scan chains, and the top has two core-domain chains and
+one fabric-domain chain, each on its own ports, so that no chain crosses a
+clock or power domain. The TAP domain is not scanned. The clamp enable is
+the clamp register ORed with ``scan_mode``, so the clamps are open during
+scan, and scan runs with ``VDD_SW`` on. Scan flops and the SRAM clock gates
+are in the netlist from the first placement. Memory BIST runs March C- on
+all 48 SRAMs at speed, started and read through the TAP.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - value
+   * - cells
+     - 27,000 a slice and 14,000 at the top planned, with the specification's
+       ceilings at twice these
+   * - SLVT
+     - at most 35% of cells
+   * - placed timing at SS before routing
+     - within 5% of 888.89 ps, with scan flops, clock gates, OCV and
+       uncertainty
+   * - slice output register to formatter register
+     - two cycles, clamp included
+   * - throughput
+     - one sample per channel every 24 cycles

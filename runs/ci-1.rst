@@ -1,0 +1,92 @@
+ci-1: both levels placed from a clean clone
+===========================================
+
+The CI script ran on a fresh clone of commit 4baf08c with an empty home
+folder and its own build folder, in 22 minutes 53 seconds on 15 cores.
+``make top-report`` and ``make top-grt`` then ran in the same clone.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - slice
+     - top
+   * - cells after placement
+     - 26,814 and 6 SRAMs
+     - 11,107 and 8 slices
+   * - SLVT share
+     - 33.5%
+     - 11.9%
+   * - utilization
+     - 53.1% of 11,548 um2
+     - 81.3% of the L's 118,429 um2 core, slices included
+   * - core_clk setup WNS / TNS
+     - +132.7 ps / 0
+     - -34.9 ps / -34.9 ps
+   * - hold WNS
+     - +33.6 ps
+     - not reported at placement
+   * - global route overflow
+     - not run
+     - 0 (8.63% of resources, M7 0.15%)
+   * - early sign-off
+     - lock, placement, constrained, exceptions, sdc pass
+     - lock, placement, constrained, exceptions, sdc pass
+   * - floorplan check
+     - 31 items pass
+     - 96 items pass, and the test's four bad inputs fail
+
+Slice, from ``placed_timing.rpt``::
+
+    setup WNS                         132.7 ps
+    setup TNS                           0.0 ps
+    hold WNS                           33.6 ps
+    standard cells                    26814
+    SLVT share                         33.5 %
+    utilization                        53.1 %
+
+The slice's worst paths are in the lane interpolation, from
+``lanes[0].lane/fraction_2`` to the ``cosine_sum_3`` and ``cosine_carry_3``
+registers of the Booth reduction.
+
+Top, from ``placed_timing.rpt`` and the global route log::
+
+    core_clk setup WNS                -34.9 ps (-3.9% of 888.89 ps)
+    setup TNS                         -34.9 ps
+    u_formatter.channel_data[1][127]$_DFF_P_/QN (dds_top) scan_out[17] (output)  -34.85
+    Total          3772778        325506            8.63%             0 /  0 /  0
+
+The one failing top path is the last flop of scan chain 17, which the
+stitcher took from the formatter at the notch corner, to its pin on the
+west edge, about 250 um away, under the func mode's 40% budget on scan
+outputs. The stitcher orders flops by location but does not yet end a
+chain near its output pin. The fabric reset path that showed -968 ps in
+the trial placement is gone: its crossing into the core half is now
+bounded by one fabric period, since the pin already carries the AHB budget.
+
+The timing repair that ORFS runs after global route was stopped. The clock
+tree in that run is the stock one, without the project's settings, and the
+repair chased slack of about -18.9 ns at the slices' scan outputs, which
+means nothing before the tree is designed. ``make top-grt`` now skips it.
+
+Mutants
+-------
+
+The slice passes its bars (28 of 30 over all modules, 18 of 20 in control
+logic). The top catches 22 of 30 and 14 of 20 and is open. Its survivors,
+each still without a directed test: the link FIFO room bound
+(``dds_link_fifo``), ``ahb_hready`` qualification of a new transfer, reads
+of unmapped register offsets, the table half-0 hold in a switched slice,
+the MBIST settle count, the TAP data register's asynchronous reset, a clamp
+enable of slice 5, the BIST engines of slice 6, a ramp in slice 6, and two
+mutants that only change power or a protocol case the top never produces
+(a clock gate's test enable, a second slice request while one is pending).
+
+Not run
+-------
+
+Clock trees, detailed routing, GDS, parasitic extraction, IR, gate-level
+simulation, equivalence and the full sign-off run at either level.

@@ -1,0 +1,80 @@
+Run table
+=========
+
+Timing is at SS in the func mode with placement parasitics and ideal
+clocks, with scan flops, clock gates, 5% OCV, 10% on the SRAMs and 3%
+setup uncertainty, unless the notes say otherwise. Figures on SRAM paths
+rest on typical-only views and are estimates. Area is the standard-cell
+area of the level, without macros or slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - slice-trial-1
+     - before 108b5cd
+     - slice
+     - detailed placement
+     - -49.4
+     - -758
+     -
+     -
+     -
+     -
+     - slice_place_combiner
+   * - slice-trial-2
+     - before 108b5cd
+     - slice
+     - detailed placement
+     - +132.7
+     - 0
+     - +33.6
+     -
+     -
+     - 3,747
+     - slice_place_combiner
+   * - lanes-1
+     - 4baf08c
+     - slice
+     - synthesis, LANES 1, 2, 3
+     -
+     -
+     -
+     -
+     -
+     - 3,129 / 5,966 / 8,825 with macros
+     - slice_lanes
+   * - ci-1
+     - 4baf08c
+     - slice
+     - detailed placement, abstract
+     - +132.7
+     - 0
+     - +33.6
+     -
+     -
+     - 3,747
+     - ci-1
+   * - ci-1
+     - 4baf08c
+     - top
+     - detailed placement, global route
+     - -34.9
+     - -34.9
+     -
+     - 0
+     -
+     - 1,795
+     - ci-1
+
+No run has reached detailed routing, so no DRC count exists yet.

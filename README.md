@@ -1,0 +1,86 @@
+# Kootenay-DDS
+
+Kootenay-DDS is the AOD tone engine of a neutral-atom rearrangement
+controller, in ASAP7 at 1.125 GHz. Eight hardened channel slices
+(`dds_slice`) each sum 48 tones into 16-bit I and Q at 46.875 MS/s, one
+sample every 24 core cycles, and the L-shaped top (`dds_top`) holds the
+AHB-Lite host port, the move sequencer, the two sample links to the DAC
+link PHY in the notch, memory BIST with its TAP, and the clamps of the four
+slices on the switched supply. There are 48 SRAMs.
+
+![placed top level](doc/images/dds_top_placed.png)
+
+The design is placed at both levels and is not signed off: clock trees,
+routing, GDS and the full sign-off run have not been done yet.
+
+## Status
+
+Figures from run `ci-1` (the CI script on a clean clone of commit
+4baf08c) unless the row names another run. Run records are in `runs/`.
+Figures that rest on the SRAMs' typical-only timing are estimates.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| sample interval (`bench_sample_interval_cycles`) | at most 24 | 24 | ci-1, `make test` |
+| top bench, 12 runs | pass | 12 pass, 24 s of simulation | ci-1 |
+| slice bench, 10 runs | pass | 10 pass | ci-1 |
+| mutants, slice | 85% all, 70% control | 28 of 30 (93%), 18 of 20 (90%) | ci-1 |
+| mutants, top | 85% all, 70% control | 22 of 30 (73%), 14 of 20 (70%): open | ci-1 |
+| model against double precision, eight octants | 3 LSB | 2.60 LSB worst | ci-1, `make model` |
+| slice cells at first synthesis, `LANES` = 2 | nearest 27,000 | 28,540 (1: 15,494, 3: 41,870) | lanes-1 |
+| slice placed setup WNS at SS | within 5% of 888.89 ps | +132.7 ps, TNS 0 | ci-1 |
+| slice placed hold WNS at SS | not negative | +33.6 ps | ci-1 |
+| slice utilization | 54% planned | 53.1% of 11,548 um2 | ci-1 |
+| slice SLVT share | at most 35% | 33.5% | ci-1 |
+| top placed core_clk setup WNS at SS | within 5% of 888.89 ps | -34.9 ps (-3.9%), TNS -34.9 ps | ci-1, `make top-report` |
+| top cells | 14,000 planned | 11,107, 11.9% SLVT | ci-1 |
+| top global route overflow | 0 | see run table | ci-1, `make top-grt` |
+| early sign-off (lock, sdc, constrained, exceptions, taps) | pass | pass at both levels | ci-1 |
+| floorplan check | pass | slice and top pass, and fail on four bad inputs | ci-1 |
+| setup and hold closed in every mode after routing | | not run | |
+| static IR on VDD and VDD_SW | 0.5% slice, 1.9% top | not run | |
+| slice output to formatter register | two cycles | two cycles in RTL, not yet timed flat | |
+| final-netlist simulation with the switched slices off, MBIST on all 48 SRAMs | | not run | |
+
+## Using it
+
+The test command is `make test`: the model's tests, the check of the
+generated cases, and `signoff run --only lock,design,bench` at both
+levels. `.ci/run` runs it with lint, mutants, the slice and top flows
+through placement, the early sign-off and the floorplan check, in about
+23 minutes on 15 cores.
+
+| target | what it does |
+|---|---|
+| `make test` | model tests, case check, both benches through `signoff` |
+| `make mutants` | the mutant check at both levels |
+| `make slice-place`, `make slice-abstract` | the slice through detailed placement, and its LEF and Liberty views |
+| `make top-place`, `make top-report`, `make top-grt` | the top through placement, its placed timing, its global route |
+| `make early` | `signoff run --early` at both levels |
+| `make floorplan-check floorplan-test` | the floorplan check and its bad-input test |
+| `make layout-images` | the placed pictures in `doc/images/` |
+
+Needed on the machine: the installed `signoff` command (the project's
+sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
+Yosys, OpenROAD, Verilator, KLayout, GNU make, jq, and Python 3 with
+pytest. `.ci/run` installs jq and pytest.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog: `slice/`, `top/` and the wrappers in `lib/` |
+| `tb/` | the two testbenches and the SRAM models |
+| `model/` | the reference model and the case generator |
+| `tests/` | model tests, generated cases, floorplan test |
+| `constraints/` | one SDC per level, by mode |
+| `flow/` | ORFS settings and the project's Tcl hooks |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `doc/` | the interface specification, the implementation plan, the design review |
+| `runs/` | the run table and the records of deciding runs |
+
+## Open items
+
+The open items of the sign-off configuration are in `signoff/pending`.
+The top's mutant score is below its bar; the survivors are listed in the
+run table's record of `ci-1`.
