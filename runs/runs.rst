@@ -53,7 +53,7 @@ area of the level, without macros or slices.
      -
      -
      - 3,129 / 5,966 / 8,825 with macros
-     - slice_lanes
+     - synthesis
    * - ci-1
      - 4baf08c
      - slice

@@ -1,5 +1,5 @@
-Slice size and LANES
-====================
+Cell counts at synthesis
+========================
 
 The slice was synthesized at each allowed ``LANES`` setting with the flow's
 own synthesis step (``make slice-synth LANES=n``, ORFS Yosys with the SS
@@ -36,3 +36,10 @@ Report lines (``synth_stat.txt``, ``LANES`` = 2)::
 
     28540  5965.75 cells
     Chip area for top module '\dds_slice': 5965.750460
+
+The top's synthesis in run ci-1 (commit 4baf08c, the slices as hardened
+blocks) gave 10,853 cells, of which 8 are the slices: 10,845 top cells
+against 14,000 planned, with 2,786 flops that the floorplan step swaps for
+scan twins, 46 TAP flops on
+asynchronous reset and 439 AND2 cells, most of them clamps. Placement
+brought the top to 11,107 cells.
