@@ -76,5 +76,16 @@ area of the level, without macros or slices.
      -
      - 1,795
      - ci-1
+   * - top-place-2
+     - 4baf08c and the new stitcher
+     - top
+     - detailed placement
+     - +106.1
+     - 0
+     -
+     -
+     -
+     - 1,797
+     - top_place_scan_end
 
 No run has reached detailed routing, so no DRC count exists yet.

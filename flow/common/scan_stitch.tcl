@@ -125,13 +125,25 @@ dict for {clock chains} $chains_by_clock {
     utl::error FLW 914 "scan stitch: no scan flops on $clock"
   }
 
-  # split by x
+  # split across the pin edge
   # chains on the same clock share its flops in equal parts, and each part
-  # is walked in an even number of vertical strips, so that it ends near
-  # the edge where it starts
+  # is walked in an even number of strips that run away from the edge with
+  # the chain's pins, so that it ends near the edge where it starts. pins
+  # on the west or east edge take horizontal strips, pins on the south or
+  # north edge vertical ones.
+  set die [$block getDieArea]
+  set first_pin [[$block findBTerm [lindex $chains 0 0]] getBBox]
+  set to_side [expr {min([$first_pin xMin] - [$die xMin], [$die xMax] - [$first_pin xMax])}]
+  set to_end [expr {min([$first_pin yMin] - [$die yMin], [$die yMax] - [$first_pin yMax])}]
+  set side_pins [expr {$to_side < $to_end}]
   set placed {}
   foreach inst [dict get $by_clock $clock] {
-    lappend placed [list {*}[scan_center $inst] $inst]
+    lassign [scan_center $inst] x y
+    if {$side_pins} {
+      lappend placed [list $y $x $inst]
+    } else {
+      lappend placed [list $x $y $inst]
+    }
   }
   set placed [lsort -integer -index 0 $placed]
   set count [llength $chains]
@@ -153,8 +165,9 @@ dict for {clock chains} $chains_by_clock {
     set right [lindex $part end 0]
     set strips [expr {2 * max(1, round(($right - $left) / 20000.0))}]
     set width [expr {max(1, ($right - $left + 1) / double($strips))}]
-    set pin_x [[$in_term getBBox] xMin]
-    set from_left [expr {abs($pin_x - $left) <= abs($pin_x - $right)}]
+    set pin_box [$in_term getBBox]
+    set pin_across [expr {$side_pins ? [$pin_box yMin] : [$pin_box xMin]}]
+    set from_left [expr {abs($pin_across - $left) <= abs($pin_across - $right)}]
     set keyed {}
     foreach item $part {
       lassign $item x y inst

@@ -32,9 +32,9 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
 | slice placed hold WNS at SS | not negative | +33.6 ps | ci-1 |
 | slice utilization | 54% planned | 53.1% of 11,548 um2 | ci-1 |
 | slice SLVT share | at most 35% | 33.5% | ci-1 |
-| top placed core_clk setup WNS at SS | within 5% of 888.89 ps | -34.9 ps (-3.9%), TNS -34.9 ps | ci-1, `make top-report` |
+| top placed core_clk setup WNS at SS | within 5% of 888.89 ps | +106.1 ps, TNS 0 (ci-1 read -34.9 ps before the scan chain fix) | top-place-2 |
 | top cells | 14,000 planned | 11,107, 11.9% SLVT | ci-1 |
-| top global route overflow | 0 | see run table | ci-1, `make top-grt` |
+| top global route overflow | 0 | 0 (8.63% of resources used) | ci-1, `make top-grt` |
 | early sign-off (lock, sdc, constrained, exceptions, taps) | pass | pass at both levels | ci-1 |
 | floorplan check | pass | slice and top pass, and fail on four bad inputs | ci-1 |
 | setup and hold closed in every mode after routing | | not run | |
