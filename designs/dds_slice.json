@@ -45,6 +45,8 @@
       "+test=table",
       "+test=bist",
       "+test=bist_fault +sram_fault=table_mem",
+      "+test=bist_fault +sram_clear_coupling=lanes[1].state_mem",
+      "+test=bist_fault +sram_set_coupling=lanes[0].table_mem",
       "+test=reset",
       "+test=ramp"
     ]

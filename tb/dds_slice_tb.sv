@@ -1200,23 +1200,29 @@ module dds_slice_tb;
   task automatic test_rw_live();
     longint base;
     longint target;
+    int tone;
     logic [31:0] value;
     logic [31:0] seen;
 
     run_case_first_move("light", 5);
-    base = at_frame(frame_of(now_cycle()) + 1, 0);
-    for (int j = 0; j < FRAME; j++) begin
-      for (int word = 0; word < 4; word++) begin
-        target = base + 97 * j + 24 * word;
-        case (word)
-          0: value = $urandom;
-          1: value = $urandom;
-          2: value = {24'($urandom), 4'h0, 4'($urandom)};
-          default: value = {16'($urandom_range(16383)) - 16'd8192, 16'($urandom_range(511)) - 16'd256};
-        endcase
-        wait_until(target);
-        write_word(state_offset(0, 1'b0, 5, word), value);
-        read_word(state_offset(0, 1'b0, 5, word), seen);
+
+    // every lane keeps its own in-flight merge, so each gets the whole sweep
+    for (int lane = 0; lane < LANES; lane++) begin
+      tone = lane == 0 ? 5 : 18;
+      base = at_frame(frame_of(now_cycle()) + 1, 0);
+      for (int j = 0; j < FRAME; j++) begin
+        for (int word = 0; word < 4; word++) begin
+          target = base + 97 * j + 24 * word;
+          case (word)
+            0: value = $urandom;
+            1: value = $urandom;
+            2: value = {24'($urandom), 4'h0, 4'($urandom)};
+            default: value = {16'($urandom_range(16383)) - 16'd8192, 16'($urandom_range(511)) - 16'd256};
+          endcase
+          wait_until(target);
+          write_word(state_offset(lane, 1'b0, tone, word), value);
+          read_word(state_offset(lane, 1'b0, tone, word), seen);
+        end
       end
     end
     wait_frames(2);
@@ -1273,6 +1279,20 @@ module dds_slice_tb;
     read_word(table_offset(0, entry, 0), seen);
     read_word(table_offset(0, entry, 1), seen);
 
+    // refused as soon as the enable is set, before the lane runs a frame
+    wait_cycle(4);
+    write_ctrl(ctrl);
+    expect_error(1'b1, table_offset(0, entry, 0));
+    expect_error(1'b1, table_offset(0, entry, 1));
+    expect_error(1'b0, table_offset(0, entry, 1));
+    write_ctrl(ctrl & ~32'h1);
+    if (cycle_of(now_cycle()) >= 88) fail("bench: lane 0 stayed enabled into frame cycle 88");
+    read_word(table_offset(0, entry, 0), seen);
+    read_word(table_offset(0, entry, 1), seen);
+    write_word(table_offset(0, entry, 1), ~low);
+    read_word(table_offset(0, entry, 0), seen);
+    read_word(table_offset(0, entry, 1), seen);
+
     // lane 1 still runs
     expect_error(1'b0, table_offset(1, entry, 0));
     expect_error(1'b1, table_offset(1, entry, 1));
@@ -1324,6 +1344,16 @@ module dds_slice_tb;
     write_word(table_offset(1, entry, 0), $urandom);
     write_word(table_offset(1, entry, 1), $urandom);
     read_word(table_offset(1, entry, 1), seen);
+
+    // every read data bit of both halves, in both lanes
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < 2; k++) begin
+        write_word(table_offset(l, entry, 0), k == 0 ? 32'hFFFF_FFFF : 32'h0);
+        write_word(table_offset(l, entry, 1), k == 0 ? 32'h0 : 32'hFFFF_FFFF);
+        read_word(table_offset(l, entry, 0), seen);
+        read_word(table_offset(l, entry, 1), seen);
+      end
+    end
     wait_frames(2);
 
     // unnamed bits of SLICE_CTRL
@@ -1386,7 +1416,9 @@ module dds_slice_tb;
   task automatic test_bist_fault();
     string fault;
 
-    if (!$value$plusargs("sram_fault=%s", fault)) fail("bist_fault needs +sram_fault=");
+    if (!$value$plusargs("sram_fault=%s", fault) && !$value$plusargs("sram_clear_coupling=%s", fault) &&
+        !$value$plusargs("sram_set_coupling=%s", fault))
+      fail("bist_fault needs +sram_fault=, +sram_clear_coupling= or +sram_set_coupling=");
     start_frames();
     wait_frames(1);
     run_bist(1, 1'b0);

@@ -53,7 +53,6 @@ module dds_top_tb;
   // run options
   int unsigned seed;
   real         watchdog_ns = 2.0e6;
-  string       fault_text;
 
   // ports of the design
   logic        core_clk = 1'b0;
@@ -92,8 +91,13 @@ module dds_top_tb;
   logic [18:0] scan_in = 19'h0;
   logic [18:0] scan_out;
 
-  // the only slave on the bus
-  assign ahb_hready = ahb_hreadyout;
+  // A second slave, reached with ahb_hsel low, can hold its data phase for
+  // a number of wait states, so that HREADY is low while the next address
+  // phase to the design is already on the bus.
+  logic        other_data_phase = 1'b0;
+  int          other_waits_left = 0;
+
+  assign ahb_hready = other_data_phase ? other_waits_left == 0 : ahb_hreadyout;
 
   dds_top dut (
     .core_clk(core_clk),
@@ -195,6 +199,7 @@ module dds_top_tb;
       drive_hwrite = 1'b0;
       drive_hsize = 3'd2;
       drive_hwdata = 32'h0;
+      drive_other_waits = 0;
       ahb_next_id = 0;
       address_id = -1;
       data_id = -1;
@@ -275,6 +280,7 @@ module dds_top_tb;
     logic        drive_hwrite;
     logic [2:0]  drive_hsize;
     logic [31:0] drive_hwdata;
+    int          drive_other_waits;
 
     function void fail(input string reason);
       $display("BENCH FAIL %s (test %s, time %0.3f ns, cycle %0d)", reason, test_name, $realtime, current_cycle);
@@ -486,6 +492,7 @@ module dds_top_tb;
     logic [1:0]  request_trans [AHB_SLOTS];
     logic [2:0]  request_size [AHB_SLOTS];
     logic        request_select [AHB_SLOTS];
+    int          request_waits [AHB_SLOTS];
     int          result_status [AHB_SLOTS];
     logic [31:0] result_data [AHB_SLOTS];
     realtime     result_accept [AHB_SLOTS];
@@ -506,6 +513,15 @@ module dds_top_tb;
       int slot;
       slot = id % AHB_SLOTS;
       return request_select[slot] && request_trans[slot][1];
+    endfunction
+
+    // wait states that the other slave inserts for a transfer
+    function int other_waits(input int id);
+      int slot;
+      slot = id % AHB_SLOTS;
+      if (request_select[slot] || !request_trans[slot][1])
+        return 0;
+      return request_waits[slot];
     endfunction
 
     function void ahb_finish(input int id, input int status, input logic [31:0] data);
@@ -542,6 +558,7 @@ module dds_top_tb;
         drive_hwrite = 1'b0;
         drive_haddr = 32'h0;
         drive_hwdata = 32'h0;
+        drive_other_waits = 0;
       end else begin
         if (observed) begin
           if (observed_ready) begin
@@ -550,8 +567,9 @@ module dds_top_tb;
             if (error_first && !observed_resp)
               fail("the first ERROR cycle was followed by HREADYOUT high with HRESP low");
             if (data_id >= 0) begin
-              if (!transfer_active(data_id) && (observed_resp || data_waits != 0))
-                fail("an IDLE, BUSY or unselected transfer did not get a zero-wait OKAY");
+              if (!transfer_active(data_id) && (observed_resp || data_waits != other_waits(data_id)))
+                fail($sformatf("an IDLE, BUSY or unselected transfer ended %s after %0d wait states, expected OKAY after %0d",
+                               observed_resp ? "ERROR" : "OKAY", data_waits, other_waits(data_id)));
               ahb_finish(data_id, observed_resp ? AHB_ERROR : AHB_OKAY, observed_data);
             end else if (observed_resp) begin
               fail("ERROR response without a transfer in its data phase");
@@ -563,8 +581,8 @@ module dds_top_tb;
               result_accept[address_id % AHB_SLOTS] = fabric_last_rise;
             address_id = ahb_queue.size() > 0 ? ahb_queue.pop_front() : -1;
           end else begin
-            if (data_id < 0 || !transfer_active(data_id))
-              fail("HREADYOUT low in the data phase of an IDLE cycle");
+            if (data_id < 0 || (!transfer_active(data_id) && data_waits >= other_waits(data_id)))
+              fail("HREADY low in the data phase of an IDLE cycle or past the other slave's wait states");
             if (error_first)
               fail("the first ERROR cycle was not followed by HREADYOUT high with HRESP high");
             error_first = observed_resp;
@@ -582,12 +600,14 @@ module dds_top_tb;
           drive_htrans = request_trans[address_id % AHB_SLOTS];
           drive_hwrite = request_write[address_id % AHB_SLOTS];
           drive_hsize = request_size[address_id % AHB_SLOTS];
+          drive_other_waits = request_waits[address_id % AHB_SLOTS];
         end else begin
           drive_hsel = 1'b1;
           drive_haddr = 32'h0;
           drive_htrans = TRANS_IDLE;
           drive_hwrite = 1'b0;
           drive_hsize = 3'd2;
+          drive_other_waits = 0;
         end
         if (data_id >= 0 && request_write[data_id % AHB_SLOTS])
           drive_hwdata = request_data[data_id % AHB_SLOTS];
@@ -613,6 +633,7 @@ module dds_top_tb;
       request_trans[slot] = trans;
       request_size[slot] = size;
       request_select[slot] = select;
+      request_waits[slot] = 0;
       result_status[slot] = AHB_PENDING;
       result_data[slot] = 32'h0;
       result_accept[slot] = 0.0;
@@ -622,6 +643,13 @@ module dds_top_tb;
 
     function void ahb_post(input logic write, input logic [31:0] address, input logic [31:0] data, output int id);
       ahb_post_full(write, address, data, TRANS_NONSEQ, 3'd2, 1'b1, id);
+    endfunction
+
+    // a transfer to the other slave on the bus
+    function void ahb_post_other(input logic write, input logic [31:0] address, input logic [31:0] data, input int waits,
+                                 output int id);
+      ahb_post_full(write, address, data, TRANS_NONSEQ, 3'd2, 1'b0, id);
+      request_waits[id % AHB_SLOTS] = waits;
     endfunction
 
     task ahb_wait(input int id);
@@ -1547,8 +1575,6 @@ module dds_top_tb;
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("sram_fault=%s", fault_text))
-      fault_text = "";
     void'($urandom(seed));
   end
 
@@ -1599,10 +1625,23 @@ module dds_top_tb;
     -> bench.fabric_rise;
   end
 
+  // the other slave's data phase
+  always @(posedge fabric_clk)
+    if (!fabric_rst_n) begin
+      other_data_phase <= 1'b0;
+      other_waits_left <= 0;
+    end else if (ahb_hready) begin
+      other_data_phase <= !ahb_hsel && ahb_htrans[1] && bench.drive_other_waits > 0;
+      other_waits_left <= bench.drive_other_waits;
+    end else if (other_waits_left > 0) begin
+      other_waits_left <= other_waits_left - 1;
+    end
+
   // Inputs are driven at the falling edge, half a cycle away from the edges
-  // that the design uses.
+  // that the design uses. The response is the other slave's while its data
+  // phase lasts.
   always @(negedge fabric_clk) begin
-    bench.fabric_step(fabric_rst_n, ahb_hready, ahb_hresp, ahb_hrdata);
+    bench.fabric_step(fabric_rst_n, ahb_hready, other_data_phase ? 1'b0 : ahb_hresp, other_data_phase ? 32'h0 : ahb_hrdata);
     ahb_hsel = bench.drive_hsel;
     ahb_haddr = bench.drive_haddr;
     ahb_htrans = bench.drive_htrans;
@@ -1724,6 +1763,18 @@ module dds_top_tb;
     bench.run_case();
     bench.wait_case_checked();
     bench.final_register_checks(1'b0);
+
+    // amplitude ramps in every lane of every slice, from a fresh core reset
+    if (name == "octants") begin
+      bench.wait_cycle(bench.current_cycle + FRAME_CYCLES);
+      core_reset_pulse(40.0);
+      bench.wait_bridge_ready();
+      bench.read_lanes();
+      bench.load_case("ramp");
+      bench.run_case();
+      bench.wait_case_checked();
+      bench.final_register_checks(1'b0);
+    end
     if (name == "workload") begin
       if (bench.interval_count < bench.case_periods)
         fail($sformatf("only %0d sample intervals measured on link 0", bench.interval_count));
@@ -2464,9 +2515,18 @@ module dds_top_tb;
     overflow_phase("one ready cycle in twelve on both links", 4, 4, 1, 11, 12 * FRAME_CYCLES, 0);
     overflow_phase("bursts of 6 ready cycles in 96 on link 0", 4, 0, 6, 90, 10 * FRAME_CYCLES, 1);
     overflow_phase("bursts of 2 ready cycles in 40 on link 1", 0, 4, 2, 38, 10 * FRAME_CYCLES, 1);
+
+    // Single ready cycles 48 apart drain one beat per two sample periods, so
+    // that a full FIFO often holds exactly 7 beats when a period arrives.
+    overflow_phase("one ready cycle in 48 on link 1", 0, 4, 1, 47, 12 * FRAME_CYCLES, 1);
+    overflow_phase("one ready cycle in 48 on link 0", 4, 0, 1, 47, 12 * FRAME_CYCLES, 1);
     overflow_phase("ready high", 0, 0, 1, 1, 4 * FRAME_CYCLES, 0);
 
     bench.wait_case_checked();
+
+    // memory BIST with the links running
+    u_tap.idle_from_reset();
+    memory_bist(planted_faults());
     bench.final_register_checks(1'b0);
   endtask
 
@@ -2534,6 +2594,8 @@ module dds_top_tb;
 
   task automatic bad_transfer_checks();
     int          id;
+    int          ids [6];
+    logic [31:0] value;
     logic [31:0] step_three;
     logic [31:0] scratch;
     logic [31:0] unmapped [$];
@@ -2562,6 +2624,13 @@ module dds_top_tb;
     // addresses that the map does not name
     unmapped = '{32'h0000_001C, 32'h0000_0020, 32'h0000_00FC, 32'h0000_0140, 32'h0000_0FFC, 32'h0000_1000,
                  32'h0008_0000, 32'h000F_FFFC, 32'h001A_0000, 32'h0020_0000, 32'h8000_0000, 32'hFFFF_FFFC};
+
+    // each offset bit alone, from 0 and from the step table
+    for (int b = 6; b < 12; b++)
+      if (b != 8) begin
+        unmapped.push_back(32'h1 << b);
+        unmapped.push_back(REG_SEQ_STEP | 32'h1 << b);
+      end
     for (int s = 0; s < 2; s++) begin
       unmapped.push_back(bench.slice_address(s, 16'h0008));
       unmapped.push_back(bench.slice_address(s, 16'h3FFC));
@@ -2599,6 +2668,24 @@ module dds_top_tb;
     bench.read_expect(REG_SEQ_STEP + 32'd12, 32'h5A, "SEQ_STEP[3] after a SEQ write");
     bench.write_expect(REG_SEQ_STEP + 32'd12, step_three, "SEQ_STEP[3] restored");
 
+    // transfers wait in their address phase while the other slave holds HREADY low
+    for (int waits = 1; waits <= 3; waits++) begin
+      value = {24'h0, 8'($urandom) | 8'h01};
+      bench.ahb_post_other(1'b1, 32'h4000_0000, ~value, waits, ids[0]);
+      bench.ahb_post(1'b1, REG_SEQ_STEP + 32'd12, value, ids[1]);
+      bench.ahb_post_other(1'b0, 32'h4000_0004, 32'h0, waits, ids[2]);
+      bench.ahb_post(1'b0, REG_SEQ_STEP + 32'd12, 32'h0, ids[3]);
+      bench.ahb_post_other(1'b1, 32'h4000_0008, 32'hFFFF_FFFF, waits, ids[4]);
+      bench.ahb_post_full(1'b0, REG_ID, 32'h0, TRANS_NONSEQ, 3'd1, 1'b1, ids[5]);
+      bench.expect_status(ids[0], AHB_OKAY, "write to the other slave");
+      bench.expect_status(ids[1], AHB_OKAY, "SEQ_STEP[3] write behind the other slave's wait states");
+      bench.expect_status(ids[2], AHB_OKAY, "read of the other slave");
+      bench.expect_read_data(ids[3], value, "SEQ_STEP[3] written behind the other slave's wait states");
+      bench.expect_status(ids[4], AHB_OKAY, "write to the other slave");
+      bench.expect_status(ids[5], AHB_ERROR, "halfword read behind the other slave's wait states");
+    end
+    bench.write_expect(REG_SEQ_STEP + 32'd12, step_three, "SEQ_STEP[3] restored");
+
     // burst and protection signals are ignored
     ahb_hburst = 3'b011;
     ahb_hprot = 4'b1100;
@@ -2607,6 +2694,71 @@ module dds_top_tb;
     ahb_hburst = 3'b000;
     ahb_hprot = 4'b0011;
     bench.write_expect(REG_SEQ_STEP + 32'd12, step_three, "SEQ_STEP[3] restored");
+  endtask
+
+  // every read data bit of every slice, through the clamps and the return tree
+  task automatic read_data_checks();
+    logic [31:0] original;
+    logic [31:0] address;
+    for (int s = 0; s < SLICES; s++) begin
+      if (!bench.staged_known[s][0][21][0])
+        fail($sformatf("access: the staged phase of slice %0d tone 21 is not known", s));
+      original = bench.staged_word[s][0][21][0];
+      address = bench.slice_address(s, bench.tone_offset(0, 1'b1, 21, 0));
+      bench.write_expect(address, 32'hFFFF_FFFF, "staged phase of all ones");
+      bench.read_expect(address, 32'hFFFF_FFFF, $sformatf("staged phase of all ones in slice %0d", s));
+      bench.write_expect(address, 32'h0, "staged phase of all zeros");
+      bench.read_expect(address, 32'h0, $sformatf("staged phase of all zeros in slice %0d", s));
+      bench.write_expect(address, original, "staged phase restored");
+    end
+  endtask
+
+  // the held half 0 of a table entry, in one lane
+  task automatic table_hold_check(input int s, input int l, input int entry);
+    logic [63:0] original [2];
+    logic [31:0] half_zero;
+    logic [31:0] half_one;
+    string       where;
+    where = $sformatf("slice %0d lane %0d", s, l);
+    for (int e = 0; e < 2; e++) begin
+      if (!bench.table_known[s][l][entry + e])
+        fail($sformatf("access: table entry %0d of %s is not loaded", entry + e, where));
+      original[e] = bench.table_entry[s][l][entry + e];
+    end
+    half_zero = ~original[0][63:32];
+    half_one = $urandom;
+    bench.write_expect(bench.slice_address(s, bench.table_offset(l, entry, 0)), half_zero, {"table half 0 of ", where});
+    bench.read_expect(bench.slice_address(s, bench.table_offset(l, entry, 0)), original[0][63:32],
+                      {"table half 0 before half 1 is written, ", where});
+    bench.write_expect(bench.slice_address(s, bench.table_offset(l, entry, 1)), half_one, {"table half 1 of ", where});
+    bench.read_expect(bench.slice_address(s, bench.table_offset(l, entry, 0)), half_zero, {"table half 0 after half 1, ", where});
+    bench.read_expect(bench.slice_address(s, bench.table_offset(l, entry, 1)), half_one, {"table half 1, ", where});
+    bench.write_expect(bench.slice_address(s, bench.table_offset(l, entry + 1, 1)), ~half_one, {"table half 1 alone, ", where});
+    bench.read_expect(bench.slice_address(s, bench.table_offset(l, entry + 1, 0)), half_zero,
+                      {"the next entry takes the held half 0, ", where});
+    for (int e = 0; e < 2; e++) begin
+      bench.write_expect(bench.slice_address(s, bench.table_offset(l, entry + e, 0)), original[e][63:32], "table entry restored");
+      bench.write_expect(bench.slice_address(s, bench.table_offset(l, entry + e, 1)), original[e][31:0], "table entry restored");
+    end
+  endtask
+
+  // every lane of every slice stops for its own hold check
+  task automatic table_hold_checks();
+    logic [31:0] ctrl;
+    for (int s = 0; s < SLICES; s++) begin
+      ctrl = {20'h0, bench.slice_ctrl[s]};
+      if (ctrl[7:0] != 0) begin
+        bench.invalidate_case(s);
+        bench.wait_cycle(FRAME_CYCLES * (bench.current_cycle / FRAME_CYCLES + 1) + 6);
+        bench.write_expect(bench.slice_address(s, SLICE_CTRL), ctrl & 32'hF00, "lanes stopped for the hold check");
+      end
+      for (int l = 0; l < bench.lanes; l++)
+        table_hold_check(s, l, 40 + 4 * s + 2 * l);
+      if (ctrl[7:0] != 0) begin
+        bench.wait_cycle(FRAME_CYCLES * (bench.current_cycle / FRAME_CYCLES + 1) + 6);
+        bench.write_expect(bench.slice_address(s, SLICE_CTRL), ctrl, "lanes running again");
+      end
+    end
   endtask
 
   // live frequency of a silent tone shows which slices a move reached
@@ -2717,16 +2869,103 @@ module dds_top_tb;
     bench.read_expect(REG_MOVE_IGNORED, 32'h0, "MOVE_IGNORED after clearing");
   endtask
 
+  // slices named by the fault lists of the SRAM models
+  function automatic logic [7:0] planted_faults();
+    string       list;
+    string       names [3];
+    logic [7:0]  mask;
+    logic        named;
+    int          first;
+    names = '{"sram_fault", "sram_clear_coupling", "sram_set_coupling"};
+    mask = 8'h00;
+    foreach (names[n])
+      if ($value$plusargs({names[n], "=%s"}, list)) begin
+        first = 0;
+        for (int last = 0; last <= list.len(); last++)
+          if (last == list.len() || list.getc(last) == ",") begin
+            named = 1'b0;
+            for (int i = first; i + 7 < last; i++)
+              if (list.substr(i, i + 6) == "u_slice" && list.getc(i + 7) >= "0" && list.getc(i + 7) <= "7") begin
+                mask[list.getc(i + 7) - "0"] = 1'b1;
+                named = 1'b1;
+              end
+            if (!named)
+              bench.fail($sformatf("bench: +%s entry %s names no slice", names[n], list.substr(first, last - 1)));
+            first = last + 1;
+          end
+      end
+    return mask;
+  endfunction
+
+  // polls the MBIST register from a request that is already held
+  task automatic wait_bist_done(input realtime requested_at, input logic [7:0] expected_fail, input logic first_poll_early);
+    logic [63:0] captured;
+    realtime     limit;
+    int          polls;
+    limit = requested_at + 3000 * bench.core_period + 100.0;
+    polls = 0;
+    captured = 64'h0;
+    while (!captured[1]) begin
+      u_tap.scan_dr(64'h1, 10, captured);
+      polls++;
+      if (!captured[0])
+        fail("MBIST register captured request 0 while it is held at 1");
+      if (first_poll_early && polls == 1 && captured[1])
+        fail("MBIST reported done at the first capture after the request, before any March run could finish");
+      if (!captured[1] && u_tap.capture_time > limit)
+        fail($sformatf("MBIST not done %0.0f ns after the request", u_tap.capture_time - requested_at));
+    end
+    if (captured[9:2] !== expected_fail)
+      fail($sformatf("MBIST fail mask %h, expected %h", captured[9:2], expected_fail));
+    $display("MBIST done after %0d polls, fail mask %h", polls, captured[9:2]);
+  endtask
+
+  // a whole BIST run from Run-Test/Idle, which leaves the tone states and tables unknown
+  task automatic memory_bist(input logic [7:0] expected_fail);
+    logic [63:0] captured;
+    logic [31:0] value;
+    logic [3:0]  instruction;
+    int          attempts;
+    for (int s = 0; s < SLICES; s++)
+      if (!bench.slice_accessible(s))
+        fail($sformatf("bench: slice %0d is not accessible, so BIST would not start it", s));
+    u_tap.scan_ir(IR_MBIST, instruction);
+    u_tap.scan_dr(64'h1, 10, captured);
+    for (int s = 0; s < SLICES; s++) begin
+      if (bench.unchecked_from[s] > u_tap.update_time)
+        bench.unchecked_from[s] = u_tap.update_time;
+      bench.invalidate_case(s);
+      bench.forget_slice(s);
+    end
+    bench.bist_owns = 1'b1;
+    wait_bist_done(u_tap.update_time, expected_fail, 1'b1);
+    u_tap.scan_dr(64'h0, 10, captured);
+    attempts = 0;
+    value = 32'h0000_1000;
+    while (value[12]) begin
+      bench.read_okay(REG_STATUS, value, "STATUS while BIST stops");
+      attempts++;
+      if (attempts > 100)
+        fail("STATUS.BIST_SEL never fell after the MBIST request was withdrawn");
+    end
+    bench.bist_owns = 1'b0;
+  endtask
+
   task automatic bist_ownership_checks();
     logic [63:0] captured;
     logic [31:0] value;
     int          attempts;
     logic [3:0]  instruction;
+    realtime     requested_at;
+    for (int s = 0; s < SLICES; s++)
+      if (!bench.slice_accessible(s))
+        fail($sformatf("bench: slice %0d is not accessible, so BIST would not start it", s));
     u_tap.idle_from_reset();
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr(64'h1, 10, captured);
+    requested_at = u_tap.update_time;
     for (int s = 0; s < SLICES; s++)
-      bench.unchecked_from[s] = u_tap.update_time;
+      bench.unchecked_from[s] = requested_at;
     attempts = 0;
     value = 32'h0;
     while (!value[12]) begin
@@ -2744,6 +2983,7 @@ module dds_top_tb;
     bench.write_refused(SLICE_BROADCAST + 32'(bench.tone_offset(0, 1'b1, 20, 0)), 32'h0, "slice broadcast while BIST owns the SRAMs");
     bench.write_refused(LANE_BROADCAST + 32'(bench.tone_offset(0, 1'b1, 20, 0)), 32'h0, "lane broadcast while BIST owns the SRAMs");
     bench.read_expect(REG_ID, ID_VALUE, "top register while BIST owns the SRAMs");
+    wait_bist_done(requested_at, planted_faults(), 1'b0);
     u_tap.scan_dr(64'h0, 10, captured);
     attempts = 0;
     while (value[12]) begin
@@ -2763,6 +3003,8 @@ module dds_top_tb;
     bench.run_case();
     bench.wait_cycle(FRAME_CYCLES * (bench.case_first_frame + 2));
     table_access_checks();
+    table_hold_checks();
+    read_data_checks();
     bad_transfer_checks();
 
     // own triggers once the case has made its last one
@@ -2782,16 +3024,9 @@ module dds_top_tb;
     logic [3:0]  instruction;
     logic [7:0]  expected_fail;
     realtime     requested_at;
-    realtime     limit;
-    int          polls;
     start_of_run();
     bench.read_okay(bench.slice_address(0, SLICE_INFO), slice_info_value, "SLICE_INFO");
-    expected_fail = 8'h00;
-    for (int s = 0; s < SLICES; s++)
-      if (fault_text == $sformatf("u_slice%0d.", s))
-        expected_fail[s] = 1'b1;
-    if (fault_text != "" && expected_fail == 0)
-      fail($sformatf("bench: fault text %s names no slice", fault_text));
+    expected_fail = planted_faults();
 
     // reset, identification and bypass
     u_tap.pulse_trst(20.0);
@@ -2824,22 +3059,7 @@ module dds_top_tb;
     requested_at = u_tap.update_time;
     for (int s = 0; s < SLICES; s++)
       bench.unchecked_from[s] = requested_at;
-    limit = requested_at + 3000 * bench.core_period + 100.0;
-    polls = 0;
-    captured = 64'h0;
-    while (!captured[1]) begin
-      u_tap.scan_dr(64'h1, 10, captured);
-      polls++;
-      if (!captured[0])
-        fail("MBIST register captured request 0 while it is held at 1");
-      if (polls == 1 && captured[1])
-        fail("MBIST reported done at the first capture after the request, before any March run could finish");
-      if (!captured[1] && u_tap.capture_time > limit)
-        fail($sformatf("MBIST not done %0.0f ns after the request", u_tap.capture_time - requested_at));
-    end
-    if (captured[9:2] !== expected_fail)
-      fail($sformatf("MBIST fail mask %h, expected %h", captured[9:2], expected_fail));
-    $display("MBIST done after %0d polls, fail mask %h", polls, captured[9:2]);
+    wait_bist_done(requested_at, expected_fail, 1'b1);
     u_tap.scan_dr(64'h0, 10, captured);
 
     // a fresh core reset restarts the frame count for the case
