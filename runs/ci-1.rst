@@ -75,15 +75,9 @@ means nothing before the tree is designed. ``make top-grt`` now skips it.
 Mutants
 -------
 
-The slice passes its bars (28 of 30 over all modules, 18 of 20 in control
-logic). The top catches 22 of 30 and 14 of 20 and is open. Its survivors,
-each still without a directed test: the link FIFO room bound
-(``dds_link_fifo``), ``ahb_hready`` qualification of a new transfer, reads
-of unmapped register offsets, the table half-0 hold in a switched slice,
-the MBIST settle count, the TAP data register's asynchronous reset, a clamp
-enable of slice 5, the BIST engines of slice 6, a ramp in slice 6, and two
-mutants that only change power or a protocol case the top never produces
-(a clock gate's test enable, a second slice request while one is pending).
+The slice passed its bars (28 of 30 over all modules, 18 of 20 in control
+logic) and the top did not (22 of 30 and 14 of 20). The survivors and the
+tests that answered them are in the record of the mutants.
 
 Not run
 -------

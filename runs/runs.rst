@@ -87,5 +87,16 @@ area of the level, without macros or slices.
      -
      - 1,797
      - top_place_scan_end
+   * - mutants-2
+     - 95a9b87
+     - both
+     - mutant check
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants
 
 No run has reached detailed routing, so no DRC count exists yet.

@@ -23,9 +23,9 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
 |---|---|---|---|
 | sample interval (`bench_sample_interval_cycles`) | at most 24 | 24 | ci-1, `make test` |
 | top bench, 12 runs | pass | 12 pass, 24 s of simulation | ci-1 |
-| slice bench, 10 runs | pass | 10 pass | ci-1 |
-| mutants, slice | 85% all, 70% control | 28 of 30 (93%), 18 of 20 (90%) | ci-1 |
-| mutants, top | 85% all, 70% control | 22 of 30 (73%), 14 of 20 (70%): open | ci-1 |
+| slice bench, 12 runs | pass | 12 pass | mutants-2 |
+| mutants, slice | 85% all, 70% control | 30 of 30, 20 of 20 | mutants-2 |
+| mutants, top | 85% all, 70% control | 26 of 30 (87%), 18 of 20 (90%) | mutants-2 |
 | model against double precision, eight octants | 3 LSB | 2.60 LSB worst | ci-1, `make model` |
 | slice cells at first synthesis, `LANES` = 2 | nearest 27,000 | 28,540 (1: 15,494, 3: 41,870) | lanes-1 |
 | slice placed setup WNS at SS | within 5% of 888.89 ps | +132.7 ps, TNS 0 | ci-1 |
@@ -81,6 +81,7 @@ pytest. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-The open items of the sign-off configuration are in `signoff/pending`.
-The top's mutant score is below its bar; the survivors are listed in the
-run table's record of `ci-1`.
+Nothing is signed off yet, because the clock trees, routing, GDS and the
+full sign-off runs are still to come. Six mutants of the top survive
+because no port shows them under the specification; they are listed in
+`runs/mutants.rst`.
