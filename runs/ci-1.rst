@@ -84,3 +84,9 @@ Not run
 
 Clock trees, detailed routing, GDS, parasitic extraction, IR, gate-level
 simulation, equivalence and the full sign-off run at either level.
+
+Run ci-2 repeated the CI script on a clean clone of commit c4c7a28, with
+the new scan stitcher and the mutant tests, in 21 minutes 20 seconds. The
+slice's figures were the same. The top placed at +106.1 ps with TNS 0 and
+11,122 cells, mutants passed at both levels, and the early sign-off and the
+floorplan check passed as before.

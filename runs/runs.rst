@@ -98,5 +98,27 @@ area of the level, without macros or slices.
      -
      -
      - mutants
+   * - ci-2
+     - c4c7a28
+     - slice
+     - detailed placement, abstract
+     - +132.7
+     - 0
+     - +33.6
+     -
+     -
+     - 3,747
+     - ci-1
+   * - ci-2
+     - c4c7a28
+     - top
+     - detailed placement
+     - +106.1
+     - 0
+     -
+     -
+     -
+     - 1,797
+     - top_place_scan_end
 
 No run has reached detailed routing, so no DRC count exists yet.

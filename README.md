@@ -15,28 +15,28 @@ routing, GDS and the full sign-off run have not been done yet.
 
 ## Status
 
-Figures from run `ci-1` (the CI script on a clean clone of commit
-4baf08c) unless the row names another run. Run records are in `runs/`.
+Figures from run `ci-2` (the CI script on a clean clone of commit
+c4c7a28, 21 minutes) unless the row names another run. Run records are in `runs/`.
 Figures that rest on the SRAMs' typical-only timing are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sample interval (`bench_sample_interval_cycles`) | at most 24 | 24 | ci-1, `make test` |
-| top bench, 12 runs | pass | 12 pass, 24 s of simulation | ci-1 |
-| slice bench, 12 runs | pass | 12 pass | mutants-2 |
-| mutants, slice | 85% all, 70% control | 30 of 30, 20 of 20 | mutants-2 |
-| mutants, top | 85% all, 70% control | 26 of 30 (87%), 18 of 20 (90%) | mutants-2 |
-| model against double precision, eight octants | 3 LSB | 2.60 LSB worst | ci-1, `make model` |
+| sample interval (`bench_sample_interval_cycles`) | at most 24 | 24 | ci-2, `make test` |
+| top bench, 12 runs | pass | 12 pass, 20 to 28 s of simulation | ci-2 |
+| slice bench, 12 runs | pass | 12 pass | ci-2 |
+| mutants, slice | 85% all, 70% control | 30 of 30, 20 of 20 | mutants-2, ci-2 |
+| mutants, top | 85% all, 70% control | 26 of 30 (87%), 18 of 20 (90%) | mutants-2, ci-2 |
+| model against double precision, eight octants | 3 LSB | 2.60 LSB worst | ci-2, `make model` |
 | slice cells at first synthesis, `LANES` = 2 | nearest 27,000 | 28,540 (1: 15,494, 3: 41,870) | lanes-1 |
-| slice placed setup WNS at SS | within 5% of 888.89 ps | +132.7 ps, TNS 0 | ci-1 |
-| slice placed hold WNS at SS | not negative | +33.6 ps | ci-1 |
-| slice utilization | 54% planned | 53.1% of 11,548 um2 | ci-1 |
-| slice SLVT share | at most 35% | 33.5% | ci-1 |
-| top placed core_clk setup WNS at SS | within 5% of 888.89 ps | +106.1 ps, TNS 0 (ci-1 read -34.9 ps before the scan chain fix) | top-place-2 |
-| top cells | 14,000 planned | 11,107, 11.9% SLVT | ci-1 |
+| slice placed setup WNS at SS | within 5% of 888.89 ps | +132.7 ps, TNS 0 | ci-2 |
+| slice placed hold WNS at SS | not negative | +33.6 ps | ci-2 |
+| slice utilization | 54% planned | 53.1% of 11,548 um2 | ci-2 |
+| slice SLVT share | at most 35% | 33.5% | ci-2 |
+| top placed core_clk setup WNS at SS | within 5% of 888.89 ps | +106.1 ps, TNS 0 (ci-1 read -34.9 ps before the scan chain fix) | ci-2 |
+| top cells | 14,000 planned | 11,122, 11.8% SLVT | ci-2 |
 | top global route overflow | 0 | 0 (8.63% of resources used) | ci-1, `make top-grt` |
-| early sign-off (lock, sdc, constrained, exceptions, taps) | pass | pass at both levels | ci-1 |
-| floorplan check | pass | slice and top pass, and fail on four bad inputs | ci-1 |
+| early sign-off (lock, sdc, constrained, exceptions, taps) | pass | pass at both levels | ci-2 |
+| floorplan check | pass | slice and top pass, and fail on four bad inputs | ci-2 |
 | setup and hold closed in every mode after routing | | not run | |
 | static IR on VDD and VDD_SW | 0.5% slice, 1.9% top | not run | |
 | slice output to formatter register | two cycles | two cycles in RTL, not yet timed flat | |
@@ -48,7 +48,7 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, mutants, the slice and top flows
 through placement, the early sign-off and the floorplan check, in about
-23 minutes on 15 cores.
+21 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
