@@ -81,7 +81,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-.PHONY: FORCE lint model cases test mutants views \
+.PHONY: FORCE lint model cases test coverage mutants views \
   slice-synth slice-floorplan slice-place slice-report slice-abstract \
   top-synth top-floorplan top-place early clean-slice
 
@@ -103,6 +103,10 @@ test: model
 	$(PYTHON) model/make_cases.py --check
 	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff_test/dds_slice
 	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff_test/dds_top
+
+coverage:
+	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff_coverage/dds_slice
+	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES) --only coverage --out $(BUILD)/signoff_coverage/dds_top
 
 mutants:
 	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) --only mutants --out $(BUILD)/signoff_mutants/dds_slice
@@ -174,6 +178,58 @@ $(SLICE_VIEWS)/dds_slice.lef: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_plac
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
+
+# slice clock tree and routing
+# every stage is followed by a report of its timing in the functional
+# mode, at both corners and once more at the typical one for clock slew
+SLICE_CTS_INPUTS = flow/dds_slice/cts.tcl flow/dds_slice/post_cts.tcl
+SLICE_STAGE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/stage_report.tcl)
+
+.PHONY: slice-cts slice-grt slice-route
+
+$(SLICE_STAMPS)/cts: $(SLICE_STAMPS)/place FORCE
+	$(call stamp,$< $(SLICE_CTS_INPUTS),)
+
+$(SLICE_STAMPS)/grt: $(SLICE_STAMPS)/cts FORCE
+	$(call stamp,$<,)
+
+$(SLICE_STAMPS)/route: $(SLICE_STAMPS)/grt FORCE
+	$(call stamp,$<,)
+
+$(SLICE_STAMPS)/%_report: $(SLICE_STAMPS)/% FORCE
+	$(call stamp,$< flow/dds_slice/stage_report.tcl,)
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts | $(SLICE_RESULTS)/3_place.odb
+	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/route.guide
+	$(SLICE_ORFS) do-cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_STAMPS)/grt | $(SLICE_RESULTS)/4_cts.odb
+	rm -f $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/route.guide
+	$(SLICE_ORFS) do-grt
+	@grep -A12 'Final congestion report' $(SLICE_LOGS)/5_1_grt.log
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_STAMPS)/route | $(SLICE_RESULTS)/5_1_grt.odb
+	rm -f $(SLICE_RESULTS)/5_2_* $(SLICE_RESULTS)/5_3_* $(SLICE_RESULTS)/5_route.*
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+define slice_stage_report
+	$(SLICE_STAGE_REPORT) RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1) REPORT_CORNERS='slow fast'
+	$(SLICE_STAGE_REPORT) RUN_LOG_NAME_STEM=$(1)_report_typical REPORT_STAGE=$(1) REPORT_CORNERS=typical
+	@sed -n '1,/^$$/p' $@
+endef
+
+$(SLICE_REPORTS)/cts_slow_fast.rpt: $(SLICE_STAMPS)/cts_report | $(SLICE_RESULTS)/4_cts.odb
+	$(call slice_stage_report,cts)
+
+$(SLICE_REPORTS)/grt_slow_fast.rpt: $(SLICE_STAMPS)/grt_report | $(SLICE_RESULTS)/5_1_grt.odb
+	$(call slice_stage_report,grt)
+
+$(SLICE_REPORTS)/route_slow_fast.rpt: $(SLICE_STAMPS)/route_report | $(SLICE_RESULTS)/5_route.odb
+	$(call slice_stage_report,route)
+
+slice-cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_REPORTS)/cts_slow_fast.rpt
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_REPORTS)/grt_slow_fast.rpt
+slice-route: $(SLICE_RESULTS)/5_route.odb $(SLICE_REPORTS)/route_slow_fast.rpt
 
 # top stages
 # the top's configuration and hooks are in flow/dds_top

@@ -120,5 +120,16 @@ area of the level, without macros or slices.
      -
      - 1,797
      - top_place_scan_end
+   * - cov-1
+     - 9314818
+     - both
+     - coverage check
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
 
 No run has reached detailed routing, so no DRC count exists yet.

@@ -26,6 +26,7 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
 | slice bench, 12 runs | pass | 12 pass | ci-2 |
 | mutants, slice | 85% all, 70% control | 30 of 30, 20 of 20 | mutants-2, ci-2 |
 | mutants, top | 85% all, 70% control | 26 of 30 (87%), 18 of 20 (90%) | mutants-2, ci-2 |
+| line and branch coverage | 90% | slice 100% and 100%, top 99.8% and 99.6% | cov-1 |
 | model against double precision, eight octants | 3 LSB | 2.60 LSB worst | ci-2, `make model` |
 | slice cells at first synthesis, `LANES` = 2 | nearest 27,000 | 28,540 (1: 15,494, 3: 41,870) | lanes-1 |
 | slice placed setup WNS at SS | within 5% of 888.89 ps | +132.7 ps, TNS 0 | ci-2 |
@@ -46,14 +47,14 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
 
 The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
-levels. `.ci/run` runs it with lint, mutants, the slice and top flows
+levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top flows
 through placement, the early sign-off and the floorplan check, in about
 21 minutes on 15 cores.
 
 | target | what it does |
 |---|---|
 | `make test` | model tests, case check, both benches through `signoff` |
-| `make mutants` | the mutant check at both levels |
+| `make coverage`, `make mutants` | the coverage and mutant checks at both levels |
 | `make slice-place`, `make slice-abstract` | the slice through detailed placement, and its LEF and Liberty views |
 | `make top-place`, `make top-report`, `make top-grt` | the top through placement, its placed timing, its global route |
 | `make early` | `signoff run --early` at both levels |
