@@ -303,3 +303,62 @@ layout-images: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
 	IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=$(IMAGES)/dds_top_placed.png \
 	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
+
+# netlist simulations
+# both runs read netlists written from the databases named here, the placed
+# ones until the final ones exist
+NETSIM = $(BUILD)/netsim
+NETSIM_SLICE_DB ?= $(SLICE_RESULTS)/3_place.odb
+NETSIM_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
+NETSIM_SLICE_CHAINS ?= $(SLICE_REPORTS)/scan_chains.txt
+NETSIM_TOP_CHAINS ?= $(TOP_WORK)/reports/asap7/dds_top/base/scan_chains.txt
+NETSIM_TIMEOUT = 1800
+NETSIM_KIT = $(PLATFORM_DIR)/verilog/stdcell
+NETSIM_MODELS = $(wildcard $(NETSIM_KIT)/asap7sc7p5t_*.v) $(NETSIM_KIT)/empty.v \
+  $(NETSIM)/cells_L.v $(NETSIM)/cells_SL.v $(SRAM_MODELS)
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --bench tests/netlist/scan_shift_tb.sv \
+  --top-chains $(NETSIM_TOP_CHAINS) --slice-chains $(NETSIM_SLICE_CHAINS) \
+  --models $(NETSIM_MODELS) --timeout $(NETSIM_TIMEOUT)
+RESET_XSIM = $(PYTHON) scripts/reset_xsim.py --bench tests/netlist/reset_xsim_tb.sv \
+  --models $(NETSIM_MODELS) --timeout $(NETSIM_TIMEOUT)
+
+.PHONY: scan-sim scan-sim-test reset-xsim reset-xsim-test
+
+# the kit models are RVT only, so the LVT and SLVT cells get renamed copies
+$(NETSIM)/cells_%.v: $(wildcard $(NETSIM_KIT)/*.v)
+	@mkdir -p $(@D)
+	awk '/^primitive/,/^endprimitive/ {next} {print}' $(NETSIM_KIT)/asap7sc7p5t_*.v $(NETSIM_KIT)/empty.v \
+	  | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+define netsim_netlists
+	@test -f $(NETSIM_SLICE_DB) || { echo "netlist simulation: $(NETSIM_SLICE_DB) is missing"; exit 1; }
+	@test -f $(NETSIM_TOP_DB) || { echo "netlist simulation: $(NETSIM_TOP_DB) is missing"; exit 1; }
+	@mkdir -p $(1)
+	rm -f $(1)/dds_slice.v $(1)/dds_top.v
+	printf 'read_db %s\nwrite_verilog %s\n' $(NETSIM_SLICE_DB) $(1)/dds_slice.v | openroad -no_init -threads 1 -exit > $(1)/netlists.log 2>&1
+	printf 'read_db %s\nwrite_verilog %s\n' $(NETSIM_TOP_DB) $(1)/dds_top.v | openroad -no_init -threads 1 -exit >> $(1)/netlists.log 2>&1
+	@test -s $(1)/dds_slice.v && test -s $(1)/dds_top.v || { cat $(1)/netlists.log; exit 1; }
+endef
+
+scan-sim: $(NETSIM_MODELS)
+	$(call netsim_netlists,$(NETSIM)/scan)
+	$(SCAN_SIM) --top-netlist $(NETSIM)/scan/dds_top.v --slice-netlist $(NETSIM)/scan/dds_slice.v --work $(NETSIM)/scan
+
+# chain 17 cut at its middle flop must fail there and nowhere else
+scan-sim-test: $(NETSIM_MODELS)
+	$(call netsim_netlists,$(NETSIM)/scan_test)
+	! $(SCAN_SIM) --top-netlist $(NETSIM)/scan_test/dds_top.v --slice-netlist $(NETSIM)/scan_test/dds_slice.v \
+	  --work $(NETSIM)/scan_test --cut 17 | tee $(NETSIM)/scan_test/result.txt
+	grep -q '^FAIL: chain 17 ' $(NETSIM)/scan_test/result.txt
+	test $$(grep -c ' ok$$' $(NETSIM)/scan_test/result.txt) -eq 18
+
+reset-xsim: $(NETSIM_MODELS)
+	$(call netsim_netlists,$(NETSIM)/reset)
+	$(RESET_XSIM) --top-netlist $(NETSIM)/reset/dds_top.v --slice-netlist $(NETSIM)/reset/dds_slice.v --work $(NETSIM)/reset
+
+# the AHB slave state flop behind ahb_hresp left unknown must fail there
+reset-xsim-test: $(NETSIM_MODELS)
+	$(call netsim_netlists,$(NETSIM)/reset_test)
+	! $(RESET_XSIM) --top-netlist $(NETSIM)/reset_test/dds_top.v --slice-netlist $(NETSIM)/reset_test/dds_slice.v \
+	  --work $(NETSIM)/reset_test --spoil 'u_ahb_slave.state[[]2]*' | tee $(NETSIM)/reset_test/result.txt
+	grep -q '^FAIL: ahb_hresp unknown' $(NETSIM)/reset_test/result.txt

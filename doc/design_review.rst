@@ -93,9 +93,9 @@ README.
      - high
      - The clamps are open while ``scan_mode`` is 1, and scan runs with
        ``VDD_SW`` on.
-     - scan shift simulation of the final netlist with slices 4 to 7
-       clamped before ``scan_mode`` rises (not run yet: the chains are
-       stitched at the first full layout)
+     - scan shift simulation with slices 4 to 7 clamped before
+       ``scan_mode`` rises (``make scan-sim``), run on the placed netlists,
+       not yet on the final ones
    * - R9
      - A TAP on synchronous reset powers up at random with ``test_clk``
        idle, and an instruction register that comes up as the BIST
@@ -104,9 +104,9 @@ README.
      - The TAP controller and instruction register are reset
        asynchronously by ``test_trst_n``. The BIST select is a core register
        cleared by ``core_rst_n``.
-     - four-state simulation of the final netlist with ``test_clk``
-       stopped (not run yet, it needs the final netlist); ``top:mbist``
-       for the function
+     - four-state simulation with ``test_clk`` stopped (``make
+       reset-xsim``), run on the placed netlists, not yet on the final
+       ones; ``top:mbist`` for the function
    * - R10
      - A notch of 112 um leaves a 4 um strip under slice 5, too narrow for
        its pins and link 1, so global route overflows.

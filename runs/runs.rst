@@ -131,5 +131,16 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - netsim-1
+     - ahead of this record's commit
+     - both
+     - scan shift and four-state reset on placed netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - netsim-1
 
 No run has reached detailed routing, so no DRC count exists yet.

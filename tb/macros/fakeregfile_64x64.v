@@ -43,7 +43,7 @@ module fakeregfile_64x64 (
     if ($value$plusargs({name, "=%s"}, list)) begin
       first = 0;
       for (last = 0; last <= list.len(); last = last + 1)
-        if (last == list.len() || list.getc(last) == ",") begin
+        if (last == list.len() || list[last] == ",") begin
           if (last > first)
             for (position = 0; position + last - first <= path.len(); position = position + 1)
               if (path.substr(position, position + last - first - 1) == list.substr(first, last - 1))

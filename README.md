@@ -41,6 +41,7 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
 | setup and hold closed in every mode after routing | | not run | |
 | static IR on VDD and VDD_SW | 0.5% slice, 1.9% top | not run | |
 | slice output to formatter register | two cycles | two cycles in RTL, not yet timed flat | |
+| scan shift through all 19 chains, four-state reset | pass | pass on the placed netlists | netsim-1 |
 | final-netlist simulation with the switched slices off, MBIST on all 48 SRAMs | | not run | |
 
 ## Using it
@@ -59,12 +60,13 @@ through placement, the early sign-off and the floorplan check, in about
 | `make top-place`, `make top-report`, `make top-grt` | the top through placement, its placed timing, its global route |
 | `make early` | `signoff run --early` at both levels |
 | `make floorplan-check floorplan-test` | the floorplan check and its bad-input test |
+| `make scan-sim`, `make reset-xsim` (and `-test`) | the scan shift and four-state reset simulations of the netlists, and their bad-input tests |
 | `make layout-images` | the placed pictures in `doc/images/` |
 
 Needed on the machine: the installed `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
-Yosys, OpenROAD, Verilator, KLayout, GNU make, jq, and Python 3 with
-pytest. `.ci/run` installs jq and pytest.
+Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, jq, and
+Python 3 with pytest. `.ci/run` installs jq and pytest.
 
 ## Layout of the repository
 
