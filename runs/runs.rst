@@ -132,7 +132,7 @@ area of the level, without macros or slices.
      -
      - README status table
    * - netsim-1
-     - ahead of this record's commit
+     - dfdfa3a
      - both
      - scan shift and four-state reset on placed netlists
      -
