@@ -90,6 +90,35 @@ dict for {lane rams} $state_rams {
   lappend placed_rams $table
 }
 
+# pins on the M4 tracks
+# the router reaches the SRAMs' 24 nm M4 pins only from a track through
+# their centres, and at the core edge the table SRAM's pins fall 12 nm off
+# the tracks, so each SRAM moves up to the next place where they lie on one
+set m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+foreach ram $placed_rams {
+  set pin_center ""
+  foreach mterm [[$ram getMaster] getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || $pin_center ne ""} {
+      continue
+    }
+    foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        set pin_center [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+  }
+  if {$pin_center eq ""} {
+    utl::error FLW 939 "floorplan: [$ram getName] has no M4 signal pin"
+  }
+  lassign [$ram getLocation] x y
+  set offset [expr {($y + $pin_center - $track_origin) % $track_step}]
+  if {$offset != 0} {
+    $ram setLocation $x [expr {$y + $track_step - $offset}]
+  }
+}
+
 # room for hold buffers
 # the SRAM inputs need about 50 ps of hold at every corner, so a strip
 # beside each pin edge is kept at 40 percent density for the buffers that

@@ -22,3 +22,23 @@ export SCAN_CHAINS = {scan_in[0] scan_out[0] core_clk} {scan_in[1] scan_out[1] c
 # the slice routes on M1 to M6 and leaves M7 to the top.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# clock tree
+# the SRAM clock gates are taken off the clock before the tree is built
+# and tapped from it afterwards. timing is repaired in the hook after the
+# constraints are read again, because the port budgets follow the tree.
+export PRE_CTS_TCL = $(SLICE_FLOW)/cts.tcl
+export POST_CTS_TCL = $(SLICE_FLOW)/post_cts.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+export SETUP_SLACK_MARGIN = 0
+# hold is repaired to 10 ps, because the top's flat timing reads hold
+# inside a block a few ps worse than the block's own
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+# clock nets stay on M4 to M6, next to the M5 that the tree was sized on
+export MIN_CLK_ROUTING_LAYER = M4
