@@ -142,5 +142,27 @@ area of the level, without macros or slices.
      -
      -
      - netsim-1
+   * - slice-cts-0
+     - 95a9b87
+     - slice
+     - stock clock tree, global route
+     - -102.8
+     - -3,400
+     - -330.6
+     - 0
+     -
+     -
+     - slice_cts
+   * - slice-cts-1
+     - 95a9b87 and the tree hooks
+     - slice
+     - clock tree, global route
+     - +103.6 (FF +267.3)
+     - 0
+     - +31.4 (FF +9.2)
+     - 0
+     -
+     - 3,833
+     - slice_cts
 
 No run has reached detailed routing, so no DRC count exists yet.

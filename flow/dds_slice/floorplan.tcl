@@ -115,7 +115,9 @@ foreach ram $placed_rams {
   lassign [$ram getLocation] x y
   set offset [expr {($y + $pin_center - $track_origin) % $track_step}]
   if {$offset != 0} {
+    $ram setPlacementStatus PLACED
     $ram setLocation $x [expr {$y + $track_step - $offset}]
+    $ram setPlacementStatus FIRM
   }
 }
 

@@ -10,8 +10,9 @@ slices on the switched supply. There are 48 SRAMs.
 
 ![placed top level](doc/images/dds_top_placed.png)
 
-The design is placed at both levels and is not signed off: clock trees,
-routing, GDS and the full sign-off run have not been done yet.
+The design is placed at both levels and the slice has its clock tree and
+global route. It is not signed off: detailed routing, GDS and the full
+sign-off runs have not been done yet.
 
 ## Status
 
@@ -33,6 +34,7 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
 | slice placed hold WNS at SS | not negative | +33.6 ps | ci-2 |
 | slice utilization | 54% planned | 53.1% of 11,548 um2 | ci-2 |
 | slice SLVT share | at most 35% | 33.5% | ci-2 |
+| slice after clock tree and global route, setup SS / hold FF | not negative | +103.6 ps / +9.2 ps, 476 hold buffers, 32.7% SLVT | slice-cts-1 |
 | top placed core_clk setup WNS at SS | within 5% of 888.89 ps | +106.1 ps, TNS 0 (ci-1 read -34.9 ps before the scan chain fix) | ci-2 |
 | top cells | 14,000 planned | 11,122, 11.8% SLVT | ci-2 |
 | top global route overflow | 0 | 0 (8.63% of resources used) | ci-1, `make top-grt` |
@@ -57,6 +59,7 @@ through placement, the early sign-off and the floorplan check, in about
 | `make test` | model tests, case check, both benches through `signoff` |
 | `make coverage`, `make mutants` | the coverage and mutant checks at both levels |
 | `make slice-place`, `make slice-abstract` | the slice through detailed placement, and its LEF and Liberty views |
+| `make slice-cts`, `make slice-grt`, `make slice-route` | the slice's clock tree, global and detailed route, each with its timing report |
 | `make top-place`, `make top-report`, `make top-grt` | the top through placement, its placed timing, its global route |
 | `make early` | `signoff run --early` at both levels |
 | `make floorplan-check floorplan-test` | the floorplan check and its bad-input test |
