@@ -90,3 +90,9 @@ the new scan stitcher and the mutant tests, in 21 minutes 20 seconds. The
 slice's figures were the same. The top placed at +106.1 ps with TNS 0 and
 11,122 cells, mutants passed at both levels, and the early sign-off and the
 floorplan check passed as before.
+
+Run ci-3 repeated it on commit c441534, with the SRAMs moved onto the M4
+tracks, in 23 minutes 47 seconds. The slice placed at +141.3 ps setup and
++33.8 ps hold with 26,811 cells. The top, placed against the new slice
+abstract, read +39.4 ps on core_clk with TNS 0. Coverage, mutants, the
+early sign-off and the floorplan check passed at both levels.

@@ -164,5 +164,38 @@ area of the level, without macros or slices.
      -
      - 3,833
      - slice_cts
+   * - slice-route-1
+     - c441534
+     - slice
+     - detailed route
+     - +111.0 (FF +268.0)
+     - 0
+     - +26.6 (FF +7.2)
+     - 0
+     - 0
+     - 3,836
+     - slice_cts
+   * - ci-3
+     - c441534
+     - slice
+     - detailed placement, abstract
+     - +141.3
+     - 0
+     - +33.8
+     -
+     -
+     - 3,746
+     - ci-1
+   * - ci-3
+     - c441534
+     - top
+     - detailed placement
+     - +39.4
+     - 0
+     -
+     -
+     -
+     -
+     - ci-1
 
-No run has reached detailed routing, so no DRC count exists yet.
+The DRC count is the router's own. The kit's deck has not run yet.

@@ -74,3 +74,39 @@ next position where its M4 pins lie on the tracks.
 
 Runs slice-cts-0 and slice-cts-1 used the flow on commit 95a9b87's RTL in
 build folders of their own, before the hooks were committed in 6e2c9e9.
+
+Detailed route
+--------------
+
+Run slice-route-1 took the slice from synthesis to detailed route with
+``make slice-route`` on commit c441534, in which the table SRAMs stand at
+y 0.576 um with their pins on the M4 tracks. Detailed route converged::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    Elapsed time: 15:04.53[h:]min:sec. ... Peak memory: 11209000KB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, func mode, from ``route_slow_fast.rpt``
+     - SS
+     - FF
+   * - setup WNS / TNS
+     - +111.0 ps / 0
+     - +268.0 ps / 0
+   * - hold WNS / TNS
+     - +26.6 ps / 0
+     - +7.2 ps / 0
+   * - register clock latency, late (SS) or early (FF)
+     - 169.0 to 189.1 ps
+     - 87.0 to 100.2 ps
+   * - worst clock pin slew
+     - 45.2 ps
+     -
+
+The route has 27,560 standard cells, 535 hold buffers and 32.7% SLVT. The
+report's utilization of 97.3% counts the fill cells. These figures are the
+flow's own, before sign-off's extraction, and no sign-off check has run on
+the routed slice yet; hold at FF is 7.2 ps, within the 10 ps margin that
+the flow was asked for, so the margin is not held everywhere.

@@ -10,14 +10,15 @@ slices on the switched supply. There are 48 SRAMs.
 
 ![placed top level](doc/images/dds_top_placed.png)
 
-The design is placed at both levels and the slice has its clock tree and
-global route. It is not signed off: detailed routing, GDS and the full
-sign-off runs have not been done yet.
+The design is placed at both levels and the slice is routed. It is not
+signed off: the top's clock tree and route, GDS and the full sign-off runs
+have not been done yet.
 
 ## Status
 
 Figures from run `ci-2` (the CI script on a clean clone of commit
-c4c7a28, 21 minutes) unless the row names another run. Run records are in `runs/`.
+c4c7a28, 21 minutes) unless the row names another run. Run `ci-3` repeated
+it on commit c441534 in 24 minutes. Run records are in `runs/`.
 Figures that rest on the SRAMs' typical-only timing are estimates.
 
 | target | limit | measured | run |
@@ -30,12 +31,13 @@ Figures that rest on the SRAMs' typical-only timing are estimates.
 | line and branch coverage | 90% | slice 100% and 100%, top 99.8% and 99.6% | cov-1 |
 | model against double precision, eight octants | 3 LSB | 2.60 LSB worst | ci-2, `make model` |
 | slice cells at first synthesis, `LANES` = 2 | nearest 27,000 | 28,540 (1: 15,494, 3: 41,870) | lanes-1 |
-| slice placed setup WNS at SS | within 5% of 888.89 ps | +132.7 ps, TNS 0 | ci-2 |
-| slice placed hold WNS at SS | not negative | +33.6 ps | ci-2 |
-| slice utilization | 54% planned | 53.1% of 11,548 um2 | ci-2 |
+| slice placed setup WNS at SS | within 5% of 888.89 ps | +141.3 ps, TNS 0 (ci-2: +132.7 ps) | ci-3 |
+| slice placed hold WNS at SS | not negative | +33.8 ps | ci-3 |
+| slice utilization | 54% planned | 53.0% of 11,548 um2 | ci-3 |
 | slice SLVT share | at most 35% | 33.5% | ci-2 |
 | slice after clock tree and global route, setup SS / hold FF | not negative | +103.6 ps / +9.2 ps, 476 hold buffers, 32.7% SLVT | slice-cts-1 |
-| top placed core_clk setup WNS at SS | within 5% of 888.89 ps | +106.1 ps, TNS 0 (ci-1 read -34.9 ps before the scan chain fix) | ci-2 |
+| slice after detailed route, setup SS / hold FF | not negative | +111.0 ps / +7.2 ps, 0 router violations | slice-route-1 |
+| top placed core_clk setup WNS at SS | within 5% of 888.89 ps | +39.4 ps, TNS 0 (ci-2: +106.1 ps; ci-1: -34.9 ps before the scan chain fix) | ci-3 |
 | top cells | 14,000 planned | 11,122, 11.8% SLVT | ci-2 |
 | top global route overflow | 0 | 0 (8.63% of resources used) | ci-1, `make top-grt` |
 | early sign-off (lock, sdc, constrained, exceptions, taps) | pass | pass at both levels | ci-2 |
@@ -87,7 +89,7 @@ Python 3 with pytest. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-Nothing is signed off yet, because the clock trees, routing, GDS and the
-full sign-off runs are still to come. Six mutants of the top survive
+Nothing is signed off yet, because the top's clock tree and route, GDS and
+the full sign-off runs are still to come. Six mutants of the top survive
 because no port shows them under the specification; they are listed in
 `runs/mutants.rst`.
