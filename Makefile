@@ -50,6 +50,21 @@ SLICE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(SLICE_DONT_USE)' \
   $(if $(LANES),LANES=$(LANES))
 
+# slice abstract
+# the views come from the routed slice, or from the placed one where
+# SLICE_ABSTRACT_STAGE is place, as in CI, which does not route the slice
+SLICE_ABSTRACT_STAGE ?= final
+ifeq ($(SLICE_ABSTRACT_STAGE),place)
+SLICE_ABSTRACT_DB = $(SLICE_RESULTS)/3_place.odb
+SLICE_ABSTRACT_SPEF =
+SLICE_ABSTRACT_STAMP = $(SLICE_STAMPS)/place
+else
+SLICE_ABSTRACT_DB = $(SLICE_RESULTS)/6_final.odb
+SLICE_ABSTRACT_SPEF = $(SLICE_RESULTS)/6_final.spef
+SLICE_ABSTRACT_STAMP = $(SLICE_STAMPS)/final
+SLICE_ABSTRACT_BUILT = $(SLICE_RESULTS)/6_final.gds
+endif
+
 # top flow
 TOP_CONFIG = flow/dds_top/config.mk
 TOP_CORES ?= 8
@@ -57,6 +72,8 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 TOP_WORK = $(BUILD)/orfs/dds_top
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dds_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/dds_top/base
+TOP_LOGS = $(TOP_WORK)/logs/asap7/dds_top/base
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
   WORK_HOME=$(abspath $(TOP_WORK)) \
@@ -83,7 +100,7 @@ endef
 
 .PHONY: FORCE lint model cases test coverage mutants views \
   slice-synth slice-floorplan slice-place slice-report slice-abstract \
-  top-synth top-floorplan top-place early clean-slice
+  top-synth top-floorplan top-place top-cts top-grt top-route top-final early clean-slice
 
 # checks
 lint:
@@ -138,8 +155,8 @@ $(SLICE_STAMPS)/place: $(SLICE_STAMPS)/floorplan FORCE
 $(SLICE_STAMPS)/report: $(SLICE_STAMPS)/place FORCE
 	$(call stamp,$< flow/dds_slice/placed_report.tcl,)
 
-$(SLICE_STAMPS)/abstract: $(SLICE_STAMPS)/place FORCE
-	$(call stamp,$< flow/dds_slice/abstract.tcl,)
+$(SLICE_STAMPS)/abstract: $(SLICE_ABSTRACT_STAMP) FORCE
+	$(call stamp,$< flow/dds_slice/abstract.tcl,$(SLICE_ABSTRACT_STAGE))
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth | $(SRAM_LIBS)
 	rm -rf $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
@@ -164,17 +181,19 @@ slice-place: $(SLICE_RESULTS)/3_place.odb $(SLICE_REPORTS)/placed_timing.rpt
 slice-report: $(SLICE_REPORTS)/placed_timing.rpt
 
 # slice abstract, one session for each corner and one for the LEF
+SLICE_ABSTRACT_RUN = $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/abstract.tcl) \
+  ABSTRACT_DIR=$(SLICE_VIEWS) ABSTRACT_DB=$(abspath $(SLICE_ABSTRACT_DB)) \
+  ABSTRACT_SPEF=$(if $(SLICE_ABSTRACT_SPEF),$(abspath $(SLICE_ABSTRACT_SPEF)))
+
 slice-abstract: $(SLICE_ABSTRACT)
 
-$(SLICE_VIEWS)/dds_slice_%.lib: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb
+$(SLICE_VIEWS)/dds_slice_%.lib: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb $(SLICE_ABSTRACT_BUILT)
 	@mkdir -p $(@D)
-	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
-	  ABSTRACT_VIEW=$* ABSTRACT_DIR=$(SLICE_VIEWS)
+	$(SLICE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_$* ABSTRACT_VIEW=$*
 
-$(SLICE_VIEWS)/dds_slice.lef: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb
+$(SLICE_VIEWS)/dds_slice.lef: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb $(SLICE_ABSTRACT_BUILT)
 	@mkdir -p $(@D)
-	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/abstract.tcl) RUN_LOG_NAME_STEM=abstract_lef \
-	  ABSTRACT_VIEW=lef ABSTRACT_DIR=$(SLICE_VIEWS)
+	$(SLICE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_lef ABSTRACT_VIEW=lef
 
 clean-slice:
 	rm -rf $(SLICE_WORK)
@@ -183,9 +202,9 @@ clean-slice:
 # every stage is followed by a report of its timing in the functional
 # mode, at both corners and once more at the typical one for clock slew
 SLICE_CTS_INPUTS = flow/dds_slice/cts.tcl flow/dds_slice/post_cts.tcl
-SLICE_STAGE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/dds_slice/stage_report.tcl)
+SLICE_STAGE_REPORT = $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
 
-.PHONY: slice-cts slice-grt slice-route
+.PHONY: slice-cts slice-grt slice-route slice-final
 
 $(SLICE_STAMPS)/cts: $(SLICE_STAMPS)/place FORCE
 	$(call stamp,$< $(SLICE_CTS_INPUTS),)
@@ -197,7 +216,7 @@ $(SLICE_STAMPS)/route: $(SLICE_STAMPS)/grt FORCE
 	$(call stamp,$<,)
 
 $(SLICE_STAMPS)/%_report: $(SLICE_STAMPS)/% FORCE
-	$(call stamp,$< flow/dds_slice/stage_report.tcl,)
+	$(call stamp,$< flow/common/stage_report.tcl,)
 
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_STAMPS)/cts | $(SLICE_RESULTS)/3_place.odb
 	rm -f $(SLICE_RESULTS)/4_* $(SLICE_RESULTS)/5_* $(SLICE_RESULTS)/route.guide
@@ -227,25 +246,52 @@ $(SLICE_REPORTS)/grt_slow_fast.rpt: $(SLICE_STAMPS)/grt_report | $(SLICE_RESULTS
 $(SLICE_REPORTS)/route_slow_fast.rpt: $(SLICE_STAMPS)/route_report | $(SLICE_RESULTS)/5_route.odb
 	$(call slice_stage_report,route)
 
+# fill, final report and GDS
+$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/route FORCE
+	$(call stamp,$<,)
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_STAMPS)/final | $(SLICE_RESULTS)/5_route.odb
+	rm -f $(SLICE_RESULTS)/6_*
+	$(SLICE_ORFS) do-finish do-gds
+
 slice-cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_REPORTS)/cts_slow_fast.rpt
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_REPORTS)/grt_slow_fast.rpt
 slice-route: $(SLICE_RESULTS)/5_route.odb $(SLICE_REPORTS)/route_slow_fast.rpt
+slice-final: $(SLICE_RESULTS)/6_final.gds
 
 # top stages
 # the top's configuration and hooks are in flow/dds_top
 TOP_SYNTH_INPUTS = $(TOP_JSON) $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constraints/dds_top.sdc \
   $(TOP_CONFIG) flow/common/asap7.mk
-TOP_FLOW_INPUTS = $(filter-out $(TOP_CONFIG),$(wildcard flow/dds_top/*)) \
-  flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+TOP_FLOORPLAN_INPUTS = $(addprefix flow/dds_top/,grid.tcl slices.tcl pins.tcl taps.tcl pdn.tcl \
+  switched_grid.tcl scan_swap.tcl) flow/common/scan_swap.tcl
+TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl
+TOP_CTS_INPUTS = flow/dds_top/cts.tcl flow/dds_top/post_cts.tcl
+TOP_FINAL_INPUTS = flow/dds_top/layer_rc.tcl
 
 $(TOP_STAMPS)/synth: FORCE | $(SRAM_LIBS) $(SLICE_ABSTRACT)
 	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
 
 $(TOP_STAMPS)/floorplan: $(TOP_STAMPS)/synth FORCE
-	$(call stamp,$< $(TOP_FLOW_INPUTS),)
+	$(call stamp,$< $(TOP_FLOORPLAN_INPUTS),)
 
 $(TOP_STAMPS)/place: $(TOP_STAMPS)/floorplan FORCE
-	$(call stamp,$< $(TOP_FLOW_INPUTS),)
+	$(call stamp,$< $(TOP_PLACE_INPUTS),)
+
+$(TOP_STAMPS)/cts: $(TOP_STAMPS)/place FORCE
+	$(call stamp,$< $(TOP_CTS_INPUTS),)
+
+$(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
+	$(call stamp,$<,)
+
+$(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
+	$(call stamp,$<,)
+
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
+	$(call stamp,$< $(TOP_FINAL_INPUTS),)
+
+$(TOP_STAMPS)/%_report: $(TOP_STAMPS)/% FORCE
+	$(call stamp,$< flow/common/stage_report.tcl,)
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth | $(SRAM_LIBS) $(SLICE_ABSTRACT)
 	rm -rf $(TOP_RESULTS)
@@ -259,9 +305,45 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place | $(TOP_RESULTS)/2_floorplan.odb
 	rm -f $(TOP_RESULTS)/3_*
 	$(TOP_ORFS) do-place
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts | $(TOP_RESULTS)/3_place.odb
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt | $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
+	$(TOP_ORFS) do-grt
+	@grep -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/6_*
+	$(TOP_ORFS) do-finish do-gds
+
+TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
+define top_stage_report
+	$(TOP_STAGE_REPORT) RUN_LOG_NAME_STEM=$(1)_report REPORT_STAGE=$(1) REPORT_CORNERS='slow fast'
+	@sed -n '1,/^$$/p' $@
+endef
+
+$(TOP_REPORTS)/cts_slow_fast.rpt: $(TOP_STAMPS)/cts_report | $(TOP_RESULTS)/4_cts.odb
+	$(call top_stage_report,cts)
+
+$(TOP_REPORTS)/grt_slow_fast.rpt: $(TOP_STAMPS)/grt_report | $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_stage_report,grt)
+
+$(TOP_REPORTS)/route_slow_fast.rpt: $(TOP_STAMPS)/route_report | $(TOP_RESULTS)/5_route.odb
+	$(call top_stage_report,route)
+
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/cts_slow_fast.rpt
+top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_slow_fast.rpt
+top-route: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/route_slow_fast.rpt
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # constraints and taps before routing
 # the top is judged on its placed database when it has one, else on its
@@ -277,7 +359,7 @@ early: $(SLICE_RESULTS)/3_place.odb
 FLOORPLAN_CHECK = openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
 IMAGES = doc/images
 
-.PHONY: floorplan-check floorplan-test top-report top-grt layout-images
+.PHONY: floorplan-check floorplan-test top-report layout-images
 
 floorplan-check: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	FLOORPLAN_LEVEL=slice FLOORPLAN_DB=$(SLICE_RESULTS)/3_place.odb FLOORPLAN_CONFIG=$(SLICE_CONFIG) $(FLOORPLAN_CHECK)
@@ -288,14 +370,7 @@ floorplan-test: $(TOP_RESULTS)/3_place.odb
 
 top-report: $(TOP_RESULTS)/3_place.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/dds_top/placed_report.tcl) RUN_LOG_NAME_STEM=placed_report
-	@sed -n '1,/^$$/p' $(TOP_WORK)/reports/asap7/dds_top/base/placed_timing.rpt
-
-# The clock tree here is the stock one, built without the project's tree
-# settings, so the repair after global route would chase meaningless
-# slack. It is skipped until the tree is designed.
-top-grt: $(TOP_RESULTS)/3_place.odb
-	$(TOP_ORFS) do-cts do-grt SKIP_INCREMENTAL_REPAIR=1
-	@grep -A12 'Final congestion report' $(TOP_WORK)/logs/asap7/dds_top/base/5_1_grt.log
+	@sed -n '1,/^$$/p' $(TOP_REPORTS)/placed_timing.rpt
 
 layout-images: $(SLICE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	@mkdir -p $(IMAGES)

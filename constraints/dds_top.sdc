@@ -163,3 +163,12 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency $test_period -from [get_ports test_trst_n]
 # no hold relation on an asynchronous reset
 set_false_path -hold -from [get_ports test_trst_n]
+
+# scan enables in the flow
+# the flow's own mode leaves scan_en and scan_mode free, so that the shift
+# paths get hold repair. both are held in every functional mode and change
+# only between patterns, so their setup is bounded by the 10 ns shift
+# period, as in scan_shift, and not by the core period.
+if {$sdc_mode eq "flow"} {
+  set_max_delay 10000.0 -from [get_ports {scan_en scan_mode}]
+}

@@ -197,5 +197,29 @@ area of the level, without macros or slices.
      -
      -
      - ci-1
+   * - slice-signoff-1
+     - c441534 and the abstract from the routed slice
+     - slice
+     - fill, GDS, every sign-off check (record failed: no record yet)
+     - +111.0 (FF +268.0)
+     - 0
+     - +26.6 (FF +7.2)
+     - 0
+     - 0
+     - 3,836
+     - slice_signoff
+   * - slice-signoff-2
+     - as slice-signoff-1
+     - slice
+     - every sign-off check, with ``--record``: SIGNOFF PASS
+     - +111.0 (FF +268.0)
+     - 0
+     - +26.6 (FF +7.2)
+     - 0
+     - 0
+     - 3,836
+     - slice_signoff
 
-The DRC count is the router's own. The kit's deck has not run yet.
+The DRC count of the runs up to slice-route-1 is the router's own. From
+slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
+timing is sign-off's, with extracted parasitics and propagated clocks.

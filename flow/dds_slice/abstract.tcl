@@ -19,7 +19,14 @@ switch $view {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(ABSTRACT_DB)
+
+# a routed slice is timed on its extracted parasitics and its built tree
+set routed [expr {$::env(ABSTRACT_SPEF) ne ""}]
+if {$routed} {
+  read_spef $::env(ABSTRACT_SPEF)
+  set ::clock_tree_built 1
+}
 
 # the SDC is read without a driving cell, which would add the driver into
 # every arc, and in flow mode, so that the scan and BIST pins keep theirs
@@ -29,7 +36,9 @@ if {$view eq "lef"} {
   set ::env(SDC_MODE) flow
   set ::env(SDC_ABSTRACT) 1
   read_sdc $::env(SDC_FILE)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  if {!$routed} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name dds_slice_$view -cell_name dds_slice $directory/dds_slice_$view.lib
 }

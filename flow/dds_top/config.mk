@@ -59,3 +59,24 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# The tree is built on the M5 wire model with BUFx12 buffers, and each
+# slice's clock pin is then delayed so that the slice's registers, behind
+# its own insertion delay, see the same mean arrival as the top's. Timing
+# is repaired in the hook, once the constraints are read again with the
+# tree's latency.
+export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export SLICE_LIBERTY = $(SLICE_VIEWS)/dds_slice_slow.lib
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+# clock nets stay on M4 to M7, next to the M5 that the tree was sized on
+export MIN_CLK_ROUTING_LAYER = M4

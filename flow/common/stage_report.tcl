@@ -129,17 +129,18 @@ proc latency_range {pins property} {
   set count [llength $values]
   return [format "%7.1f %7.1f %7.1f" [lindex $values 0] [lindex $values [expr {$count / 2}]] [lindex $values end]]
 }
-set sram_masters {}
+# macros are the SRAMs in the slice and the slices at the top
+set macro_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend sram_masters [[$inst getMaster] getName]
+    lappend macro_masters [[$inst getMaster] getName]
   }
 }
-set sram_pins {}
+set macro_pins {}
 set flop_pins {}
 foreach pin $register_pins {
-  if {[get_property [get_cells -of_objects $pin] ref_name] in $sram_masters} {
-    lappend sram_pins $pin
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+    lappend macro_pins $pin
   } else {
     lappend flop_pins $pin
   }
@@ -157,8 +158,8 @@ foreach corner $corners {
 puts $report "  clock latency (ps)                    min  median     max"
 puts $report "    registers, late                [latency_range $flop_pins arrival_max_rise]"
 puts $report "    registers, early               [latency_range $flop_pins arrival_min_rise]"
-puts $report "    SRAM clock pins, late          [latency_range $sram_pins arrival_max_rise]"
-puts $report "    SRAM clock pins, early         [latency_range $sram_pins arrival_min_rise]"
+puts $report "    macro clock pins, late         [latency_range $macro_pins arrival_max_rise]"
+puts $report "    macro clock pins, early        [latency_range $macro_pins arrival_min_rise]"
 puts $report [format "  %-34s %10.1f ps (%s)" "worst clock pin slew" $worst_slew $worst_slew_pin]
 puts $report [format "  %-34s %10d" "clock network pins" [llength $clock_pins]]
 puts $report [format "  %-34s %10d" "register clock pins" [llength $register_pins]]
