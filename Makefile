@@ -80,6 +80,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES) \
   SRAM_VIEWS=$(SRAM_VIEWS) \
   SLICE_VIEWS=$(SLICE_VIEWS) \
+  SLICE_GDS=$(abspath $(SLICE_RESULTS)/6_final.gds) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 SLICE_ABSTRACT = $(SLICE_VIEWS)/dds_slice.lef \
   $(SLICE_VIEWS)/dds_slice_slow.lib \
@@ -264,10 +265,10 @@ slice-final: $(SLICE_RESULTS)/6_final.gds
 TOP_SYNTH_INPUTS = $(TOP_JSON) $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constraints/dds_top.sdc \
   $(TOP_CONFIG) flow/common/asap7.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dds_top/,grid.tcl slices.tcl pins.tcl taps.tcl pdn.tcl \
-  switched_grid.tcl scan_swap.tcl) flow/common/scan_swap.tcl
+  switched_grid.tcl bumps.tcl scan_swap.tcl) flow/common/scan_swap.tcl
 TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl
 TOP_CTS_INPUTS = flow/dds_top/cts.tcl flow/dds_top/post_cts.tcl
-TOP_FINAL_INPUTS = flow/dds_top/layer_rc.tcl
+TOP_FINAL_INPUTS = flow/dds_top/final_report.tcl flow/dds_top/layer_rc.tcl
 
 $(TOP_STAMPS)/synth: FORCE | $(SRAM_LIBS) $(SLICE_ABSTRACT)
 	$(call stamp,$(TOP_SYNTH_INPUTS),$(TOP_DONT_USE))
@@ -318,7 +319,7 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
 	rm -f $(TOP_RESULTS)/6_*
 	$(TOP_ORFS) do-finish do-gds
 
@@ -437,3 +438,48 @@ reset-xsim-test: $(NETSIM_MODELS)
 	! $(RESET_XSIM) --top-netlist $(NETSIM)/reset_test/dds_top.v --slice-netlist $(NETSIM)/reset_test/dds_slice.v \
 	  --work $(NETSIM)/reset_test --spoil 'u_ahb_slave.state[[]2]*' | tee $(NETSIM)/reset_test/result.txt
 	grep -q '^FAIL: ahb_hresp unknown' $(NETSIM)/reset_test/result.txt
+
+# power grid and IR
+# signoff/dds_top_bumps.toml holds the bumps' feed points on the top's
+# M9 straps, generated from the floorplan by flow/dds_top/bumps.tcl.
+# top-bumps writes them anew and fails when the committed table differs.
+BUMPS_TOML = signoff/dds_top_bumps.toml
+BUMPS_BUILT = $(BUILD)/pdn/bumps.toml
+TOP_SIGNOFF = $(BUILD)/signoff/dds_top
+SLICE_SIGNOFF = $(BUILD)/signoff/dds_slice
+IR_SWOFF = $(BUILD)/pdn/swoff
+
+.PHONY: top-bumps ir-swoff ir-test ir-maps
+
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	@mkdir -p $(dir $(BUMPS_BUILT))
+	BUMPS_DB=$< BUMPS_TOML=$(BUMPS_BUILT) openroad -no_init -exit -threads 1 flow/dds_top/bumps.tcl
+	@diff -q $(BUMPS_TOML) $(BUMPS_BUILT) >/dev/null || { echo "top-bumps: $(BUMPS_TOML) differs from $(BUMPS_BUILT), which the grid now gives"; exit 1; }
+
+# VDD with VDD_SW off, with slices 0 to 3 at their own sign-off power and
+# the top's cells at the power of the top's sign-off run
+ir-swoff: $(TOP_RESULTS)/6_final.gds
+	IR_DB=$(TOP_RESULTS)/6_final.odb IR_CONFIG=$(BUMPS_TOML) IR_LIMITS=signoff/dds_top.limits.toml \
+	  IR_SLICE_REPORT=$(SLICE_SIGNOFF)/report.json IR_TOP_POWER=$(TOP_SIGNOFF)/power/instances.tsv \
+	  IR_OUT=$(IR_SWOFF) openroad -no_init -exit -threads 4 scripts/ir_swoff.tcl
+
+ir-test: $(TOP_RESULTS)/3_place.odb
+	IR_DB=$< IR_CONFIG=$(BUMPS_TOML) tclsh tests/ir/run.tcl
+
+# maps of the drop on every supply net of both levels
+ir-maps:
+	@mkdir -p $(IMAGES)/ir
+	$(PYTHON) scripts/ir_map.py $(SLICE_SIGNOFF)/ir/VDD.voltage.csv $(SLICE_SIGNOFF)/ir/VSS.voltage.csv --out $(IMAGES)/ir/dds_slice
+	$(PYTHON) scripts/ir_map.py $(TOP_SIGNOFF)/ir/VDD.voltage.csv $(TOP_SIGNOFF)/ir/VDD_SW.voltage.csv \
+	  $(TOP_SIGNOFF)/ir/VSS.voltage.csv --out $(IMAGES)/ir/dds_top
+	$(PYTHON) scripts/ir_map.py $(IR_SWOFF)/VDD.voltage.csv --out $(IMAGES)/ir/dds_top_swoff
+
+# pictures of both routed levels
+.PHONY: final-images
+
+final-images: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	@mkdir -p $(IMAGES)
+	IMAGE_DB=$(SLICE_RESULTS)/6_final.odb IMAGE_PNG=$(IMAGES)/dds_slice_final.png \
+	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
+	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(IMAGES)/dds_top_final.png \
+	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl

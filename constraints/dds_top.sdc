@@ -107,15 +107,23 @@ set_output_delay {*}$test_outside -min 0.0 [get_ports test_tdo]
 # chains 0 to 17 shift on the core clock (the slices' chains and the top's
 # two core chains) and chain 18 on the fabric clock. the enables are
 # static and timed with the core clock, whose registers they reach.
+# outside scan_shift a chain's ports carry only its last flop, which
+# nothing reads, so they keep a tenth of the period there. slice 7's
+# chains end about 450 um from their west-edge pins.
+if {$sdc_mode eq "scan_shift"} {
+  set scan_share 0.40
+} else {
+  set scan_share 0.10
+}
 set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17]}]
-set_input_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_inputs
+set_input_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max [expr {0.40 * $core_period}] $core_scan_outputs
+set_output_delay {*}$core_outside -max [expr {$scan_share * $core_period}] $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_input_delay {*}$fabric_outside -max [expr {0.40 * $fabric_period}] [get_ports scan_in[18]]
+set_input_delay {*}$fabric_outside -max [expr {$scan_share * $fabric_period}] [get_ports scan_in[18]]
 set_input_delay {*}$fabric_outside -min 0.0 [get_ports scan_in[18]]
-set_output_delay {*}$fabric_outside -max [expr {0.40 * $fabric_period}] [get_ports scan_out[18]]
+set_output_delay {*}$fabric_outside -max [expr {$scan_share * $fabric_period}] [get_ports scan_out[18]]
 set_output_delay {*}$fabric_outside -min 0.0 [get_ports scan_out[18]]
 
 # clock crossings

@@ -259,40 +259,159 @@ with their pin edges facing the lane logic in the middle, the two tables
 and four register files placed by lane so that each lane's logic lies
 between its own macros.
 
+Clock trees
+-----------
+
+The slice's tree is built by the flow's tree builder on the M5 wire
+model, with BUFx12 leaves in clusters of up to 20 sinks within 25 um, and
+is routed on M4 to M6. The eight SRAM clock gates are taken off
+``core_clk`` before the tree is built, so that they do not get a macro tree
+of their own, and are then tapped from the register tree two levels above
+its leaves, each with a buffer at its SRAM clock pins. After routing the
+slice's registers see the clock 165.5 ps after its pin at SS (101.3 ps at
+FF), with 18.3 ps of skew.
+
+At the top, ``core_clk`` enters at the notch corner. The tree builder
+gives the top's registers a tree of their own and the eight slice clock
+pins a macro tree. A hook after the tree then balances the two. It reads
+the slice's own insertion delay from its Liberty view (the mean of its
+minimum and maximum clock tree paths, 145.9 ps at SS), gives each slice
+clock pin a BUFx12 beside it, and adds BUFx4 delay buffers in front of
+each pin until the pin's arrival plus that insertion lies within half a
+buffer of the mean arrival at the top's registers. The slice's registers
+and the top's registers then see the same mean arrival, which is what the
+slice's port budgets assume. Registers that the builder hangs on an upper
+tree net more than 40 um from its driver get a buffer halfway along that
+wire, so that no clock pin sees the slow edge of a long wire.
+
 Power
 -----
 
 The slice has M1 and M2 rails, M5 and M6 straps, and macro grids that join
-the SRAMs' M4 rails to M5. Its M6 straps are its supply pins. The top has M7
-straps that drop onto the slices' M6 pins and M8 and M9 straps for power
-only. Bumps lie on a 50 um pitch. Over the rectangle of slices 4 to 7 the
-power bumps are ``VDD_SW``, elsewhere ``VDD``, and the ``VSS`` bumps are
-shared. Top rows are on ``VDD`` everywhere, so the switched rectangle
-carries interleaved ``VDD`` and ``VDD_SW`` straps.
+the SRAMs' M4 rails to M5. Its M6 straps are its supply pins. The top has
+M1 and M2 rails and M5 and M6 straps in the channels, M7 straps that drop
+onto the slices' M6 pins, and M8 and M9 straps for power only. Top rows are
+on ``VDD`` everywhere, the channels inside the rectangle of slices 4 to 7
+included.
+
+The grid is drawn on two nets, ``VDD`` and ``VSS``, with every slice on
+``VDD``, and a script then moves slices 4 to 7 and the straps over them to
+``VDD_SW``. On M7 a strap changes net over a switched slice. On M8 and M9
+it changes net from 3 um inside a switched slice's edge, and every other
+strap carries ``VDD_SW`` across the channels between the switched slices,
+so that the ``VDD_SW`` mesh is one piece. The other straps over those
+channels stay on ``VDD`` and feed the top rows there. Since no ``VDD`` bump
+lies over the rectangle, every other strap that runs between two rows (M8)
+or columns (M9) of bump pads stays on ``VDD`` right across it. Vias that
+would join the two nets are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - straps
+     - pitch
+   * - M7
+     - pairs of 0.288 um, 0.384 um apart, one pair on each slice's centre line
+     - a tenth of the slice column pitch (12.05 um)
+   * - M8, M9
+     - pairs of 2.0 um, 1.0 um apart
+     - 6.0 um
+   * - V6, V7
+     - arrays at a cut pitch of 0.078 um
+     -
+   * - V8
+     - arrays at a cut pitch of 0.114 um
+     -
+
+The cut pitches keep V6 cuts 46 nm apart (the deck asks 45 nm) and V8
+arrays within the deck's wire rules. Sign-off draws a hardened block's
+current at the middle of each of its supply pins, so the pair on the centre
+line carries nearly all of a slice's current, and the other pairs feed the
+slice's M6 pins every 12 um. M7 is the top's only long-haul layer. A pair
+with its spacing takes 13 or 14 of the 188 M7 tracks in its pitch, and the
+V6 and V7 arrays lie within the straps, so the grid takes 120 of the 1,696
+M7 tracks over a slice (7.1%).
+
+Bumps lie on a 50 um pitch in an array of 8 by 7 sites centred on the die.
+The 6 sites whose 16 um pad would lie over the link PHY's notch are left
+out. Power and ``VSS`` sites alternate as on a checkerboard, so that the
+neighbours of a power bump 50 um away are ``VSS`` bumps. A power site is
+``VDD_SW`` where its whole pad lies over the rectangle of the switched
+slices, whose sides within a pad width of the die edge are taken to the
+edge, and ``VDD`` elsewhere. Each bump is given to sign-off as points on
+its net's M9 straps under its pad, at the crossings with the net's M8
+straps. The currents follow from 25 mW a slice and 15 mW for the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - current
+     - current a bump
+   * - ``VDD``
+     - 15
+     - 164 mA
+     - 11 mA
+   * - ``VDD_SW``
+     - 10
+     - 143 mA
+     - 14 mA, 18 mA over slices 4 and 6
+   * - ``VSS``
+     - 25
+     - 307 mA
+     - 12 mA
 
 Static IR must stay within 3% at 1.25 times the peak power, which is 2.4%
-at peak because the drop is linear in current. It is shared as 1.9% for the
-top grid and 0.5% inside a slice.
+at peak because the drop is linear in current. It is shared as 1.9% for
+the top grid and 0.5% inside a slice, and applies to ``VDD`` with
+``VDD_SW`` off as well.
 
 The SRAM power for IR is 3 mW per 256x64 and 1 mW per 64x64, 10 mW a slice.
 The kit's views charge a placeholder 1.345 pJ per clock edge, which would
 count each macro about 3 mW per clock pin again, so sign-off reads copies
 of the views with the internal power removed and the timing and leakage
 kept. With about 15 mW of logic and clock, a slice draws about 25 mW and
-the chip about 215 mW with the top.
+the chip about 215 mW with the top. The slice's own sign-off run gives
+23.1 mW.
 
-The hand estimate of the drop per bump is as follows. The switched
-rectangle (x 132 to 344, y 116 to 328, 45,000 um2) holds 18 bump sites, of
-which a third carry ``VDD_SW``: 100 mW at 0.7 V is 143 mA, or 24 mA a bump.
-The always-on region draws 115 mW (164 mA) over about 8 ``VDD`` bumps, or
-21 mA a bump. The top share of 1.9% of 0.7 V is 13.3 mV, so the grid from a
-bump to the slice pins under it may have at most 0.55 ohm. A bump spreads
-its current radially over about 25 um into M9 and M8. With a sheet
-resistance of 0.4 ohm a square on M9 and straps covering a third of the
-layer, the spreading resistance is about
-``(1.2 / (2 pi)) ln(25 / 8) = 0.22 ohm``, 5 mV at 24 mA, before the vias
-and M7. M8 and M9 are therefore sized for 25 mA a bump, and each bump is
-given to sign-off as points over its pad footprint.
+M8 and M9 are sized for 25 mA a bump. The top's share of 1.9% of the
+typical corner's 0.7 V is 13.3 mV. Sign-off reads M8 and M9 at 0.401 ohm a
+square, and a net's 2 um straps every 6 um cover a third of each layer,
+which makes the mesh a sheet of 1.2 ohm a square for each net. On the
+checkerboard a bump's nearest bumps of its own net are 71 um away, so it
+feeds 5,000 um2, a disc of about 40 um radius, from a pad of about 8 um
+radius. The drop across that disc is
+``(1.2 / (2 pi)) 25 mA (ln(40 / 8) - 0.5) = 5.3 mV``. The farthest load of
+a bump is a slice's centre line, which lies within that radius. That leaves
+8 mV for M7, the vias and the slices' pins, and for the top rows in the
+channels inside the switched rectangle, whose ``VDD`` comes from beyond it.
+
+The grid was judged with OpenROAD's analyze_power_grid on the placed top,
+with sign-off's resistances, the bump points as sources, 25 mW for each
+slice and the top's 15 mW spread over its cells by area. These figures are
+estimates until sign-off has the workload's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - worst drop
+     - where
+   * - ``VDD``
+     - 8.3 mV (1.18%)
+     - top rows in the channel between slices 4 and 5
+   * - ``VDD_SW``
+     - 10.1 mV (1.45%)
+     - slices 4 and 6, which have two ``VDD_SW`` bumps each
+   * - ``VSS``
+     - 7.1 mV (1.02%)
+     - slice 1
+
+Sign-off takes every net as on. The drop on ``VDD`` with ``VDD_SW`` off,
+slices 4 to 7 drawing nothing and their clamps closed, is checked by the
+project's own script (make ir-swoff) against the same 1.9%.
 
 Resets
 ------

@@ -1,4 +1,4 @@
-include = "signoff/dds_top.limits.toml"
+include = ["signoff/dds_top.limits.toml", "signoff/dds_top_bumps.toml"]
 design = "design.json"
 
 [files]
@@ -15,8 +15,17 @@ input_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
+modes = ["scan_shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# outside scan_shift a chain's ports carry only its last flop, which
+# nothing reads
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "func_swoff", "mbist"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = ["test_tms", "test_tdi", "test_tdo"]

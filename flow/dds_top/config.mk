@@ -39,7 +39,12 @@ export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(TOP_FLOW)/taps.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW)/switched_grid.tcl
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
+
+# GDS
+# the slices come from the slice's own GDS
+SLICE_GDS ?= $(PROJECT_ROOT)/build/orfs/dds_slice/results/asap7/dds_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # scan
 # The flops become scan twins after the floorplan and are stitched by
@@ -71,11 +76,22 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export SLICE_LIBERTY = $(SLICE_VIEWS)/dds_slice_slow.lib
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 25
+# Each slice clock pin is a cluster of its own, so that its leaf buffer
+# stands at the pin and no long wire loads it, and buffers stand at most
+# 80 um apart on the trunk.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+  -macro_clustering_size 1 -macro_clustering_max_diameter 10 \
+  -distance_between_buffers 80 -buf_list BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# repair
+# the long channel nets are repaired to 80 percent of the slew and
+# capacitance limits, because their extracted RC exceeds the estimates
+# that repair works from
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # global route
 # clock nets stay on M4 to M7, next to the M5 that the tree was sized on

@@ -9,6 +9,44 @@ set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
+# far clock sinks
+# the tree builder can hang a register on an upper tree net far from the
+# net's driver, whose wire then gives the clock pin a slow edge. each such
+# register gets a buffer of its own halfway along that wire.
+set far_limit [expr {40 * $dbu}]
+set far_sinks 0
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins [list [get_full_name $pin]] \
+      -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+      -buffer_name far_clock_buffer -net_name far_clock_sink
+    incr far_sinks
+  }
+}
+utl::info FLW 776 "clock tree: $far_sinks registers more than 40 um from their clock driver get a buffer"
+
+estimate_parasitics -placement
+
 # slice insertion delay
 # the slice's view gives the spread of its own tree as a min and a max
 # clock tree path from its clock pin, and their mean stands for the
@@ -46,6 +84,21 @@ set target [expr {$top_mean - $slice_insertion}]
 utl::info FLW 772 [format "slice clock: top registers at %.1f ps, slice insertion %.1f ps, slice pins wanted at %.1f ps" \
   $top_mean $slice_insertion $target]
 
+# pin buffers
+# the macro tree can leave a slice clock pin at the end of a long wire
+# that it shares with another slice, so every pin first gets a buffer of
+# its own beside it
+set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
+foreach slice $slices {
+  set iterm [[$block findInst $slice] findITerm core_clk]
+  set pin_box [$iterm getBBox]
+  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set y [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $slice/core_clk] \
+    -location [list $x $y] -buffer_name slice_clock_buffer -net_name slice_clock_pin
+}
+estimate_parasitics -placement
+
 # delay chains
 # each slice clock pin that arrives early gets buffers in front of it,
 # one at a time, until it lies within half a buffer of the target. a
@@ -53,7 +106,10 @@ utl::info FLW 772 [format "slice clock: top registers at %.1f ps, slice insertio
 # own tree could be slowed for it.
 set chain_cell BUFx4_ASAP7_75t_L
 set chain_limit 24
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7} {
+# a chain buffer's delay, as first estimate, which each added buffer
+# then measures again
+set step 30.0
+foreach slice $slices {
   set pin [get_pins $slice/core_clk]
   set iterm [[$block findInst $slice] findITerm core_clk]
   set pin_box [$iterm getBBox]
@@ -62,14 +118,13 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_
   set start [get_property $pin arrival_max_rise]
   set arrival $start
   set added 0
-  set step 0.0
   while {$added < $chain_limit} {
     set lag [expr {$target - $arrival}]
-    if {$lag <= 0 || ($added > 0 && $lag < $step / 2.0)} {
+    if {$lag < $step / 2.0} {
       break
     }
     insert_buffer -buffer_cell $chain_cell -net [[$iterm getNet] getName] -load_pins [list $slice/core_clk] \
-      -location [list $x $y] -buffer_name slice_clock_delay -net_name slice_clock_delay
+      -location [list $x $y] -buffer_name slice_clock_delay -net_name slice_clock_chain
     incr added
     estimate_parasitics -placement
     set before $arrival
