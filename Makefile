@@ -286,7 +286,7 @@ $(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
 	$(call stamp,$<,)
 
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
-	$(call stamp,$<,)
+	$(call stamp,$< flow/common/eco.tcl,$(ECO_HOLD_MARGIN))
 
 $(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
 	$(call stamp,$< $(TOP_FINAL_INPUTS),)
@@ -315,9 +315,15 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-grt
 	@grep -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log
 
+# the ECO repairs the last slew and hold misses on the routed database,
+# read from the filled copy, and writes the final route in place of the
+# flow's own copy
+ECO_HOLD_MARGIN = 5
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
 	rm -f $(TOP_RESULTS)/6_*
@@ -483,3 +489,82 @@ final-images: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(IMAGES)/dds_top_final.png \
 	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
+
+# sign-off
+# both levels are built to GDS and judged by the sign-off command, the
+# slice first, since the top's run needs the slice's. the project's own
+# checks then run on the final layouts, every one of them even when an
+# earlier one fails, and the target fails unless each failing check
+# stands in signoff/pending under its own name.
+OWN_CHECKS = flat-timing sample-path slvt-share clock-check scan-sim reset-xsim ir-swoff
+FINAL_NETSIM = NETSIM_SLICE_DB=$(SLICE_RESULTS)/6_final.odb NETSIM_TOP_DB=$(TOP_RESULTS)/6_final.odb
+
+.PHONY: signoff signoff-slice signoff-top own-checks
+
+signoff: signoff-slice signoff-top
+	$(MAKE) --no-print-directory own-checks ir-maps final-images
+
+signoff-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_ABSTRACT)
+	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES)
+
+signoff-top: $(TOP_RESULTS)/6_final.gds top-bumps
+	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES)
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(FINAL_NETSIM) || failed="$$failed $$check"; \
+	done; \
+	status=0; \
+	for check in $$failed; do \
+	  if grep -q "^$$check " signoff/pending 2>/dev/null; then \
+	    echo "own check $$check: FAIL, pending"; \
+	  else \
+	    echo "own check $$check: FAIL"; status=1; \
+	  fi; \
+	done; \
+	echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
+	exit $$status
+
+# flat timing, sample path, SLVT share and clock tree
+# the inputs are the final views of both levels' sign-off runs
+CHECKS = $(BUILD)/checks
+CHECK_SLICE_RUN ?= $(SLICE_SIGNOFF)
+CHECK_TOP_RUN ?= $(TOP_SIGNOFF)
+CHECK_INPUTS = FLOW_HOME=$(FLOW_HOME) SRAM_VIEWS=$(VIEWS) SLICE_VIEWS=$(VIEWS)/dds_slice \
+  SLICE_RUN=$(CHECK_SLICE_RUN) TOP_RUN=$(CHECK_TOP_RUN)
+CHECK_RUN = $(CHECK_INPUTS) tclsh scripts/flat_timing_run.tcl
+CHECK_TEST = $(CHECK_INPUTS) CHECK_WORK=$(CHECKS)/test tclsh tests/checks/run.tcl
+
+.PHONY: flat-timing flat-timing-test sample-path sample-path-test slvt-share slvt-share-test \
+  clock-check clock-check-test
+
+flat-timing: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)
+	CHECK_WORK=$(CHECKS)/flat $(CHECK_RUN) flat_timing | tee $(CHECKS)/flat_timing.txt
+
+sample-path: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)
+	CHECK_WORK=$(CHECKS)/sample_path $(CHECK_RUN) sample_path | tee $(CHECKS)/sample_path.txt
+
+slvt-share:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/slvt_share.py --slice $(CHECK_SLICE_RUN)/layout/final.v \
+	  --top $(CHECK_TOP_RUN)/layout/final.v | tee $(CHECKS)/slvt_share.txt
+
+clock-check: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)
+	CHECK_WORK=$(CHECKS)/clock $(CHECK_RUN) clock_tree_check | tee $(CHECKS)/clock_tree.txt
+
+# each check on inputs spoiled from the same runs must fail and name the fault
+flat-timing-test: $(SRAM_LIBS)
+	$(CHECK_TEST) flat_timing
+
+sample-path-test: $(SRAM_LIBS)
+	$(CHECK_TEST) sample_path
+
+slvt-share-test:
+	$(CHECK_TEST) slvt_share
+
+clock-check-test: $(SRAM_LIBS)
+	$(CHECK_TEST) clock_tree_check

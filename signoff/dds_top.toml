@@ -136,3 +136,8 @@ reason = "fabric_rst_n is synchronous to fabric_clk and reaches the core half of
 scheme = "other"
 from = ["test_trst_n"]
 reason = "IEEE 1149.1 resets the TAP asynchronously, and test_clk may be stopped at its release; the TAP leaves Test-Logic-Reset only after TMS is low at a test_clk edge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans*"]
+reason = "the AHB-Lite slave ignores HBURST and HPROT, as the interface specification states, and NONSEQ and SEQ differ from IDLE and BUSY in HTRANS[1] alone, so synthesis drops HTRANS[0]"

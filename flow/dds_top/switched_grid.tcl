@@ -313,6 +313,64 @@ foreach piece $pieces {
 }
 utl::info FLW 751 "VDD_SW: $moved straps split, $removed vias removed, $dropped pieces without a via removed"
 
+# VDD below M7 over the switched slices
+# The top's own straps on M1 to M6 can end a little inside a slice's
+# edge, where they touch the slice's M6 pins. Over a switched slice that
+# joins VDD to VDD_SW, so every such strap is cut back to the slice's edge.
+set clipped 0
+foreach swire [$vdd getSWires] {
+  foreach sbox [$swire getWires] {
+    if { [$sbox isVia] } {
+      set via [$sbox getBlockVia]
+      if { $via eq "NULL" } {
+        set via [$sbox getTechVia]
+      }
+      if { [[$via getTopLayer] getRoutingLevel] > 6 } {
+        continue
+      }
+      set centre [list [expr { ([$sbox xMin] + [$sbox xMax]) / 2 }] [expr { ([$sbox yMin] + [$sbox yMax]) / 2 }]]
+      foreach slice $switched {
+        if { [inside [concat $centre $centre] $slice] } {
+          odb::dbSBox_destroy $sbox
+          incr clipped
+          break
+        }
+      }
+      continue
+    }
+    if { [[$sbox getTechLayer] getRoutingLevel] > 6 } {
+      continue
+    }
+    set x1 [$sbox xMin]
+    set y1 [$sbox yMin]
+    set x2 [$sbox xMax]
+    set y2 [$sbox yMax]
+    foreach slice $switched {
+      lassign $slice sx1 sy1 sx2 sy2
+      if { $x1 >= $sx2 || $sx1 >= $x2 || $y1 >= $sy2 || $sy1 >= $y2 } {
+        continue
+      }
+      set layer [$sbox getTechLayer]
+      set type [$sbox getWireShapeType]
+      if { $x2 - $x1 >= $y2 - $y1 } {
+        set keep [list [list $x1 $y1 [expr { min($x2, $sx1) }] $y2] [list [expr { max($x1, $sx2) }] $y1 $x2 $y2]]
+      } else {
+        set keep [list [list $x1 $y1 $x2 [expr { min($y2, $sy1) }]] [list $x1 [expr { max($y1, $sy2) }] $x2 $y2]]
+      }
+      odb::dbSBox_destroy $sbox
+      foreach piece $keep {
+        lassign $piece px1 py1 px2 py2
+        if { $px1 < $px2 && $py1 < $py2 } {
+          odb::dbSBox_create $swire $layer $px1 $py1 $px2 $py2 $type
+        }
+      }
+      incr clipped
+      break
+    }
+  }
+}
+utl::info FLW 754 "VDD: $clipped straps and vias below M7 cut back to the switched slices' edges"
+
 # pins on M9
 foreach net [list $vdd $vdd_sw] {
   set bterm [lindex [$net getBTerms] 0]

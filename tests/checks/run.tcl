@@ -1,0 +1,271 @@
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set here [file join $root tests checks]
+set check [lindex $argv 0]
+if {$check ni {flat_timing sample_path slvt_share clock_tree_check}} {
+  puts "FAIL the check is '$check', not flat_timing, sample_path, slvt_share or clock_tree_check"
+  exit 1
+}
+foreach name {SLICE_RUN TOP_RUN} {
+  if {![info exists ::env($name)] || ![file isdirectory $::env($name)]} {
+    puts "FAIL $name is not set to a sign-off run folder"
+    puts "$check: 0 passed, 1 failed"
+    exit 1
+  }
+}
+set slice_run $::env(SLICE_RUN)
+set top_run $::env(TOP_RUN)
+set work [file normalize [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks/test"}]/$check]
+file delete -force $work
+file mkdir $work
+set passed 0
+set failed 0
+
+# Each case runs in the background with its own settings. A case lists the
+# exit code it must give and the FAIL lines it must print.
+set cases {}
+proc add_case {name settings command code lines} {
+  lappend ::cases [list $name $settings $command $code $lines]
+}
+
+proc start {name settings command} {
+  set log [file join $::work $name.log]
+  set status [file join $::work $name.status]
+  set words {}
+  foreach {variable value} $settings {
+    lappend words "$variable='$value'"
+  }
+  exec sh -c "env CHECK_WORK='$::work/$name' [join $words] timeout 3600 $command > $log 2>&1; echo \$? > $status" &
+  list $name $log $status
+}
+
+proc run_cases {} {
+  set pending $::cases
+  set running {}
+  set done {}
+  while {[llength $pending] || [llength $running]} {
+    while {[llength $running] < 2 && [llength $pending]} {
+      lassign [lindex $pending 0] name settings command
+      lappend running [start $name $settings $command]
+      set pending [lrange $pending 1 end]
+    }
+    after 3000
+    set still {}
+    foreach entry $running {
+      if {[file exists [lindex $entry 2]] && [file size [lindex $entry 2]] > 0} {
+        lappend done [lindex $entry 0]
+      } else {
+        lappend still $entry
+      }
+    }
+    set running $still
+  }
+}
+
+proc result {name} {
+  set channel [open [file join $::work $name.status]]
+  set code [string trim [read $channel]]
+  close $channel
+  set channel [open [file join $::work $name.log]]
+  set output [read $channel]
+  close $channel
+  list $code $output
+}
+
+proc expect {name code output want_code want_lines} {
+  set lines [lmap line [split $output "\n"] { expr {[string match "FAIL *" $line] ? $line : [continue]} }]
+  set missing {}
+  foreach want $want_lines {
+    if {[lsearch -glob $lines $want] < 0} {
+      lappend missing $want
+    }
+  }
+  if {$code == $want_code && ![llength $missing]} {
+    puts "ok   $name"
+    incr ::passed
+  } else {
+    puts "FAIL $name: exit $code, wanted $want_code with lines like: [join $missing {; }]"
+    incr ::failed
+  }
+  foreach line [lrange $lines 0 5] {
+    puts "     $line"
+  }
+  if {[llength $lines] > 6} {
+    puts "     ... [expr {[llength $lines] - 6}] more FAIL lines"
+  }
+}
+
+proc copy_edited {source target script} {
+  set channel [open $source]
+  set text [read $channel]
+  close $channel
+  set text [apply [list text $script] $text]
+  set channel [open $target w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
+set sta "sta -no_init -exit -threads 2"
+set openroad "openroad -no_init -exit -threads 2"
+set func_slow [list TIMING_LEVEL flat TIMING_MODE func TIMING_CORNER slow SLICE_RUN $slice_run TOP_RUN $top_run]
+
+switch $check {
+  flat_timing {
+    # one logic net of the slice without parasitics
+    copy_edited $slice_run/parasitics/SS.spef $work/slice_unannotated.spef {
+      if {![regexp -line {^(\*\d+) (?:\S+/)?_\d+_$} $text -> index]} {
+        error "no logic net in the slice parasitics"
+      }
+      set start [string first "\n*D_NET $index " $text]
+      set end [string first "\n*END\n" $text $start]
+      if {$start < 0 || $end < 0} {
+        error "no parasitics for the net $index"
+      }
+      string replace $text $start [expr {$end + 5}] ""
+    }
+    # one top cell of a kind that no library holds
+    copy_edited $top_run/layout/final.v $work/top_unlinked.v {
+      regsub {\n (BUFx\d+f?_ASAP7_75t_[RL]) } $text "\n NOCELLx1_ASAP7_75t_R " text
+      set text
+    }
+    # a line that is no Verilog
+    copy_edited $top_run/layout/final.v $work/top_unread.v {
+      regsub {\n wire } $text "\n wire = ;\n wire " text
+      set text
+    }
+    # core_clk redefined 188.89 ps shorter than the specification's period
+    set short_sdc $work/short_period.sdc
+    set channel [open $short_sdc w]
+    puts $channel "source [file join $root constraints dds_top.sdc]"
+    puts $channel {create_clock -name core_clk -period 700.0 [get_ports core_clk]}
+    close $channel
+
+    add_case good $func_slow "$sta scripts/flat_timing.tcl" {} {}
+    add_case missing_top_parasitics [concat $func_slow TOP_SPEF $work/missing.spef] "$sta scripts/flat_timing.tcl" 1 \
+      [list "FAIL parasitics $work/missing.spef are missing"]
+    add_case unannotated_slice_net [concat $func_slow SLICE_SPEF $work/slice_unannotated.spef] "$sta scripts/flat_timing.tcl" 1 \
+      [list "FAIL parasitics: * loaded drivers unannotated, *"]
+    add_case unknown_cell [concat $func_slow TOP_NETLIST $work/top_unlinked.v] "$sta scripts/flat_timing.tcl" 1 \
+      [list "FAIL link_design dds_top: *NOCELLx1_ASAP7_75t_R*"]
+    add_case unread_netlist [concat $func_slow TOP_NETLIST $work/top_unread.v] "$sta scripts/flat_timing.tcl" 1 \
+      [list "FAIL read_verilog $work/top_unread.v: *"]
+    add_case short_period [concat $func_slow TOP_SDC $short_sdc] "$sta scripts/flat_timing.tcl" 1 \
+      [list "FAIL func slow setup WNS * ps, TNS *"]
+    run_cases
+
+    # the good run need not pass here, but the shorter period must cost
+    # the 188.9 ps that it takes off the cycle
+    lassign [result good] code output
+    puts "     good input: exit $code"
+    set good_wns ""
+    regexp -line {^SUMMARY\tfunc\tslow\tsetup\t(\S+)\t} $output -> good_wns
+    foreach name {missing_top_parasitics unannotated_slice_net unknown_cell unread_netlist short_period} {
+      lassign [result $name] code output
+      set want [lsearch -inline -index 0 $cases $name]
+      expect $name $code $output [lindex $want 3] [lindex $want 4]
+    }
+    lassign [result short_period] code output
+    set short_wns ""
+    regexp -line {^SUMMARY\tfunc\tslow\tsetup\t(\S+)\t} $output -> short_wns
+    if {[string is double -strict $good_wns] && [string is double -strict $short_wns] && $short_wns <= $good_wns - 180.0} {
+      puts "ok   short_period costs [format %.1f [expr {$good_wns - $short_wns}]] ps of setup slack"
+      incr passed
+    } else {
+      puts "FAIL short_period: setup WNS '$short_wns' against '$good_wns' on the good input"
+      incr failed
+    }
+  }
+
+  sample_path {
+    # the top's parasitics belong to the unspoiled layout, so they are left out
+    foreach mutation {bypassed doubled} {
+      set ::env(TOP_DB) $top_run/layout/final.odb
+      set ::env(MUTATION) $mutation
+      set ::env(MUTATED_NETLIST) $work/top_$mutation.v
+      if {[catch {exec -ignorestderr {*}$openroad [file join $here mutate_top.tcl] 2>@1} message] ||
+          ![file exists $work/top_$mutation.v]} {
+        puts "FAIL $mutation: the bad netlist was not written: $message"
+        incr failed
+      }
+    }
+    set settings [concat $func_slow TOP_SPEF $work/missing.spef]
+    add_case bypassed [concat $settings TOP_NETLIST $work/top_bypassed.v] "$sta scripts/sample_path.tcl" 1 \
+      [list "FAIL parasitics $work/missing.spef are missing" \
+        "FAIL u_slice*/sample_data\\\[*\\\] reaches the formatter's input register * with no register between"]
+    add_case doubled [concat $settings TOP_NETLIST $work/top_doubled.v] "$sta scripts/sample_path.tcl" 1 \
+      [list "FAIL parasitics $work/missing.spef are missing" \
+        "FAIL u_slice*/sample_data\\\[*\\\]: the channel register * reaches u_formatter.channel_extra_stage, a register stage before *"]
+    run_cases
+    foreach name {bypassed doubled} {
+      lassign [result $name] code output
+      set want [lsearch -inline -index 0 $cases $name]
+      expect $name $code $output [lindex $want 3] [lindex $want 4]
+    }
+  }
+
+  slvt_share {
+    # every RVT cell of the slice renamed to its SLVT twin
+    copy_edited $slice_run/layout/final.v $work/slice_slvt.v {
+      regsub -all {_ASAP7_75t_R } $text "_ASAP7_75t_SL " text
+      set text
+    }
+    copy_edited $slice_run/layout/final.v $work/slice_unread.v {
+      regsub {\n wire } $text "\n wire = ;\n 42;\n wire " text
+      set text
+    }
+    set command "python3 scripts/slvt_share.py --top $top_run/layout/final.v"
+    add_case slvt_renamed {} "$command --slice $work/slice_slvt.v" 1 \
+      [list "FAIL dds_slice: SLVT share * is over 35%" "FAIL chip (8 slices + top): SLVT share * is over 35%"]
+    add_case unread_netlist {} "$command --slice $work/slice_unread.v" 1 [list "FAIL $work/slice_unread.v: unread statement in dds_slice: *"]
+    add_case missing_netlist {} "$command --slice $work/missing.v" 1 [list "FAIL $work/missing.v cannot be read: *"]
+    run_cases
+    foreach name {slvt_renamed unread_netlist missing_netlist} {
+      lassign [result $name] code output
+      set want [lsearch -inline -index 0 $cases $name]
+      expect $name $code $output [lindex $want 3] [lindex $want 4]
+    }
+  }
+
+  clock_tree_check {
+    # one leaf net of the slice's tree with 200 times its capacitance
+    copy_edited $slice_run/parasitics/SS.spef $work/slice_slow_leaf.spef {
+      if {![regexp -line {^(\*\d+) clknet_leaf_\S+$} $text -> index]} {
+        error "no clock leaf net in the slice parasitics"
+      }
+      set start [string first "\n*D_NET $index " $text]
+      set end [string first "\n*END\n" $text $start]
+      if {$start < 0 || $end < 0} {
+        error "no parasitics for the clock leaf net $index"
+      }
+      set scaled {}
+      set section ""
+      foreach line [split [string range $text $start $end] "\n"] {
+        if {[regexp {^\*(D_NET|CONN|CAP|RES|END)} $line -> section]} {
+          if {$section ne "D_NET"} {
+            lappend scaled $line
+            continue
+          }
+        }
+        if {$section in {D_NET CAP} && [regexp {^(.*\s)(\S+)$} $line -> head value] && [string is double -strict $value]} {
+          set line $head[expr {200.0 * $value}]
+        }
+        lappend scaled $line
+      }
+      string replace $text $start $end [join $scaled "\n"]
+    }
+    set slice_slow [list TIMING_LEVEL slice TIMING_CORNER slow SLICE_RUN $slice_run TOP_RUN $top_run]
+    add_case slow_leaf_net [concat $slice_slow SLICE_SPEF $work/slice_slow_leaf.spef] "$openroad scripts/clock_tree_check.tcl" 1 \
+      [list "FAIL slice slow: skew of core_clk * ps is over the limit of * ps"]
+    add_case missing_slice_parasitics [concat $slice_slow SLICE_SPEF $work/missing.spef] "$openroad scripts/clock_tree_check.tcl" 1 \
+      [list "FAIL parasitics $work/missing.spef are missing"]
+    run_cases
+    foreach name {slow_leaf_net missing_slice_parasitics} {
+      lassign [result $name] code output
+      set want [lsearch -inline -index 0 $cases $name]
+      expect $name $code $output [lindex $want 3] [lindex $want 4]
+    }
+  }
+}
+
+file delete -force $work/slice_unannotated.spef $work/slice_slow_leaf.spef
+puts "$check: $passed passed, $failed failed"
+exit [expr {$failed > 0}]
