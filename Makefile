@@ -286,7 +286,7 @@ $(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
 	$(call stamp,$<,)
 
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
-	$(call stamp,$< flow/common/eco.tcl,$(ECO_HOLD_MARGIN))
+	$(call stamp,$<,)
 
 $(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
 	$(call stamp,$< $(TOP_FINAL_INPUTS),)
@@ -315,15 +315,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt | $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) do-grt
 	@grep -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log
 
-# the ECO repairs the last slew and hold misses on the routed database,
-# read from the filled copy, and writes the final route in place of the
-# flow's own copy
-ECO_HOLD_MARGIN = 5
-
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
 	rm -f $(TOP_RESULTS)/6_*

@@ -284,6 +284,32 @@ slice's port budgets assume. Registers that the builder hangs on an upper
 tree net more than 40 um from its driver get a buffer halfway along that
 wire, so that no clock pin sees the slow edge of a long wire.
 
+.. list-table:: Clock tree and utilization targets, held by the project's own check
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - reason
+   * - insertion delay at every register and macro clock pin, SS and FF
+     - 40% of the period (355.6 ps)
+     - the 5% clock derates then cost at most 36 ps on a path with no
+       common clock path
+   * - spread of those arrivals, at each level and flat
+     - 10% of the period (88.9 ps)
+     - a stage of 600 ps of logic leaves about 167 ps for the clock after
+       uncertainty, clock to output and setup at SS
+   * - mean arrival at each slice's registers against the top's port
+       registers and the top registers on that slice's edge
+     - 20 ps
+     - less than the fastest LVT clock to output at FF (25 ps derated), so
+       the slice's zero minimum input delay holds
+   * - slice utilization (cells, taps and macros over the core)
+     - 64%, the planned 54% and 10 points of growth
+     -
+   * - the top's own cells and taps over its rows between the slices
+     - 40%
+     -
+
 Power
 -----
 
@@ -434,6 +460,14 @@ the clamp register ORed with ``scan_mode``, so the clamps are open during
 scan, and scan runs with ``VDD_SW`` on. Scan flops and the SRAM clock gates
 are in the netlist from the first placement. Memory BIST runs March C- on
 all 48 SRAMs at speed, started and read through the TAP.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit de7d4e7, the last change to ``rtl/``. The
+first full pass through both levels to GDS and sign-off called for no RTL
+change. After the freeze an RTL change needs a reason from a report, a
+review or a failing test.
 
 Budgets
 -------

@@ -219,6 +219,105 @@ area of the level, without macros or slices.
      - 0
      - 3,836
      - slice_signoff
+   * - top-cts-1
+     - 5ee0de6 before the pin buffers
+     - top
+     - clock tree on the routed slice's view
+     - +9.0 (CTS estimate)
+     - 0
+     - +26.3 (FF +9.2)
+     -
+     -
+     - 1,938
+     - top_signoff
+   * - top-route-trial
+     - as top-cts-1
+     - top
+     - detailed route, trial sign-off without DRC
+     - -24.2 (``scan_out[15]``)
+     -
+     -
+     - 0
+     - 0
+     -
+     - top_signoff
+   * - top-signoff-1
+     - 5ee0de6
+     - top
+     - every sign-off check: FAIL (short VDD to VDD_SW, hold, slew, port skew, unread inputs)
+     - +13.7 (FF +209.1)
+     - 0
+     - +18.9 (FF -12.7)
+     - 0
+     - 0
+     - 1,978
+     - top_signoff
+   * - top-route-5
+     - d83f0fb
+     - top
+     - GDS, with the grid cut back from the switched slices
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - top_signoff
+   * - eco-1
+     - d83f0fb and the ECO stage
+     - top
+     - ECO on the routed top: router stopped (DRT-0206)
+     - +16.5 before
+     -
+     - -11.9 (FF) before
+     -
+     - 401,243
+     -
+     - top_signoff
+   * - top-cts-6
+     - d83f0fb, hold margin 30 ps
+     - top
+     - clock tree: repair ran out of buffers (RSZ-0060)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_signoff
+   * - top-signoff-2
+     - d83f0fb
+     - top
+     - every sign-off check: FAIL (hold at FF, slew, port skew), routing and LVS pass
+     - +16.5 (FF +211.4)
+     - 0
+     - +18.9 (FF -11.9)
+     - 0
+     - 0
+     - 1,978
+     - top_signoff
+   * - flat-1
+     - d83f0fb
+     - chip
+     - flat timing, sample path, SLVT share, clock tree check
+     - -8.1 (FF +206.5)
+     - -25.3
+     - +18.9 (FF -21.2)
+     -
+     -
+     -
+     - flat
+   * - netsim-2
+     - d83f0fb
+     - both
+     - scan shift and four-state reset on the final netlists: pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - netsim-2
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
