@@ -181,3 +181,8 @@ The database of top-signoff-2 was built once more in place by make, after
 its folder had been renamed, since the stage stamps hold the folder's
 name. The rebuilt ``6_final.odb`` equals the signed one byte for byte.
 The GDS differs in its bytes, and its content was not compared.
+
+With the three misses in ``signoff/pending``, a run of the checks slack,
+clocks and electrical on the same layout (run pending-check, ``--only``
+into its own folder) read OPEN on all three, so a whole run now ends in
+SIGNOFF OPEN.

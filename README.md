@@ -104,6 +104,8 @@ The top is not signed off. Its open sign-off items, the flat timing and
 the own checks that fail are listed with their figures in
 `signoff/pending` and described in `runs/top_signoff.rst` and
 `runs/flat.rst`. The ECO stage on the routed top did not work (the router
-lost the untouched wiring) and is not part of the flow yet. Six mutants of
+lost the untouched wiring) and is not part of the flow yet. `make signoff`
+has run in its parts, each on the final layouts, but not yet as one command
+from a clean checkout (about three hours). Six mutants of
 the top survive because no port shows them under the specification; they
 are listed in `runs/mutants.rst`.
