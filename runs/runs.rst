@@ -319,6 +319,17 @@ area of the level, without macros or slices.
      -
      - netsim-2
 
+   * - ci-4
+     - cd20876
+     - both
+     - CI script on a clean clone (17 min 57 s): lint, test, coverage, mutants, placement of both levels on the placed slice's view, early sign-off, floorplan check
+     - +106.8 (top placed)
+     - 0
+     -
+     -
+     -
+     -
+     - README status table
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
 timing is sign-off's, with extracted parasitics and propagated clocks.
