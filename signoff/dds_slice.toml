@@ -30,6 +30,13 @@ name = "scan_shift"
 sdc = ["constraints/dds_slice.sdc"]
 vars = { SDC_MODE = "scan_shift" }
 
+# power and IR at the peak of the workload run, all tones at full
+# amplitude, which the bench brackets in its FIGURE lines, rather than over
+# the run with the host's loading of tone states
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
+
 # the SRAM views have their internal power removed at run time
 # (make views), because sign-off adds the specification's power for each
 # macro on top of the Liberty's.

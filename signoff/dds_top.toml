@@ -1,10 +1,14 @@
 include = ["signoff/dds_top.limits.toml", "signoff/dds_top_bumps.toml"]
 design = "design.json"
 
+# a trial build in another folder is judged with -D top_work=FOLDER
+[vars]
+top_work = "build/orfs/dds_top"
+
 [files]
-synth = "build/orfs/dds_top/results/asap7/dds_top/base/1_2_yosys.v"
-odb = "build/orfs/dds_top/results/asap7/dds_top/base/6_final.odb"
-gds = "build/orfs/dds_top/results/asap7/dds_top/base/6_final.gds"
+synth = "$top_work/results/asap7/dds_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/dds_top/base/6_final.odb"
+gds = "$top_work/results/asap7/dds_top/base/6_final.gds"
 
 # budgets of the ports that the specification leaves to the design, as
 # the SDC derives them, and of every port in scan shift
@@ -83,6 +87,13 @@ name = "dds_slice"
 lef = "build/views/dds_slice/dds_slice.lef"
 gds = "build/orfs/dds_slice/results/asap7/dds_slice/base/6_final.gds"
 lib = { slow = "build/views/dds_slice/dds_slice_slow.lib", typical = "build/views/dds_slice/dds_slice_typical.lib", fast = "build/views/dds_slice/dds_slice_fast.lib" }
+
+# power and IR at the peak of the workload run, all tones at full
+# amplitude, which the bench brackets in its FIGURE lines, rather than over
+# the run with the host's loading of tone states
+[power]
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # the SRAM views have their internal power removed at run time
 # (make views), because sign-off adds the specification's power for each

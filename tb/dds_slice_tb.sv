@@ -322,6 +322,7 @@ module dds_slice_tb;
   int case_base = 0;
   int case_stop_frame = 1 << 30;
   int case_checked = 0;
+  realtime case_first_check;
   int case_needed = 0;
 
   function automatic int trigger_frame(int n);
@@ -878,6 +879,7 @@ module dds_slice_tb;
                  $signed(value[31:16]), $signed(value[15:0]), $signed(sample_data[31:16]), $signed(sample_data[15:0]));
         fail($sformatf("sample %0d of frame %0d differs from case %s", k, frame - 1, case_name));
       end
+      if (case_checked == 0) case_first_check = $realtime;
       case_checked++;
     end
   endfunction
@@ -1143,6 +1145,9 @@ module dds_slice_tb;
     run_case("workload");
     wait_case_done();
     $display("FIGURE sample_interval_cycles %0d", interval_max);
+    // the power window spans the case's checked samples, all tones running
+    $display("FIGURE peak_start_ns %0.0f", case_first_check);
+    $display("FIGURE peak_end_ns %0.0f", $realtime);
     if (interval_min != 24 || interval_max != 24)
       fail($sformatf("sample interval %0d to %0d cycles, expected 24", interval_min, interval_max));
   endtask

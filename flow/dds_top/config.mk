@@ -66,22 +66,20 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # clock tree
-# The tree is built on the M5 wire model with BUFx12 buffers, and each
-# slice's clock pin is then delayed so that the slice's registers, behind
-# its own insertion delay, see the same mean arrival as the top's. Timing
-# is repaired in the hook, once the constraints are read again with the
-# tree's latency.
+# cts.tcl builds a buffered trunk along the channels from the core_clk pin
+# at the junction, with a tap buffer at each slice clock pin and one for
+# each region of top registers. The tree builder makes only the regions'
+# trees below their taps, and post_cts.tcl then delays every tap so that
+# each region and each slice, behind its own insertion delay, meets the
+# latest one. Timing is repaired in the hook, once the constraints are read
+# again with the tree's latency.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
-export SLICE_LIBERTY = $(SLICE_VIEWS)/dds_slice_slow.lib
+export SLICE_INSERTION = $(SLICE_VIEWS)/dds_slice_insertion_slow.txt
 export SKIP_CTS_REPAIR_TIMING = 1
-# Each slice clock pin is a cluster of its own, so that its leaf buffer
-# stands at the pin and no long wire loads it, and buffers stand at most
-# 80 um apart on the trunk.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
-  -macro_clustering_size 1 -macro_clustering_max_diameter 10 \
   -distance_between_buffers 80 -buf_list BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10

@@ -127,3 +127,18 @@ foreach {lower upper} {u_slice0 u_slice2 u_slice1 u_slice4 u_slice2 u_slice3 u_s
 # Pins follow the slice rows, so they are placed here and not as IO
 # constraints, which the flow reads before the slices are placed.
 source [file join [file dirname [info script]] pins.tcl]
+
+# clamp nets
+# an output of a switched slice must reach its clamp with no cell between
+# them, since a buffer on VDD would see a floating input while VDD_SW is
+# off, so repair may not touch those nets
+set clamp_nets 0
+foreach slice {u_slice4 u_slice5 u_slice6 u_slice7} {
+  foreach iterm [[$block findInst $slice] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+      incr clamp_nets
+    }
+  }
+}
+utl::info FLW 702 "switched slices: $clamp_nets output nets kept from repair"
