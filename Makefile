@@ -69,7 +69,9 @@ endif
 TOP_CONFIG = flow/dds_top/config.mk
 TOP_CORES ?= 8
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
-TOP_WORK = $(BUILD)/orfs/dds_top
+# a TOP_NAME other than dds_top builds a trial in its own folder
+TOP_NAME ?= dds_top
+TOP_WORK = $(BUILD)/orfs/$(TOP_NAME)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dds_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_REPORTS = $(TOP_WORK)/reports/asap7/dds_top/base
@@ -85,7 +87,9 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 SLICE_ABSTRACT = $(SLICE_VIEWS)/dds_slice.lef \
   $(SLICE_VIEWS)/dds_slice_slow.lib \
   $(SLICE_VIEWS)/dds_slice_typical.lib \
-  $(SLICE_VIEWS)/dds_slice_fast.lib
+  $(SLICE_VIEWS)/dds_slice_fast.lib \
+  $(SLICE_VIEWS)/dds_slice_insertion_slow.txt \
+  $(SLICE_VIEWS)/dds_slice_insertion_fast.txt
 
 # stage stamps
 # a stage is redone when the content of its inputs changes. each stamp
@@ -157,7 +161,7 @@ $(SLICE_STAMPS)/report: $(SLICE_STAMPS)/place FORCE
 	$(call stamp,$< flow/dds_slice/placed_report.tcl,)
 
 $(SLICE_STAMPS)/abstract: $(SLICE_ABSTRACT_STAMP) FORCE
-	$(call stamp,$< flow/dds_slice/abstract.tcl,$(SLICE_ABSTRACT_STAGE))
+	$(call stamp,$< flow/dds_slice/abstract.tcl flow/dds_slice/clock_insertion.tcl,$(SLICE_ABSTRACT_STAGE))
 
 $(SLICE_RESULTS)/1_synth.odb: $(SLICE_STAMPS)/synth | $(SRAM_LIBS)
 	rm -rf $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
@@ -191,6 +195,13 @@ slice-abstract: $(SLICE_ABSTRACT)
 $(SLICE_VIEWS)/dds_slice_%.lib: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb $(SLICE_ABSTRACT_BUILT)
 	@mkdir -p $(@D)
 	$(SLICE_ABSTRACT_RUN) RUN_LOG_NAME_STEM=abstract_$* ABSTRACT_VIEW=$*
+
+# the mean clock arrival at the slice's registers, to which the top
+# balances its tree
+$(SLICE_VIEWS)/dds_slice_insertion_%.txt: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb $(SLICE_ABSTRACT_BUILT)
+	@mkdir -p $(@D)
+	$(SLICE_ABSTRACT_RUN) RUN_SCRIPT=$(abspath flow/dds_slice/clock_insertion.tcl) \
+	  RUN_LOG_NAME_STEM=insertion_$* ABSTRACT_VIEW=$*
 
 $(SLICE_VIEWS)/dds_slice.lef: $(SLICE_STAMPS)/abstract | $(SLICE_RESULTS)/3_place.odb $(SLICE_ABSTRACT_BUILT)
 	@mkdir -p $(@D)
@@ -248,12 +259,14 @@ $(SLICE_REPORTS)/route_slow_fast.rpt: $(SLICE_STAMPS)/route_report | $(SLICE_RES
 	$(call slice_stage_report,route)
 
 # fill, final report and GDS
-$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/route FORCE
+# the ECO's database stands in for the fill step's copy of 5_route.odb
+$(SLICE_STAMPS)/final: $(SLICE_STAMPS)/eco FORCE
 	$(call stamp,$<,)
 
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_STAMPS)/final | $(SLICE_RESULTS)/5_route.odb
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_STAMPS)/final | $(SLICE_RESULTS)/5_4_eco.odb
 	rm -f $(SLICE_RESULTS)/6_*
-	$(SLICE_ORFS) do-finish do-gds
+	cp $(SLICE_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/6_1_fill.odb
+	$(SLICE_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 slice-cts: $(SLICE_RESULTS)/4_cts.odb $(SLICE_REPORTS)/cts_slow_fast.rpt
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb $(SLICE_REPORTS)/grt_slow_fast.rpt
@@ -288,7 +301,7 @@ $(TOP_STAMPS)/grt: $(TOP_STAMPS)/cts FORCE
 $(TOP_STAMPS)/route: $(TOP_STAMPS)/grt FORCE
 	$(call stamp,$<,)
 
-$(TOP_STAMPS)/final: $(TOP_STAMPS)/route FORCE
+$(TOP_STAMPS)/final: $(TOP_STAMPS)/eco FORCE
 	$(call stamp,$< $(TOP_FINAL_INPUTS),)
 
 $(TOP_STAMPS)/%_report: $(TOP_STAMPS)/% FORCE
@@ -319,9 +332,10 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route | $(TOP_RESULTS)/5_1_grt.odb
 	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_route.odb $(SLICE_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final | $(TOP_RESULTS)/5_4_eco.odb $(SLICE_RESULTS)/6_final.gds
 	rm -f $(TOP_RESULTS)/6_*
-	$(TOP_ORFS) do-finish do-gds
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 TOP_STAGE_REPORT = $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/stage_report.tcl)
 define top_stage_report
@@ -345,6 +359,8 @@ top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/cts_slow_fast.rpt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_slow_fast.rpt
 top-route: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/route_slow_fast.rpt
 top-final: $(TOP_RESULTS)/6_final.gds
+
+include mk/eco.mk
 
 # constraints and taps before routing
 # the top is judged on its placed database when it has one, else on its
@@ -439,6 +455,10 @@ reset-xsim-test: $(NETSIM_MODELS)
 	  --work $(NETSIM)/reset_test --spoil 'u_ahb_slave.state[[]2]*' | tee $(NETSIM)/reset_test/result.txt
 	grep -q '^FAIL: ahb_hresp unknown' $(NETSIM)/reset_test/result.txt
 
+include mk/swoff_sim.mk
+
+include mk/mbist_sim.mk
+
 # power grid and IR
 # signoff/dds_top_bumps.toml holds the bumps' feed points on the top's
 # M9 straps, generated from the floorplan by flow/dds_top/bumps.tcl.
@@ -478,11 +498,30 @@ ir-maps:
 .PHONY: final-images
 
 final-images: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
-	@mkdir -p $(IMAGES)
+	@mkdir -p $(IMAGES) $(CHECKS)
+	TREE_DB=$(TOP_RESULTS)/6_final.odb TREE_TXT=$(CHECKS)/clock_tree.txt \
+	  openroad -no_init -exit -threads 1 scripts/clock_tree_dump.tcl
+	$(PYTHON) scripts/clock_tree_image.py $(CHECKS)/clock_tree.txt --out $(IMAGES)/dds_top_clock_tree.png
 	IMAGE_DB=$(SLICE_RESULTS)/6_final.odb IMAGE_PNG=$(IMAGES)/dds_slice_final.png \
 	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(IMAGES)/dds_top_final.png \
 	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
+
+# mean clock arrival at each balance point of the top's tree, on the
+# top's final layout with sign-off's parasitics, at SS and at FF
+.PHONY: clock-points
+
+clock-points: $(SRAM_LIBS)
+	@mkdir -p $(CHECKS)
+	@for corner in slow:SS fast:FF; do \
+	  view=$${corner%:*}; rc=$${corner#*:}; \
+	  libs="$$($(TOP_ORFS) print-$${view^^}_LIB_FILES | sed -n 's/^.*_LIB_FILES[: =]*//p')"; \
+	  POINT_LIBS="$$libs" POINT_DB=$(CHECK_TOP_RUN)/layout/final.odb POINT_SPEF=$(CHECK_TOP_RUN)/parasitics/$$rc.spef \
+	    FLOW_HOME=$(FLOW_HOME) POINT_INSERTION=$(SLICE_VIEWS)/dds_slice_insertion_$$view.txt \
+	    POINT_OUT=$(CHECKS)/clock_points_$$view.txt openroad -no_init -exit -threads 4 scripts/clock_tree_points.tcl \
+	    > $(CHECKS)/clock_points_$$view.log 2>&1 || { tail -20 $(CHECKS)/clock_points_$$view.log; exit 1; }; \
+	  echo "clock tree points at $$view"; cat $(CHECKS)/clock_points_$$view.txt; \
+	done
 
 # sign-off
 # both levels are built to GDS and judged by the sign-off command, the
@@ -490,13 +529,13 @@ final-images: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 # checks then run on the final layouts, every one of them even when an
 # earlier one fails, and the target fails unless each failing check
 # stands in signoff/pending under its own name.
-OWN_CHECKS = flat-timing sample-path slvt-share clock-check scan-sim reset-xsim ir-swoff
+OWN_CHECKS = flat-timing sample-path slvt-share clock-check scan-sim reset-xsim mbist-sim swoff-sim ir-swoff
 FINAL_NETSIM = NETSIM_SLICE_DB=$(SLICE_RESULTS)/6_final.odb NETSIM_TOP_DB=$(TOP_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
 signoff: signoff-slice signoff-top
-	$(MAKE) --no-print-directory own-checks ir-maps final-images
+	$(MAKE) --no-print-directory own-checks ir-maps final-images clock-points
 
 signoff-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_ABSTRACT)
 	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES)
@@ -562,3 +601,26 @@ slvt-share-test:
 
 clock-check-test: $(SRAM_LIBS)
 	$(CHECK_TEST) clock_tree_check
+
+include mk/handoff.mk
+
+# parasitic estimate against sign-off
+# the global-route estimate of the top, with the clock nets from sign-off's
+# extraction, against sign-off's 60 worst hold endpoints at FF. The
+# platform's estimate must fail it.
+ESTIMATE = $(BUILD)/estimate
+ESTIMATE_RUN = COMPARE_WORK=$(ESTIMATE) COMPARE_SIGNOFF=$(TOP_SIGNOFF) COMPARE_DB=$(TOP_RESULTS)/5_1_grt.odb \
+  SRAM_VIEWS=$(VIEWS) SLICE_VIEWS=$(VIEWS)/dds_slice openroad -no_init -no_splash -exit -threads 2 scripts/estimate_compare.tcl
+
+.PHONY: estimate-compare estimate-compare-test
+
+estimate-compare:
+	@mkdir -p $(ESTIMATE)
+	COMPARE_SIDE=signoff $(ESTIMATE_RUN) | tee $(ESTIMATE)/signoff_side.log
+	CLOCK_SPEF=$(TOP_SIGNOFF)/parasitics/FF.spef $(ESTIMATE_RUN) | tee $(ESTIMATE)/compare.log
+
+estimate-compare-test:
+	@mkdir -p $(ESTIMATE)
+	COMPARE_SIDE=signoff $(ESTIMATE_RUN) | tee $(ESTIMATE)/signoff_side.log
+	! COMPARE_RC=$(PLATFORM_DIR)/setRC.tcl $(ESTIMATE_RUN) | tee $(ESTIMATE)/compare_test.log
+	grep -q '^FAIL [0-9]* of [0-9]* endpoints differ from sign-off' $(ESTIMATE)/compare_test.log

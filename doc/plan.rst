@@ -271,18 +271,33 @@ its leaves, each with a buffer at its SRAM clock pins. After routing the
 slice's registers see the clock 165.5 ps after its pin at SS (101.3 ps at
 FF), with 18.3 ps of skew.
 
-At the top, ``core_clk`` enters at the notch corner. The tree builder
-gives the top's registers a tree of their own and the eight slice clock
-pins a macro tree. A hook after the tree then balances the two. It reads
-the slice's own insertion delay from its Liberty view (the mean of its
-minimum and maximum clock tree paths, 145.9 ps at SS), gives each slice
-clock pin a BUFx12 beside it, and adds BUFx4 delay buffers in front of
-each pin until the pin's arrival plus that insertion lies within half a
-buffer of the mean arrival at the top's registers. The slice's registers
-and the top's registers then see the same mean arrival, which is what the
-slice's port budgets assume. Registers that the builder hangs on an upper
-tree net more than 40 um from its driver get a buffer halfway along that
-wire, so that no clock pin sees the slow edge of a long wire.
+At the top, ``core_clk`` enters at the junction of the lower and the right
+channel, beside the notch. The tree is the project's own. A trunk of
+BUFx16f SLVT buffers runs from the pin along the middle of the channels:
+west along the lower channel to the west strip, and north along the right
+channel, then both ways along the upper channel. A trunk buffer costs
+about 35 ps at SS against about 10 ps for 60 um of wire, so its nodes stand
+up to 120 um apart, at the slices' pin columns and the channel crossings,
+and slice 3, the farthest at about 310 um, is three buffers from the pin.
+Every trunk wire stays in a channel, since a trunk wire that crossed a
+slice on M7 was routed round it. The wires are of minimum width, because
+the kit's width tables allow no width between the minimum and five times
+it on M4 to M7.
+
+Each slice clock pin hangs on the trunk wire that passes it. Each top
+register joins the trunk node nearest to it, which gives thirteen regions
+of 32 to 470 registers, each at most about 60 um across, and each region
+gets a tap buffer at its centre, below which the tree builder makes the
+region's own tree of BUFx12 leaves. The hook after the tree then reads the
+mean arrival of each region's registers and of each slice's registers (the
+slice pin plus the slice's own mean insertion, which the slice's build
+measures with the late derate, 156.8 ps at SS), and delays every region tap
+and slice pin with BUFx4 buffers until it meets the latest one. The chain
+buffers are then swapped among BUFx2 and BUFx4 in LVT, RVT and SLVT to
+bring each point within about 3 ps of that target on the placement
+estimate. The route moves the points by up to about 20 ps, and more at
+FF, where the long trunk wires keep their delay while the chain buffers
+speed up.
 
 .. list-table:: Clock tree and utilization targets, held by the project's own check
    :header-rows: 1

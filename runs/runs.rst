@@ -318,7 +318,6 @@ area of the level, without macros or slices.
      -
      -
      - netsim-2
-
    * - ci-4
      - cd20876
      - both
@@ -330,6 +329,84 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - top-tree-1
+     - b1ae772 (trial)
+     - top
+     - routed, sign-off timing, clocks and electrical only; trunk with slice 3 fed over slice 2
+     - +32.8
+     -
+     - -19.0 at FF
+     - 0
+     -
+     -
+     - top_clock_tree
+   * - top-tree-2
+     - b1ae772 (trial)
+     - top
+     - routed, sign-off timing, clocks and electrical only; the flow's tree; clock check passes at SS
+     - +63.8
+     - 0
+     - +4.2 at FF
+     - 0
+     -
+     -
+     - top_clock_tree
+   * - top-tree-3
+     - b1ae772 (trial)
+     - top
+     - routed from the floorplan with clamp nets kept and long wires buffered; sign-off timing, clocks, electrical, routing
+     - -8.4
+     - -16.7
+     - +7.3 at FF
+     - 0
+     -
+     -
+     - top_clock_tree
+   * - eco-2, eco-3, eco-4
+     - 172b153
+     - top
+     - ECO rounds on copies of the routed top of top-signoff-2; eco-3 is the stage
+     - +16.4 (eco-3)
+     -
+     - -4.0 at FF (eco-3)
+     -
+     - 0 router violations
+     -
+     - eco
+   * - estimate-1 to estimate-7
+     - 172b153
+     - top
+     - the flow's estimate against sign-off's extraction on the 60 worst hold endpoints at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - estimate
+   * - netsim-mbist
+     - 172b153
+     - both
+     - March C- through the TAP on all 48 SRAMs of the final netlists: fail mask 00 fault-free, d7 with six planted faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - netsim_mbist
+   * - slice-peak-1
+     - b1ae772
+     - slice
+     - sign-off power and IR over the workload's peak window: 28.47 mW, IR 0.49% (limit 0.5%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice_signoff
+
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
 timing is sign-off's, with extracted parasitics and propagated clocks.

@@ -74,3 +74,38 @@ cycles. The kit's DRC deck ran on 36 of the die's 121 windows.
 The fast-corner hold slack of 7.2 ps is less than the 10 ps margin that
 the flow repairs to, and the top's flat timing can read it a few ps
 worse. The flat run of the whole chip decides whether it holds.
+
+Power at the peak
+-----------------
+
+Sign-off first took power over the whole workload run, the host's loading
+of tone states included. ``[power]`` now takes the window that the bench
+prints, from the first checked sample of the workload case to its last,
+when every tone runs. Run slice-peak-1 (``signoff run --only power,ir`` on
+the layout of run slice-signoff-2) reads:
+
+.. code-block:: text
+
+   note: activity is counted from 5205 to 9446 ns of the run's 9446.1
+   figures: power_mw=28.467
+
+.. list-table:: power and IR (VDD and VSS), before and after
+   :header-rows: 1
+
+   * - run
+     - window
+     - power
+     - IR drop (limit 0.5%)
+   * - slice-signoff-2
+     - whole run
+     - 23.08 mW
+     - 0.28% (1.96 mV)
+   * - slice-peak-1
+     - peak
+     - 28.47 mW
+     - 0.49% (3.45 mV)
+
+The drop at the peak stands within 0.01 points of the slice's share. The
+top takes each slice's power from the slice's own sign-off run, so its
+figures at the peak come only from a sign-off run of both levels with the
+window in place.

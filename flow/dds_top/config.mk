@@ -81,7 +81,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
   -distance_between_buffers 80 -buf_list BUFx12_ASAP7_75t_L
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
 # repair

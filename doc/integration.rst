@@ -1,0 +1,644 @@
+Kootenay-DDS integration manual
+===============================
+
+``dds_top`` is delivered as a hard macro in ASAP7. It is an L-shaped block
+of 373.626 x 357.48 um around a notch for the DAC link PHY, holds the eight
+channel slices and the top logic, and runs its core at 888.89 ps (1.125
+GHz) at the SS corner. The ports, registers and cycle timing are given in
+the Kootenay-DDS interface specification, and the floorplan, clocks and
+power grid in the Kootenay-DDS implementation plan.
+
+Coordinates are in um from the lower-left corner of the block's bounding
+box, times are in ps unless another unit is named, and figures marked with
+a run were read from that run's reports. Run top-signoff-2 is the last
+sign-off run of the top, and slice-signoff-2 that of the slice.
+
+Outline
+-------
+
+The die is the bounding box less the notch in its lower-right corner. The
+abstract gives the bounding box as its size and leaves the notch free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - bounding box
+     - 0 0 to 373.626 357.48 (133,563.8 um2)
+   * - notch for the link PHY
+     - 257.094 0 to 373.626 116.37 (116.532 x 116.37 um)
+   * - die polygon
+     - (0, 0), (0, 357.48), (373.626, 357.48), (373.626, 116.37), (257.094, 116.37), (257.094, 0)
+   * - core
+     - the die inset by 1.08 um on every edge
+   * - routing layers of the block
+     - M2 to M7 for signals, M8 and M9 for power only
+
+The abstract (``dds_top.lef``) is of class BLOCK with SIZE 373.626 BY
+357.48. Its obstructions cover every layer from the wells to Pad over the L
+up to y 356.423, and none lies in the notch. OpenROAD's write_abstract_lef
+also obstructs the notch, because the die polygon carries its own
+obstructions there, so the hand-off cuts every obstruction back to the die
+polygon. The chip's placer must therefore allow the PHY to overlap the
+block's bounding box in the notch.
+
+The slices are 108.54 um square. Slices 0, 1 and 5 are mirrored about the x
+axis so that their pins face north, and the others face south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - lower-left corner
+     - orientation
+     - supply
+   * - 0, 1
+     - (20.016, 4.05), (140.544, 4.05)
+     - MX
+     - ``VDD``
+   * - 2, 3
+     - (20.016, 124.47), (20.016, 244.89)
+     - R0
+     - ``VDD``
+   * - 4, 6
+     - (140.544, 124.47), (140.544, 244.89)
+     - R0
+     - ``VDD_SW``
+   * - 5
+     - (261.072, 124.47)
+     - MX
+     - ``VDD_SW``
+   * - 7
+     - (261.072, 244.89)
+     - R0
+     - ``VDD_SW``
+
+Pins
+----
+
+Every signal pin is 0.4 um deep from its edge and as wide as its layer's
+wire. Within a group the pins are placed in the order listed, alternating
+between the two layers named. A chain's ``scan_in`` comes just before its
+``scan_out``, and the links start at the notch corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge and layers
+     - span
+   * - core clock
+     - ``core_clk``
+     - notch's north edge (y 116.37), M7
+     - x 257.616
+   * - sample link 0
+     - ``link0_ready``, ``link0_valid``, ``link0_last``, ``link0_data[0]`` to ``[63]``
+     - notch's west edge (x 257.094), M4 and M6
+     - y 115.884 down to 90.540, 0.384 pitch
+   * - sample link 1
+     - ``link1_ready``, ``link1_valid``, ``link1_last``, ``link1_data[0]`` to ``[63]``
+     - notch's north edge (y 116.37), M5 and M7
+     - x 258.348 to 283.692, 0.384 pitch
+   * - reset, move, TAP, scan controls, chains 0 to 3 and 16 to 18
+     - ``core_rst_n``, ``move_trigger``, ``move_busy``, ``test_clk``, ``test_trst_n``, ``test_tms``, ``test_tdi``, ``test_tdo``, ``scan_en``, ``scan_mode``, then the chains
+     - west edge (x 0), M4 and M6
+     - y 51.708 to 64.912, 0.576 pitch, beside slice 0
+   * - host port, chains 4, 5 and 8 to 11
+     - ``fabric_clk``, ``fabric_rst_n``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``, ``ahb_hready``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, then the chains
+     - west edge, M4 and M6
+     - y 142.428 to 215.004, 0.576 pitch, beside slice 2
+   * - chains 6, 7 and 12 to 15
+     - the chains
+     - west edge, M4 and M6
+     - y 295.980 to 302.352, 0.576 pitch, beside slice 3
+   * - supplies
+     - ``VDD``, ``VDD_SW``, ``VSS``
+     - M9 straps
+     - see Power
+
+The link PHY is placed in the notch with its link 0 pins on its west edge
+and its link 1 pins on its north edge, opposite the block's. Both links lie
+within 30 um of the notch corner, where ``core_clk`` enters next to the
+PHY's sample clock. Between the notch and slices 1 and 5 the block keeps
+strips of 8.0 and 8.1 um that carry only link wires.
+
+Power
+-----
+
+The block has two domains and no power switch. The board switches
+``VDD_SW``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - supplies
+     - contents
+   * - ``PD_AON``
+     - ``VDD``, ``VSS``
+     - slices 0 to 3 and every cell of the top
+   * - ``PD_SW``
+     - ``VDD_SW``, ``VSS``
+     - slices 4 to 7
+
+Both domains run at the same voltage and have no level shifters. Every
+output of slices 4 to 7 is clamped to 0 at the top by a kit AND gate
+(``AND2x2_ASAP7_75t_R``) whose enable is ``clamp_open``, the inverse of
+``POWER.CLAMP`` ORed with ``scan_mode``. The four ``sample_valid`` outputs
+of the switched slices are not read and have no clamp. The UPF
+(``dds_top.upf``) states this intent.
+
+The supply pins of the abstract are the block's M9 straps. The chip's bumps
+lie over them on a 50 um pitch in an array of 8 by 7 sites centred on the
+block, with 16 um pads. The six sites over the notch are left out. Columns
+are at x 11.813 + 50 c and rows at y 28.74 + 50 r.
+
+.. list-table:: bump sites by row, north at the top
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y
+     - x 11.8
+     - 61.8
+     - 111.8
+     - 161.8
+     - 211.8
+     - 261.8
+     - 311.8
+     - 361.8
+   * - 328.7
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VSS
+   * - 278.7
+     - VSS
+     - VDD
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+   * - 228.7
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VSS
+   * - 178.7
+     - VSS
+     - VDD
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+     - VSS
+     - VDD_SW
+   * - 128.7
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 78.7
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     -
+     -
+     -
+   * - 28.7
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     -
+     -
+     -
+
+The currents follow from the sign-off power at the workload's peak, at the
+typical corner's 0.7 V, with every bump fed as an ideal source. The drop
+must stay within 1.9% in the block's grid, as the implementation plan's
+section Power derives it. Inside a slice the drop is 0.28% (1.96 mV)
+against its share of 0.5%, measured in run slice-signoff-2.
+
+.. list-table:: supplies at the workload, measured in run top-signoff-2
+   :header-rows: 1
+
+   * - net
+     - bumps
+     - power
+     - current
+     - mean a bump
+     - worst static drop
+   * - ``VDD``
+     - 15
+     - 99.4 mW
+     - 142 mA
+     - 9.5 mA
+     - 5.94 mV (0.85%) at slice 3
+   * - ``VDD_SW``
+     - 10
+     - 92.3 mW
+     - 132 mA
+     - 13.2 mA
+     - 9.30 mV (1.33%) at slice 4
+   * - ``VSS``
+     - 25
+     - 191.7 mW
+     - 274 mA
+     - 11.0 mA
+     - 6.46 mV (0.92%) at slice 1
+
+With ``VDD_SW`` off, slices 0 to 3 at 23.08 mW each and the top's cells at
+7.05 mW, ``VDD`` drops 5.94 mV (0.85%), measured in run ir-swoff-1. The
+hand-off holds maps of all four cases.
+
+Clocks
+------
+
+The three clocks are asynchronous, and each port drives one tree inside the
+block. Insertion delay is the same in every mode. The mean arrival is taken
+over the top's registers, midway between early and late, with a
+``BUFx4_ASAP7_75t_R`` driving the port. The Liberty views give the clock
+tree paths from an ideal edge at the port with no derate, over every
+register of the block, the slices' included.
+
+.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run top-signoff-2
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean arrival at the top's registers
+     - earliest in the view
+     - latest in the view
+   * - ``core_clk``
+     - SS
+     - 412.9
+     - 337.2
+     - 505.4
+   * -
+     - TT
+     - 324.1
+     - 258.3
+     - 414.9
+   * -
+     - FF
+     - 274.6
+     - 213.6
+     - 363.1
+   * - ``fabric_clk``
+     - SS
+     - 84.0
+     - 64.8
+     - 77.0
+   * -
+     - TT
+     - 61.7
+     - 48.4
+     - 58.5
+   * -
+     - FF
+     - 49.5
+     - 39.2
+     - 48.2
+   * - ``test_clk``
+     - SS
+     - 104.4
+     - 67.7
+     - 78.9
+   * -
+     - TT
+     - 76.3
+     - 54.7
+     - 63.4
+   * -
+     - FF
+     - 61.5
+     - 46.8
+     - 54.3
+
+``test_clk`` also reaches the register that drives ``test_tdo`` on its
+falling edge, 101.0 to 105.9 ps after the port at SS.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that lies outside the block,
+counted from the mean clock arrival at the block's registers of that clock.
+The resolved SDCs name the register nearest that mean as the reference pin
+of each delay. The minimum delay of every port is 0, every input is driven
+by a ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
+
+.. list-table:: budget outside the block
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func``, ``func_swoff``, ``mbist``
+     - ``scan_shift`` (10 ns)
+   * - ``ahb_*``, ``fabric_rst_n``
+     - ``fabric_clk``
+     - 45% of 4 ns (1,800)
+     - 45% (4,500)
+   * - ``move_trigger``, ``move_busy``
+     - ``core_clk``
+     - 50% of 888.89 (444.4)
+     - 50% (5,000)
+   * - ``link*``
+     - ``core_clk``
+     - 35% (311.1)
+     - 35% (3,500)
+   * - ``test_tms``, ``test_tdi``
+     - ``test_clk``
+     - 40% of 20 ns (8,000)
+     - 40% (4,000)
+   * - ``test_tdo``
+     - ``test_clk``, launched on the falling edge
+     - 25% (5,000)
+     - 25% (2,500)
+   * - ``scan_en``, ``scan_mode``, ``scan_in[17:0]``, ``scan_out[17:0]``
+     - ``core_clk``
+     - 10% (88.9)
+     - 40% (4,000)
+   * - ``scan_in[18]``, ``scan_out[18]``
+     - ``fabric_clk``
+     - 10% (400)
+     - 40% (4,000)
+
+Outside ``scan_shift`` a chain's ports carry only its last flop, which
+nothing reads, so they keep a tenth of the period. ``core_rst_n`` and
+``test_trst_n`` are asynchronous and bounded by one period of their clock
+(888.89 ps and 20 ns) without a hold check. ``fabric_rst_n`` carries the
+AHB input budget, and its path into the core half of the host bridge is
+bounded by one fabric period.
+
+Switched supply
+---------------
+
+``POWER`` resets to 0x3, so slices 4 to 7 come out of a core reset clamped
+and held in reset even with ``VDD_SW`` on. The interface specification's
+section Top registers gives the order of the ``POWER`` bits, and the steps
+below follow it.
+
+.. list-table:: switching ``VDD_SW`` off
+   :header-rows: 1
+
+   * - step
+     - action
+     - effect
+   * - 1
+     - write ``POWER`` = 0x3 and wait for its ``OKAY``
+     - the outputs of slices 4 to 7 are 0 at the top, and the slices are held in reset
+   * - 2
+     - switch ``VDD_SW`` off
+     - channels 4 to 7 carry 0 on link 1, which keeps its timing, and accesses to slices 4 to 7 answer ``ERROR``
+
+.. list-table:: switching ``VDD_SW`` on
+   :header-rows: 1
+
+   * - step
+     - action
+     - effect
+   * - 1
+     - switch ``VDD_SW`` on and wait until it is in its ON state
+     - slices 4 to 7 are powered, still clamped and in reset
+   * - 2
+     - write ``POWER`` = 0x1
+     - ``GROUP_RESET`` is released and the slices are idle until the next ``frame_start``
+   * - 3
+     - write ``POWER`` = 0x0
+     - the clamps open
+   * - 4
+     - load the tone states and tables of slices 4 to 7, then set ``LANE_ENABLE``
+     - the lanes run from the frame that the interface specification's section Slice window names
+
+Because ``scan_mode`` opens the clamps, scan runs with ``VDD_SW`` on.
+Memory BIST starts only the slices that are accessible, so the SRAMs of
+slices 4 to 7 are tested only with ``VDD_SW`` on and ``POWER`` at 0. Some
+outputs of slices 5 to 7 pass buffers on ``VDD`` ahead of their clamps,
+which the section Limits lists.
+
+Resets
+------
+
+The minimum low times are those of the interface specification's section
+Resets: 40 ns for ``core_rst_n``, 4 fabric cycles for ``fabric_rst_n`` and
+20 ns for ``test_trst_n``. ``core_rst_n`` is asserted asynchronously and
+released through a two-stage synchronizer on ``core_clk``, which must run
+during the reset. ``fabric_rst_n`` must be released synchronously to
+``fabric_clk``. ``test_trst_n`` clears the TAP at once and may be released
+with ``test_clk`` stopped.
+
+Scan
+----
+
+Shift runs with ``scan_mode`` and ``scan_en`` high, at 10 ns on
+``core_clk`` and ``fabric_clk``, as the ``scan_shift`` mode constrains it.
+Each chain has its own ports, and no chain crosses a clock or power domain.
+The TAP is not scanned. Lengths and inversion were measured in run
+netsim-2, which shifted a pattern through all 19 chains of the final
+netlists with ``POWER`` at 0x3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - owner
+     - shift clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+   * - 2s and 2s+1 (0 to 15)
+     - slice s
+     - ``core_clk``
+     - 1,604 each
+     - same
+   * - 16
+     - top, core domain
+     - ``core_clk``
+     - 1,303
+     - inverted
+   * - 17
+     - top, core domain
+     - ``core_clk``
+     - 1,304
+     - same
+   * - 18
+     - top, fabric domain
+     - ``fabric_clk``
+     - 177
+     - inverted
+
+Chains 8 to 15 are those of slices 4 to 7 on ``VDD_SW``.
+
+Memory BIST
+-----------
+
+Memory BIST runs March C- on all 48 SRAMs at the core clock and is driven
+through the TAP, whose instructions and ``MBIST`` register are given in the
+interface specification's section Test access port and memory BIST.
+``core_clk`` must run throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - TAP action
+     - result
+   * - 1
+     - reset the TAP
+     - the instruction register holds ``IDCODE``
+   * - 2
+     - shift 0x8 into the 4-bit instruction register
+     - ``MBIST`` selects the 10-bit register
+   * - 3
+     - shift the register with ``request`` (bit 0) at 1 and pass Update-DR
+     - the BIST select rises, every accessible slice starts, and slice accesses answer ``ERROR``
+   * - 4
+     - capture and shift the register, with ``request`` still 1, until ``done`` (bit 1) is 1
+     - a run takes fewer than 3,000 core cycles (2.7 us), and ``fail[7:0]`` (bits 9 to 2) names each slice that found a fault
+   * - 5
+     - shift ``request`` at 0 and pass Update-DR
+     - the select falls, and the tone states and tables must be loaded again
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views under ``build/handoff`` from the sign-off
+runs' own exports of both levels and the flow's GDS, and then reads each
+view back. ``build/handoff/manifest.tsv`` lists every view with its size,
+SHA-256, sources, the sign-off verdict of its level and the commit. A view
+whose source a sign-off run judged must still be the file that the run
+judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files under ``dds_top/``
+     - made from
+   * - layout
+     - ``dds_top.gds``
+     - the flow's GDS, with the slices' GDS merged
+   * - abstract
+     - ``dds_top.lef``
+     - the signed-off database, obstructions cut back to the die polygon
+   * - timing
+     - ``dds_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the signed-off database and the extraction of the corner, one session a corner
+   * - netlists
+     - ``dds_top.v``, ``dds_top.pg.v`` with supply pins
+     - sign-off's export
+   * - parasitics
+     - ``dds_top_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - sign-off's extraction
+   * - constraints
+     - ``dds_top_MODE_CORNER.sdc`` for each mode and corner
+     - the project's SDC with its mode, resolved by OpenSTA's write_sdc
+   * - power intent
+     - ``dds_top.upf``
+     - the project's UPF
+   * - bumps
+     - ``dds_top_bumps.tsv``
+     - the bump sites of the grid
+   * - IR maps
+     - ``ir/VDD.png``, ``ir/VDD_SW.png``, ``ir/VSS.png``, ``ir_swoff/VDD.png``
+     - sign-off's drop at the workload, and the ``VDD_SW``-off analysis
+
+``dds_slice/`` holds the slice's layout, abstract, timing views, netlists,
+parasitics, SDCs and maps of ``VDD`` and ``VSS``. Its abstract and Liberty
+views are those that the top was signed off with. The Liberty views of the
+top are timed in the flow's own mode, which leaves scan and BIST free, so
+that they hold the arcs of every mode. They are written from the SDC
+without its driving cell, which write_timing_model would add into every
+arc, and without its derates, which the chip applies to the block itself.
+The SDCs are in ps and fF with no units command, as the kit's Liberty is.
+Their port delays refer to register clock pins inside the block, so they
+time the block with its netlist, and at the chip the budgets above apply.
+
+.. list-table:: read-back checks, each of which fails the target
+   :header-rows: 1
+
+   * - check
+     - reads
+     - passes when
+   * - manifest
+     - every view and its sources
+     - each judged source has the SHA-256 that its run recorded
+   * - abstract
+     - the LEF into OpenROAD beside the signed-off database
+     - the size equals the die's bounding box, the pins equal the ports in direction and use, and no shape lies outside the die polygon
+   * - layout
+     - the GDS into KLayout
+     - the only top cell is the level's, its outline equals the abstract, and the slice cell is drawn at its abstract's size and placed as often as the netlist has it
+   * - timing views
+     - each Liberty view into OpenSTA under a wrapper of the netlist's ports
+     - every port has its pin, only the supplies are extra, and paths are timed through the view
+   * - corners
+     - the three Liberty views of a level
+     - the supply rises and every clock's latest insertion falls from slow to fast
+   * - timing
+     - Liberty, netlist, parasitics and SDC of each mode and corner into OpenSTA
+     - link and annotation are clean but for drivers without a load, and the worst setup and hold slacks equal those of the sign-off run within 0.05 ps
+   * - power intent
+     - the UPF with both netlists and the slice's abstract, by the project's own reader
+     - every supply pin lies on its domain's supplies, and every switched output reaches only a clamp cell, whose enable comes from ``clamp_open``
+
+OpenROAD's read_upf (26Q2) stops at ``upf_version`` as an unknown command
+and implements neither supply nets, supply sets nor power states, so the
+UPF is read by the project's own reader. ``make handoff-test`` runs each
+check once on a spoiled input (a truncated abstract, a GDS with one slice
+removed, Liberty with a renamed cell, a fast view that is the slow one, a
+changed clock period, parasitics without one net, a missing input, a UPF
+with slice 3 in the switched domain or an unknown command, and a judged
+source with another checksum) and requires each to fail for that reason.
+
+Limits
+------
+
+The first ``make handoff``, on the exports of runs top-signoff-2 and
+slice-signoff-2, wrote every view and passed every read-back but two.
+
+.. list-table:: what the hand-off does not yet give
+   :header-rows: 1
+
+   * - item
+     - state
+   * - top layout
+     - the flow's GDS was built again after run top-signoff-2 and differs in its bytes from the one that run judged, and its content was not compared, so the manifest check fails
+   * - clamps
+     - 109 of the 280 clamped outputs, all of slices 5 to 7, reach their clamp through one to three buffers on ``VDD`` (hold and placement buffers), whose inputs float with ``VDD_SW`` off, so the power intent check fails
+   * - SRAMs
+     - the kit's SRAM views are typical only, so SRAM timing (10% derate) and SRAM power are estimates, and its SRAM cells have no layout, so the GDS holds them empty
+   * - top sign-off
+     - verdict FAIL in run top-signoff-2 on hold at FF (-11.9 ps on 54 shift endpoints), port registers 65.6 ps from the mean arrival (limit 44.4) and slew of 430 ps on 6 pins (limit 320), all in the pending list
+   * - flat timing
+     - hold -21.2 ps at FF from slices 3, 5, 6 and 7 to the channel register, and setup -8.1 ps at SS from ``link0_ready``, in run flat-1
+   * - clock tree
+     - insertion 516.2 ps at SS against 355.6, skew 154.9 ps against 88.9, and slice 0's registers 61.0 ps from the top's port registers against 20, in run flat-1
+   * - Liberty views
+     - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins
+   * - parasitics
+     - the three extraction corners are the same file, since sign-off extracts ASAP7 with one set of rules
+   * - scan capture
+     - only shift is a timed mode
+   * - ECO
+     - the ECO stage on the routed top did not work and is not part of the flow
+   * - mutants
+     - six mutants of the top survive because no port shows them under the specification

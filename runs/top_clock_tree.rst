@@ -1,0 +1,163 @@
+Top clock tree
+==============
+
+The first full pass balanced a stock tree afterwards. The tree builder
+gave the top's registers one tree from the core_clk pin and the slice pins
+a macro tree, and the hook then padded the slice pins to the mean of the
+top's registers. The clock check of run flat-1 read the result at SS:
+
+.. code-block:: text
+
+   top registers                  2607 pins  min   361.3  mean   412.9  max   516.2 ps
+   insertion delay of core_clk (latest clock pin)                                              516.2    355.6 ps
+   skew of core_clk (latest less earliest clock pin)                                           154.9     88.9 ps
+   mean arrival of u_slice2 registers less that of the top registers on its edge, absolute      94.2     20.0 ps
+
+The stock tree spread the registers over 155 ps along the L, and every
+hold path between a slice and the formatter paid for it: 1,450 hold
+buffers at the tree and at global route, and -11.9 ps of hold at FF in
+sign-off.
+
+Cause and fix
+-------------
+
+The tree now follows the floorplan (flow/dds_top/cts.tcl). A trunk runs
+from the pin along the middle of the channels, the registers are grouped
+by the trunk node nearest to them, each group gets a tap and a tree of
+its own, and post_cts.tcl delays every tap and slice pin to the latest
+point. Three trunks were tried, each measured on its trial build.
+
+- tree-1, BUFx12 LVT nodes every 60 um, and a tap buffer at each slice
+  pin. A trunk buffer costs 38 to 41 ps at SS and 60 um of wire only 8 to
+  10 ps, so the seven buffers to slice 3 put its pin at 305 ps on the
+  placement estimate and the balanced points at 455 ps. Rejected at the
+  tree.
+- tree-2 (run top-tree-1), BUFx16f SLVT nodes up to 120 um apart and no
+  slice taps, with slice 3 fed from the lower channel by a wire over
+  slice 2. Global route took that wire round slice 2 on M4 and M5 rather
+  than over it on M7, and slice 3's pin arrived at 279 ps against the
+  estimate's 201 ps. Sign-off (timing only) read setup +32.8 ps and hold
+  -19.0 ps at FF on two scan inputs of slice 3, and three clock pins at
+  60.5 ps of slew at TT behind the buffers that the old far-sink rule put
+  halfway along long leaf wires.
+- tree-3 (run top-tree-2), the same trunk with every wire in a channel,
+  slice 3 on the upper channel, region-only nodes so that no region spans
+  more than about 60 um, and no far-sink buffers. This is the tree of the
+  flow.
+
+Run top-tree-3 rebuilt the top from the floorplan with the same tree, the
+switched slices' output nets kept from repair, and long wires buffered
+again at 80 um after the tree. Slew then passed, hold at FF read +7.3 ps
+and port-register skew 29.8 ps, but setup at SS missed by 8.4 ps on
+``u_control_bus.slice_frame_start`` to ``u_slice7/frame_start``, a strobe
+that one register in the lower channel sends to all eight slices over
+about 300 um. The flow's repair had read +7.4 ps there on its estimate,
+so the top's flow now repairs setup to a 20 ps margin.
+
+Results
+-------
+
+Sign-off on run top-tree-2 (timing, clocks and electrical only, with
+``-D top_work``) and the clock check on its views with the slice of run
+slice-signoff-2:
+
+.. list-table:: before and after (ps)
+   :header-rows: 1
+
+   * - figure
+     - top-signoff-2, flat-1
+     - top-tree-2
+   * - setup WNS at SS, func
+     - +16.5
+     - +63.8
+   * - hold WNS at FF, every mode
+     - -11.9
+     - +4.2
+   * - port-register skew (sign-off, limit 44.4)
+     - 65.6
+     - 24.8
+   * - clock-pin slew at TT (limit 60)
+     - pass
+     - 27.1
+   * - hold buffers, tree and global route
+     - 1,450
+     - 154 (top-tree-3: 138)
+   * - top insertion at SS (limit 355.6)
+     - 516.2
+     - 332.4
+   * - top skew at SS (limit 88.9)
+     - 154.9
+     - 23.4
+   * - flat insertion at SS / FF
+     - 516.2 / 365.0
+     - 352.4 / 248.6
+   * - flat skew at SS / FF
+     - 154.9 / 140.9
+     - 53.8 / 60.3
+   * - worst slice mean against the top's port registers, SS / FF (limit 20)
+     - 61.0 / 43.2
+     - 9.9 / 39.6
+   * - worst slice mean against the top registers on its edge, SS / FF
+     - 94.2 / 75.3
+     - 10.5 / 21.1
+
+Mean arrival of each balance point on the extraction of run top-tree-2
+(``scripts/clock_tree_points.tcl``), at SS and FF:
+
+.. list-table:: balance points (ps)
+   :header-rows: 1
+
+   * - point
+     - registers
+     - SS
+     - FF
+   * - region root, right, lower1 (formatter, lower channel east)
+     - 284, 362, 390
+     - 344.0, 340.7, 337.8
+     - 208.1, 207.6, 210.0
+   * - region lower2, lower3, lower4, left
+     - 466, 177, 279, 37
+     - 340.3, 338.3, 351.9, 338.0
+     - 215.4, 220.5, 232.9, 216.0
+   * - region west
+     - 210
+     - 347.1
+     - 231.2
+   * - region upper0 to upper4
+     - 89, 129, 82, 70, 32
+     - 333.8 to 342.1
+     - 211.8 to 237.1
+   * - slices 0, 1, 2, 4 (pin at SS)
+     - 
+     - 344.3, 342.4, 344.4, 345.7 (185.6 to 188.9)
+     - 227.6, 219.7, 227.6, 220.9
+   * - slices 5, 6, 7
+     - 
+     - 339.4, 341.6, 338.9
+     - 224.7, 234.6, 224.4
+   * - slice 3
+     - 
+     - 336.6 (pin 179.8)
+     - 244.4
+
+The clock tree picture (doc/images/dds_top_clock_tree.png) is drawn from
+run top-tree-2: trunk in red, delay chains in orange, region trees in
+blue.
+
+What still fails
+----------------
+
+At FF, slice 3's registers arrive 39.6 ps after the top's port registers
+and slice 6's 22.5 ps after. The balance is made at SS, where the chains
+of BUFx4 buffers that delay the formatter's regions match the trunk's
+long wires. At FF the buffers speed up to 0.55 to 0.63 of their SS delay
+while a wire keeps its delay, so the points behind the most wire, slice 3
+behind two 120 um trunk wires and a 61 um stub, arrive last. A trial
+script that swapped the chain buffers' Vt on this run's extraction, to
+bring every point closest to the mean at both corners at once, narrowed
+the FF range only from 207.6 to 244.4 ps to 210.0 to 244.4 ps, because
+every cell flavour scales alike between the corners (0.52 to 0.63 from SS
+to FF), and it was not kept in the flow. Shortening the trunk's segments would make slice 3's path more
+like the chains, but each added buffer also adds about 15 ps of insertion
+at SS, where the flat insertion of 352.4 ps already lies within 3.2 ps of
+its limit.
