@@ -135,8 +135,10 @@ Channel ``s`` is slice ``s``. Slices 0 to 3 are on ``VDD`` and slices 4 to 7
 on ``VDD_SW``. Scan chains ``2s`` and ``2s+1`` belong to slice ``s``
 (bits 0 to 15). Bits 16 and 17 are the top's core-domain chains and bit 18
 the fabric-domain chain. In functional use ``scan_en``, ``scan_mode`` and
-``scan_in`` are held at 0, and ``scan_out`` shows the last flop of each
-chain, which has no defined value.
+``scan_in`` are held at 0. The slices' chain outputs ``scan_out[15:0]`` are
+then held low, since the last flop of a slice chain has no reset and is
+unknown after ``VDD_SW`` returns, and ``scan_out[18:16]`` show the last
+flop of each of the top's chains, which has no defined value.
 
 Ports of dds_slice
 ------------------

@@ -479,10 +479,20 @@ all 48 SRAMs at speed, started and read through the TAP.
 RTL freeze
 ----------
 
-The RTL is frozen at commit de7d4e7, the last change to ``rtl/``. The
-first full pass through both levels to GDS and sign-off called for no RTL
-change. After the freeze an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit de7d4e7. The first full pass through both
+levels to GDS and sign-off called for no RTL change. After the freeze an
+RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``scan_out[15:0]`` gated with ``scan_mode`` in ``dds_top``
+     - the final-netlist simulation with ``VDD_SW`` off (run netsim-swoff)
+       saw ``scan_out[15:8]`` unknown once the clamps opened after
+       power-up, and ``scan_out[4]`` unknown throughout, because the last
+       flop of a slice chain has no reset
 
 Budgets
 -------

@@ -395,6 +395,17 @@ area of the level, without macros or slices.
      -
      -
      - netsim_mbist
+   * - netsim-swoff
+     - 12a65bf
+     - both
+     - whole chip on the final netlists of d83f0fb with VDD_SW off and on, unknown and random power-up: channels 0 to 3 bit-exact over 340 periods, no unknown in always-on state, scan_out[15:8] unknown after power-up in the unknown run (fail)
+     -
+     -
+     -
+     -
+     -
+     -
+     - netsim_swoff
    * - slice-peak-1
      - b1ae772
      - slice

@@ -537,8 +537,10 @@ module dds_top (
   end
 
   // scan
+  // the last flop of a slice chain has no reset and comes back unknown
+  // with VDD_SW, so the chain outputs are held low outside scan
   for (genvar s = 0; s < 8; s++) begin : g_scan
-    assign scan_out[2*s+1:2*s] = slice_scan_out[s];
+    assign scan_out[2*s+1:2*s] = slice_scan_out[s] & {2{scan_mode}};
   end
 
   assign scan_out[18:16] = 3'd0;
