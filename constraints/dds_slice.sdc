@@ -21,7 +21,7 @@ set_clock_uncertainty -setup [expr {ceil(0.03 * $core_period * 10.0) / 10.0}] [g
 set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 
 # on-chip variation
-# the abstract leaves derates out, because the top derates the block's arcs itself.
+# the abstract sets its derates itself, since write_timing_model drops them.
 if {!$abstract_view} {
   set_timing_derate -early 0.95 -cell_delay
   set_timing_derate -late 1.05 -cell_delay

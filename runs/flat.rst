@@ -40,9 +40,9 @@ hierarchy::
 
 The first is the sample path from slices 3, 5, 6 and 7 to the channel
 register, which the top's own sign-off, on the slice's timing view written
-from the routed slice without a driving cell, reads with positive hold.
-The difference between the view and the flat run on these paths has not
-been traced yet. The second is a budget effect: flat, the mean clock arrival that
+from the routed slice without a driving cell, reads at -7.5 ps. The
+difference is traced in the record Slice views against flat timing. The
+second is a budget effect: flat, the mean clock arrival that
 the port budgets count from is taken over every register of the chip, the
 slices' included, not over the top's alone as at the top's own sign-off.
 Neither is fixed yet. The next step is a hold margin on the slice's sample

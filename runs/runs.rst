@@ -406,6 +406,17 @@ area of the level, without macros or slices.
      -
      -
      - netsim_swoff
+   * - slice-views-1
+     - 94a0101
+     - chip
+     - slice views that bound flat timing (build/flat_views/views5) against the flat run of flat-1's layouts: the view-against-flat comparison passes in every mode and corner (worst +3.0 ps, limit 5); flat hold -21.2 ps at FF and setup -8.1 ps at SS remain on those layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice_views
    * - slice-peak-1
      - b1ae772
      - slice

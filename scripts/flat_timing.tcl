@@ -1,9 +1,27 @@
 set check_work [expr {[info exists ::env(CHECK_WORK)] ? $::env(CHECK_WORK) : "build/checks/flat"}]
 set sta_recovery_removal_checks_enabled 1
 source [file join [file dirname [info script]] flat_timing_load.tcl]
-if {$flat_level ne "flat"} {
-  flat_stop "flat timing reads the chip flat, not TIMING_LEVEL $flat_level"
+if {$flat_level ni {flat top}} {
+  flat_stop "flat timing reads the chip flat or the top on the slice views, not TIMING_LEVEL $flat_level"
 }
+
+# port budget reference
+set reference [lsearch -inline -glob [array names ::clock_arrival::chosen] core_clk,*]
+if {$reference eq ""} {
+  flat_stop "the constraints chose no reference register for the core_clk port budgets"
+}
+puts [format "core_clk port budgets count from %s, mean clock arrival %.1f ps" \
+  [lindex [split $reference ,] 1] [mean_clock_arrival core_clk]]
+
+if {$flat_level eq "top"} {
+  source [file join [file dirname [info script]] flat_timing_boundary.tcl]
+  if {[llength $flat_failures]} {
+    exit 1
+  }
+  puts "flat timing $flat_mode $flat_corner on the views: pass"
+  exit 0
+}
+
 set report $check_work/${flat_mode}_${flat_corner}.rpt
 
 # registers without a clock
@@ -75,6 +93,8 @@ report_checks -path_delay max -format end -group_path_count 20 >> $report
 report_checks -path_delay min -format end -group_path_count 20 >> $report
 report_checks -path_delay max -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 >> $report
 report_checks -path_delay min -format full_clock_expanded -fields {capacitance slew fanout} -digits 1 >> $report
+
+source [file join [file dirname [info script]] flat_timing_boundary.tcl]
 
 puts [join $summary \t]
 foreach row $within {

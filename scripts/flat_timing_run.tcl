@@ -3,7 +3,13 @@ set check [lindex $argv 0]
 set corners {slow fast}
 switch $check {
   flat_timing {
-    set sessions [concat {*}[lmap mode {func func_swoff mbist scan_shift} { lmap corner $corners { list flat $mode $corner } }]]
+    # each mode and corner flat, and at the top on the slice views
+    set sessions {}
+    foreach mode {func func_swoff mbist scan_shift} {
+      foreach corner $corners {
+        lappend sessions [list flat $mode $corner] [list top $mode $corner]
+      }
+    }
     set work_default build/checks/flat
     set pass_line "flat timing * pass"
   }
@@ -42,16 +48,21 @@ proc start {level mode corner} {
   set command "TIMING_LEVEL=$level TIMING_MODE=$mode TIMING_CORNER=$corner\
     timeout $::timeout $tool -no_init -exit -threads 2 $::script > $log 2>&1; echo \$? > $status"
   exec sh -c $command &
-  return [list $name $log $status]
+  return [list $name $log $status $level]
 }
 
+# a flat session holds the whole chip, so only one runs at a time
 set pending $sessions
 set running {}
 set finished {}
 while {[llength $pending] || [llength $running]} {
-  while {[llength $running] < $parallel && [llength $pending]} {
-    lappend running [start {*}[lindex $pending 0]]
-    set pending [lrange $pending 1 end]
+  foreach session $pending {
+    set flat_running [llength [lsearch -all -exact -index 3 $running flat]]
+    if {[llength $running] >= $parallel || ([lindex $session 0] eq "flat" && $flat_running)} {
+      continue
+    }
+    lappend running [start {*}$session]
+    set pending [lreplace $pending [lsearch -exact $pending $session] [lsearch -exact $pending $session]]
   }
   after 5000
   set still {}
@@ -108,6 +119,36 @@ foreach session $sessions {
   }
 }
 
+# views against flat
+# each mode and corner's boundary slack at the top on the slice views
+# must not read better than flat
+set compared {}
+if {$check eq "flat_timing"} {
+  foreach session $sessions {
+    lassign $session level mode corner
+    if {$level ne "flat"} {
+      continue
+    }
+    set flat_table [file join $work boundary_flat_${mode}_$corner.tsv]
+    set view_table [file join $work boundary_top_${mode}_$corner.tsv]
+    set code [catch {exec tclsh [file join $root scripts flat_timing_compare.tcl] $flat_table $view_table} output]
+    set passed 0
+    foreach line [split $output "\n"] {
+      if {[string match "FAIL *" $line]} {
+        puts "views against flat ${mode}_$corner: $line"
+      } elseif {[regexp {^COMPARE\t} $line]} {
+        lappend compared [lrange [split $line \t] 1 end]
+      } elseif {[string match "views against flat * pass" $line]} {
+        set passed 1
+      }
+    }
+    if {$code || !$passed} {
+      puts "FAIL views against flat ${mode}_$corner: [expr {$code ? "the views read better than flat or were not compared" : "no pass line"}]"
+      incr failures
+    }
+  }
+}
+
 # table
 puts ""
 switch $check {
@@ -124,6 +165,12 @@ switch $check {
       puts [format "%-11s %-6s %-9s %10s %10s" {*}$row]
     }
     puts "(ps, paths from and to registers of one slice copy)"
+    puts ""
+    puts [format "%-11s %-6s %-8s %-6s %6s %10s %10s %10s  %s" mode corner "pins" check count flat views "views-flat" "at"]
+    foreach row $compared {
+      puts [format "%-11s %-6s %-8s %-6s %6s %10s %10s %10s  %s" {*}$row]
+    }
+    puts "(ps, the worst boundary slack of the slice pins that both read, and the most that the views read above flat)"
   }
   sample_path {
     puts [format "%-11s %-6s %-6s %12s %12s %12s %12s" mode corner slice "hop 1 setup" "hop 1 hold" "hop 2 setup" "hop 2 hold"]
@@ -139,5 +186,6 @@ switch $check {
     }
   }
 }
-puts "$check: [expr {[llength $sessions] - $failures}] passed, $failures failed"
+set items [expr {[llength $sessions] + ($check eq "flat_timing" ? [llength $sessions] / 2 : 0)}]
+puts "$check: [expr {$items - $failures}] passed, $failures failed"
 exit [expr {$failures > 0}]

@@ -35,18 +35,24 @@ proc start {name settings command} {
     lappend words "$variable='$value'"
   }
   exec sh -c "env CHECK_WORK='$::work/$name' [join $words] timeout 3600 $command > $log 2>&1; echo \$? > $status" &
-  list $name $log $status
+  set flat [expr {[dict exists $settings TIMING_LEVEL] && [dict get $settings TIMING_LEVEL] eq "flat"}]
+  list $name $log $status $flat
 }
 
+# a flat case holds the whole chip, so only one runs at a time
 proc run_cases {} {
   set pending $::cases
   set running {}
   set done {}
   while {[llength $pending] || [llength $running]} {
-    while {[llength $running] < 2 && [llength $pending]} {
-      lassign [lindex $pending 0] name settings command
+    foreach case $pending {
+      lassign $case name settings command
+      set flat [expr {[dict exists $settings TIMING_LEVEL] && [dict get $settings TIMING_LEVEL] eq "flat"}]
+      if {[llength $running] >= 2 || ($flat && [lsearch -exact -index 3 $running 1] >= 0)} {
+        continue
+      }
       lappend running [start $name $settings $command]
-      set pending [lrange $pending 1 end]
+      set pending [lreplace $pending [lsearch -exact $pending $case] [lsearch -exact $pending $case]]
     }
     after 3000
     set still {}
@@ -107,6 +113,44 @@ proc copy_edited {source target script} {
 set sta "sta -no_init -exit -threads 2"
 set openroad "openroad -no_init -exit -threads 2"
 set func_slow [list TIMING_LEVEL flat TIMING_MODE func TIMING_CORNER slow SLICE_RUN $slice_run TOP_RUN $top_run]
+set slice_views [expr {[info exists ::env(SLICE_VIEWS)] ? $::env(SLICE_VIEWS) : "build/views/dds_slice"}]
+
+# a copy of the slow slice view with the values of some tables of one
+# timing group of one pin moved
+proc spoiled_view {folder pin type tables move} {
+  file mkdir $folder
+  set channel [open $::slice_views/dds_slice_slow.lib]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set inside ""
+  set group ""
+  set table ""
+  set moved 0
+  set result {}
+  foreach line $lines {
+    if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> pad name]} {
+      set inside [expr {$name eq $pin ? $pad : ""}]
+    } elseif {$inside ne "" && $line eq "$inside\}"} {
+      set inside ""
+    }
+    regexp {timing_type : (\w+);} $line -> group
+    regexp {^\s*(\w+)\(\w+\) \{$} $line -> table
+    if {$inside ne "" && $group eq $type && $table in $tables && [regexp {^(\s*values\()(.*)(\);)$} $line -> head rows tail]} {
+      set rows [lmap part [split $rows \"] {
+        expr {[regexp {\d} $part] ? [join [lmap value [split $part ,] { format %.5f [expr {$value + $move}] }] {, }] : $part}
+      }]
+      set line $head[join $rows \"]$tail
+      incr moved
+    }
+    lappend result $line
+  }
+  if {!$moved} {
+    error "no $tables table of a $type group of $pin in $::slice_views/dds_slice_slow.lib"
+  }
+  set channel [open $folder/dds_slice_slow.lib w]
+  puts -nonewline $channel [join $result "\n"]
+  close $channel
+}
 
 switch $check {
   flat_timing {
@@ -139,7 +183,15 @@ switch $check {
     puts $channel {create_clock -name core_clk -period 700.0 [get_ports core_clk]}
     close $channel
 
+    # the slice's sample output 40 ps late, and one input's hold check 40 ps short
+    spoiled_view $work/late_output sample_data\[11\] rising_edge {cell_rise cell_fall} 40.0
+    spoiled_view $work/short_hold cfg_req_valid hold_rising {rise_constraint fall_constraint} -40.0
+    set views_slow [concat [lreplace $func_slow 1 1 top] SLICE_VIEWS]
+
     add_case good $func_slow "$sta scripts/flat_timing.tcl" {} {}
+    add_case views [concat $views_slow $slice_views] "$openroad scripts/flat_timing.tcl" 0 {}
+    add_case late_output [concat $views_slow $work/late_output] "$openroad scripts/flat_timing.tcl" 0 {}
+    add_case short_hold [concat $views_slow $work/short_hold] "$openroad scripts/flat_timing.tcl" 0 {}
     add_case missing_top_parasitics [concat $func_slow TOP_SPEF $work/missing.spef] "$sta scripts/flat_timing.tcl" 1 \
       [list "FAIL parasitics $work/missing.spef are missing"]
     add_case unannotated_slice_net [concat $func_slow SLICE_SPEF $work/slice_unannotated.spef] "$sta scripts/flat_timing.tcl" 1 \
@@ -163,6 +215,30 @@ switch $check {
       set want [lsearch -inline -index 0 $cases $name]
       expect $name $code $output [lindex $want 3] [lindex $want 4]
     }
+    foreach name {views late_output short_hold} {
+      lassign [result $name] code output
+      expect $name $code $output 0 {}
+    }
+
+    # the views against the good flat run: the unspoiled ones need not
+    # pass, but each spoiled pin must be named, and a missing table fails
+    set compare "tclsh scripts/flat_timing_compare.tcl $work/good/boundary_flat_func_slow.tsv"
+    set code [catch {exec {*}$compare $work/views/boundary_top_func_slow.tsv} output]
+    puts "     unspoiled views against flat: exit $code"
+    foreach line [split $output "\n"] {
+      if {[regexp {^COMPARE\t} $line]} {
+        puts "     [join [lrange [split $line \t] 3 end] { }]"
+      }
+    }
+    set code [catch {exec {*}$compare $work/late_output/boundary_top_func_slow.tsv} output]
+    expect late_output_against_flat [expr {$code ? 1 : 0}] $output 1 \
+      [list "FAIL func slow outputs hold: the views read * ps more slack than flat at u_slice*/sample_data\\\[11\\\], *"]
+    set code [catch {exec {*}$compare $work/short_hold/boundary_top_func_slow.tsv} output]
+    expect short_hold_against_flat [expr {$code ? 1 : 0}] $output 1 \
+      [list "FAIL func slow inputs hold: the views read * ps more slack than flat at u_slice*/cfg_req_valid, *"]
+    set code [catch {exec {*}$compare $work/missing.tsv} output]
+    expect missing_views_table [expr {$code ? 1 : 0}] $output 1 [list "FAIL boundary slack $work/missing.tsv is missing"]
+
     lassign [result short_period] code output
     set short_wns ""
     regexp -line {^SUMMARY\tfunc\tslow\tsetup\t(\S+)\t} $output -> short_wns
