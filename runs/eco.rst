@@ -239,3 +239,23 @@ only global-route estimates until the report after the ECO extracts
 them, so the repair session's own figures are estimates. The failure on
 router violations (FLW-0977) was not seen on a bad input, since every
 route converged. No other hold margin than 5 ps was tried.
+
+On the new clock tree (run top-cand-1)
+--------------------------------------
+
+Run top-cand-1 built the top with the flow's own tree and ran the stage
+on its routed database. The extraction showed no miss (hold +6.7 ps at FF
+in the flow mode, no slew or capacitance violation), but the design repair
+with its 35% margin on the estimates still added 34 cells and moved 11,
+and the router then stopped::
+
+    [ERROR DRT-1231] Pin u_formatter.channel_data\[1\]\[45\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 276 DRT-1231
+
+Routing again the signal nets of every cell within 1 um of a changed cell
+(1,052 more nets) did not help: the same pin stopped the router. The stage
+now runs each repair only where the extraction shows a miss, so on
+top-cand-1 it changes nothing and routes nothing (0 cells added, 0 nets
+routed again). A pin left without access by an ECO's placement is still
+not handled: where hold or slew do miss, the stage can stop in the same
+way, and ``make`` then stops before GDS.

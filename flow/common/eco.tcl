@@ -152,15 +152,21 @@ foreach net [$block getNets] {
 # second round on a database that an ECO has routed must leave design out
 # of ECO_REPAIRS, because the estimates there stop at nets whose guides
 # the incremental global route wrote (RSZ-0074).
+# Each repair runs only where the extraction shows a miss. With margins
+# on the estimates, a design repair on a clean database still resized and
+# added cells, and the route round them then stopped at a pin left
+# without access (DRT-1231, run top-cand-1).
+set design_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set hold_miss [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min]) < 0.0}]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-if {"design" in $::env(ECO_REPAIRS)} {
+if {"design" in $::env(ECO_REPAIRS) && $design_misses > 0} {
   estimate_parasitics -global_routing
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   read_parasitics ${stem}_input.spef
 }
-if {"hold" in $::env(ECO_REPAIRS)} {
+if {"hold" in $::env(ECO_REPAIRS) && $hold_miss} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 }
 report_figures "after the repair, flow mode" $report
@@ -181,6 +187,7 @@ set hold_added 0
 set resized 0
 set moved 0
 set changed_nets {}
+set changed_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
@@ -198,6 +205,7 @@ foreach inst [$block getInsts] {
       continue
     }
   }
+  lappend changed_boxes [$inst getBBox]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -205,6 +213,60 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# neighbours
+# A new or moved cell can take the only access point of a pin next to it,
+# and the router then stops (DRT-1231 on an untouched flop's SE pin, run
+# top-cand-1). The signal nets of every cell within 1 um of a changed cell
+# are therefore routed again too. Clock nets keep their wires, since
+# rerouting them moved capture clocks by about 8 ps (run eco-4).
+set halo [expr {[$block getDbUnitsPerMicron]}]
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+set bin [expr {5 * $halo}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      lappend bins($i,$j) $inst
+    }
+  }
+}
+set neighbours 0
+foreach box $changed_boxes {
+  set x_min [expr {[$box xMin] - $halo}]
+  set y_min [expr {[$box yMin] - $halo}]
+  set x_max [expr {[$box xMax] + $halo}]
+  set y_max [expr {[$box yMax] + $halo}]
+  for {set i [expr {$x_min / $bin}]} {$i <= $x_max / $bin} {incr i} {
+    for {set j [expr {$y_min / $bin}]} {$j <= $y_max / $bin} {incr j} {
+      if {![info exists bins($i,$j)]} {
+        continue
+      }
+      foreach inst $bins($i,$j) {
+        set other [$inst getBBox]
+        if {[$other xMax] < $x_min || [$other xMin] > $x_max || [$other yMax] < $y_min || [$other yMin] > $y_max} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]] \
+            || [dict exists $changed_nets [$net getName]]} {
+            continue
+          }
+          dict set changed_nets [$net getName] 1
+          incr neighbours
+        }
+      }
+    }
+  }
+}
+utl::info FLW 978 "eco: $neighbours nets of cells beside changed cells routed again"
 set cells_after 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isFiller]} {
