@@ -417,6 +417,28 @@ area of the level, without macros or slices.
      -
      -
      - slice_views
+   * - top-cand-1
+     - 1266042 flow, RTL and slice views of d83f0fb
+     - top
+     - GDS, and a full sign-off run: every check passes but the stale pending rows and the record; the ECO stage as of 1266042 finds nothing to repair on it; clock check fails only slice 3 against the port registers at FF (34.5 ps)
+     - +15.0
+     - 0
+     - +7.9 at FF
+     - 0
+     - 0
+     - 2,000
+     - top_clock_tree
+   * - handoff-1
+     - 172b153
+     - both
+     - make handoff on the databases of slice-signoff-2 and top-signoff-2: 33 of 35 read-backs pass; the top GDS had been rebuilt since its sign-off, and 109 clamped outputs of slices 5 to 7 passed VDD buffers before their clamp
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
    * - slice-peak-1
      - b1ae772
      - slice

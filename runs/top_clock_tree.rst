@@ -144,11 +144,29 @@ The clock tree picture (doc/images/dds_top_clock_tree.png) is drawn from
 run top-tree-2: trunk in red, delay chains in orange, region trees in
 blue.
 
+Run top-cand-1, the top with the 20 ps setup margin, on which the ECO
+stage finds nothing to repair, read in its full sign-off run: setup
++15.0 ps at SS, hold +7.9 ps at FF, port-register skew 29.8 ps, clock-pin
+slew 28.3 ps at TT, every check passing but the stale rows of
+signoff/pending and the record. The clock check on its views:
+
+.. code-block:: text
+
+   flat slow: insertion delay of core_clk (latest clock pin)     351.9    355.6 ps
+   flat slow: skew of core_clk (latest less earliest clock pin)   57.7     88.9 ps
+   flat fast: insertion delay of core_clk (latest clock pin)     244.7    355.6 ps
+   flat fast: skew of core_clk (latest less earliest clock pin)   56.4     88.9 ps
+   flat fast: mean arrival of u_slice3 registers less that of the top's port registers, absolute 34.5 20.0 ps
+
+Every other slice lies within 18.0 ps of the top's port registers and
+within 8.7 ps of the top registers on its edge at FF, and within 8.5 ps at
+SS.
+
 What still fails
 ----------------
 
-At FF, slice 3's registers arrive 39.6 ps after the top's port registers
-and slice 6's 22.5 ps after. The balance is made at SS, where the chains
+At FF, slice 3's registers arrive 34.5 ps after the top's port registers
+(top-cand-1; 39.6 ps, and slice 6 22.5 ps, in top-tree-2). The balance is made at SS, where the chains
 of BUFx4 buffers that delay the formatter's regions match the trunk's
 long wires. At FF the buffers speed up to 0.55 to 0.63 of their SS delay
 while a wire keeps its delay, so the points behind the most wire, slice 3
