@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 SIGNOFF ?= signoff
