@@ -439,6 +439,28 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - ci-5
+     - 1266042
+     - both
+     - CI script on a clean clone with only HOME and PATH set: every step passed in 19 min 45 s up to the floorplan check, which stopped on FLOW_HOME missing from the environment
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
+   * - ci-6
+     - 6378b2e
+     - both
+     - CI script on a clean clone with only HOME and PATH set, FLOW_HOME exported by the Makefile: pass in 19 min 19 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
    * - slice-peak-1
      - b1ae772
      - slice

@@ -74,7 +74,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-18 minutes on 15 cores (run ci-4, commit cd20876).
+19 minutes on 15 cores with only HOME and PATH set (run ci-6, commit
+6378b2e).
 
 | target | what it does |
 |---|---|
