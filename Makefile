@@ -527,16 +527,23 @@ clock-points: $(SRAM_LIBS)
 # sign-off
 # both levels are built to GDS and judged by the sign-off command, the
 # slice first, since the top's run needs the slice's. the project's own
-# checks then run on the final layouts, every one of them even when an
-# earlier one fails, and the target fails unless each failing check
+# checks then run on the final layouts. a part that fails stops none of
+# the later ones, so that one run shows every miss, and the target fails
+# at the end if any part failed. an own check counts as failed unless it
 # stands in signoff/pending under its own name.
 OWN_CHECKS = flat-timing sample-path slvt-share clock-check scan-sim reset-xsim mbist-sim swoff-sim ir-swoff
 FINAL_NETSIM = NETSIM_SLICE_DB=$(SLICE_RESULTS)/6_final.odb NETSIM_TOP_DB=$(TOP_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-slice signoff-top own-checks
 
-signoff: signoff-slice signoff-top
-	$(MAKE) --no-print-directory own-checks ir-maps final-images clock-points
+signoff:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory signoff-slice || echo signoff-slice >> $(BUILD)/signoff_failed
+	$(MAKE) --no-print-directory signoff-top || echo signoff-top >> $(BUILD)/signoff_failed
+	$(MAKE) -k --no-print-directory own-checks ir-maps final-images clock-points || echo own-checks >> $(BUILD)/signoff_failed
+	@if [ -s $(BUILD)/signoff_failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(BUILD)/signoff_failed)"; exit 1; fi
+	@echo "make signoff: every part passed"
 
 signoff-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_ABSTRACT)
 	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES)
