@@ -1,5 +1,7 @@
 name,figure,value
 dds_slice,bench_cycles,10636
+dds_slice,bench_peak_end_ns,9446
+dds_slice,bench_peak_start_ns,5205
 dds_slice,bench_sample_interval_cycles,24
 dds_slice,cell_area_um2,3835.58
 dds_slice,core_area_um2,11547.7
@@ -8,7 +10,7 @@ dds_slice,excepted_endpoints,0
 dds_slice,exceptions,4
 dds_slice,hold_slack_ns,0.007215
 dds_slice,period_ns,0.88889
-dds_slice,power_mw,23.0825
+dds_slice,power_mw,28.4671
 dds_slice,setup_slack_ns,0.111042
 dds_slice,synth_cells,28534
 dds_slice,timed_endpoints,21248
