@@ -531,7 +531,10 @@ clock-points: $(SRAM_LIBS)
 # the later ones, so that one run shows every miss, and the target fails
 # at the end if any part failed. an own check counts as failed unless it
 # stands in signoff/pending under its own name.
-OWN_CHECKS = flat-timing sample-path slvt-share clock-check scan-sim reset-xsim mbist-sim swoff-sim ir-swoff
+# the timing checks and the simulations share no built file, so the two
+# groups run side by side, each check with its own log.
+OWN_CHECK_GROUPS = "ir-swoff scan-sim reset-xsim mbist-sim swoff-sim" "flat-timing sample-path slvt-share clock-check"
+OWN_CHECKS = $(subst ",,$(OWN_CHECK_GROUPS))
 FINAL_NETSIM = NETSIM_SLICE_DB=$(SLICE_RESULTS)/6_final.odb NETSIM_TOP_DB=$(TOP_RESULTS)/6_final.odb
 
 .PHONY: signoff signoff-slice signoff-top own-checks
@@ -552,10 +555,20 @@ signoff-top: $(TOP_RESULTS)/6_final.gds top-bumps
 	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES)
 
 own-checks:
-	@failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check $(FINAL_NETSIM) || failed="$$failed $$check"; \
+	@mkdir -p $(BUILD)/own_checks
+	@rm -f $(BUILD)/own_checks/failed
+	@for group in $(OWN_CHECK_GROUPS); do \
+	  for check in $$group; do \
+	    $(MAKE) --no-print-directory $$check $(FINAL_NETSIM) > $(BUILD)/own_checks/$$check.log 2>&1 \
+	      || echo $$check >> $(BUILD)/own_checks/failed; \
+	    echo "own check $$check: ended, log $(BUILD)/own_checks/$$check.log"; \
+	  done & \
 	done; \
+	wait
+	@for check in $(OWN_CHECKS); do \
+	  echo "== $$check"; tail -n 25 $(BUILD)/own_checks/$$check.log; \
+	done
+	@failed="$$(cat $(BUILD)/own_checks/failed 2>/dev/null | tr '\n' ' ')"; \
 	status=0; \
 	for check in $$failed; do \
 	  if grep -q "^$$check " signoff/pending 2>/dev/null; then \
@@ -564,7 +577,7 @@ own-checks:
 	    echo "own check $$check: FAIL"; status=1; \
 	  fi; \
 	done; \
-	echo "own checks: $(words $(OWN_CHECKS)) run, failed:$${failed:- none}"; \
+	echo "own checks: $(words $(OWN_CHECKS)) run, failed: $${failed:-none}"; \
 	exit $$status
 
 # flat timing, sample path, SLVT share and clock tree

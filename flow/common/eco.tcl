@@ -177,6 +177,40 @@ report_figures "after the repair, flow mode" $report
 # 6 by 2 um found no site for seven of the top's new cells among the
 # crowded shift paths (DPL-0036).
 detailed_placement -incremental -max_displacement $::env(ECO_DISPLACEMENT)
+
+# orientation
+# The incremental placer leaves a new cell as repair put it (R0), also in
+# a flipped row, where its supply pins then lie on the other rails (the
+# top's final report stopped on 14 such buffers with PSM-0069). Each cell
+# takes its row's orientation, or its mirror image about the y axis, in place.
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set flipped 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set y [lindex [$inst getLocation] 1]
+  if {![dict exists $row_orients $y]} {
+    continue
+  }
+  set orient [$inst getOrient]
+  if {[dict get $row_orients $y] eq "MX"} {
+    set fixed [dict get {R0 MX MY R180 MX MX R180 R180} $orient]
+  } else {
+    set fixed [dict get {R0 R0 MY MY MX R0 R180 MY} $orient]
+  }
+  # setOrient keeps the origin, not the lower-left corner
+  if {$fixed ne $orient} {
+    set location [$inst getLocation]
+    $inst setOrient $fixed
+    $inst setLocation {*}$location
+    incr flipped
+  }
+}
+utl::info FLW 979 "eco: $flipped cells turned to their row's orientation"
 check_placement -verbose
 
 # changed nets
