@@ -105,8 +105,8 @@ README.
        asynchronously by ``test_trst_n``. The BIST select is a core register
        cleared by ``core_rst_n``.
      - four-state simulation with ``test_clk`` stopped (``make
-       reset-xsim``), run on the placed netlists, not yet on the final
-       ones; ``top:mbist`` for the function
+       reset-xsim``) on the final netlists, run closing-2; ``top:mbist``
+       for the function
    * - R10
      - A notch of 112 um leaves a 4 um strip under slice 5, too narrow for
        its pins and link 1, so global route overflows.
@@ -114,8 +114,9 @@ README.
      - A notch of about 108 um leaving 8 um strips for the link wires only,
        slice 5 mirrored to face the upper channel, link pins within 30 um of
        the notch corner.
-     - top global route overflow, and the floorplan check of pin sides,
-       keep-outs and orientations
+     - top global route overflow (0 in run closing-2, with detailed
+       route and DRC clean), and the floorplan check of pin sides,
+       keep-outs and orientations (CI)
    * - R11
      - The fakeram views charge 1.345 pJ per clock edge, so power counts the
        SRAMs four times over, and even at the specification's figures each
@@ -124,8 +125,11 @@ README.
      - Sign-off reads copies of the SRAM views with internal power removed,
        M8 and M9 are sized for 25 mA a bump, bumps are given as points over
        their pad footprint, and the SRAM clocks are gated.
-     - IR runs at both levels (not run yet, they need routed layouts); the
-       hand estimate in the implementation plan, Power
+     - IR at the workload's peak at both levels in run closing-2 (slice
+       0.49% against 0.5, top 1.05% on ``VDD``, 1.64% on ``VDD_SW``,
+       1.13% on ``VSS`` against 1.9), and ``VDD`` with ``VDD_SW`` off
+       (``make ir-swoff``) in the same run; the hand estimate in the
+       implementation plan, Power
    * - R12
      - A host write to tone 20's live frequency in cycle 40 of a move frame
        lands before the tone's visit, which then replaces it with the

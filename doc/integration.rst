@@ -10,8 +10,9 @@ power grid in the Kootenay-DDS implementation plan.
 
 Coordinates are in um from the lower-left corner of the block's bounding
 box, times are in ps unless another unit is named, and figures marked with
-a run were read from that run's reports. Run top-signoff-2 is the last
-sign-off run of the top, and slice-signoff-2 that of the slice.
+a run were read from that run's reports. Run closing-2 is the closing
+``make signoff`` of both levels, and handoff-2 the hand-off made from its
+databases.
 
 Outline
 -------
@@ -232,13 +233,15 @@ are at x 11.813 + 50 c and rows at y 28.74 + 50 r.
      -
      -
 
-The currents follow from the sign-off power at the workload's peak, at the
-typical corner's 0.7 V, with every bump fed as an ideal source. The drop
-must stay within 1.9% in the block's grid, as the implementation plan's
-section Power derives it. Inside a slice the drop is 0.28% (1.96 mV)
-against its share of 0.5%, measured in run slice-signoff-2.
+The currents follow from the sign-off power over the workload's peak
+window (a move on all channels at full amplitude and maximum chirp), at
+the typical corner's 0.7 V, with every bump fed as an ideal source. The
+drop must stay within 1.9% in the block's grid, as the implementation
+plan's section Power derives it. Inside a slice the drop over the same
+window is 0.49% (3.45 mV) on ``VDD`` and 0.46% on ``VSS`` against its
+share of 0.5%, at 28.47 mW a slice, measured in run closing-2.
 
-.. list-table:: supplies at the workload, measured in run top-signoff-2
+.. list-table:: supplies at the workload's peak, measured in run closing-2
    :header-rows: 1
 
    * - net
@@ -249,26 +252,27 @@ against its share of 0.5%, measured in run slice-signoff-2.
      - worst static drop
    * - ``VDD``
      - 15
-     - 99.4 mW
-     - 142 mA
-     - 9.5 mA
-     - 5.94 mV (0.85%) at slice 3
+     - 121.3 mW
+     - 173 mA
+     - 11.6 mA
+     - 7.33 mV (1.05%) at slice 3
    * - ``VDD_SW``
      - 10
-     - 92.3 mW
-     - 132 mA
-     - 13.2 mA
-     - 9.30 mV (1.33%) at slice 4
+     - 113.9 mW
+     - 163 mA
+     - 16.3 mA
+     - 11.47 mV (1.64%) at slice 4
    * - ``VSS``
      - 25
-     - 191.7 mW
-     - 274 mA
-     - 11.0 mA
-     - 6.46 mV (0.92%) at slice 1
+     - 235.2 mW
+     - 336 mA
+     - 13.4 mA
+     - 7.93 mV (1.13%) at slice 1
 
-With ``VDD_SW`` off, slices 0 to 3 at 23.08 mW each and the top's cells at
-7.05 mW, ``VDD`` drops 5.94 mV (0.85%), measured in run ir-swoff-1. The
-hand-off holds maps of all four cases.
+``VDD`` carries slices 0 to 3 and the top's own cells (7.4 mW), and
+``VDD_SW`` slices 4 to 7. With ``VDD_SW`` off, slices 0 to 3 at their
+peak and the top's cells, ``VDD`` drops 7.33 mV (1.05%) at slice 3,
+measured in run closing-2. The hand-off holds maps of all four cases.
 
 Clocks
 ------
@@ -280,7 +284,7 @@ over the top's registers, midway between early and late, with a
 tree paths from an ideal edge at the port with no derate, over every
 register of the block, the slices' included.
 
-.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run top-signoff-2
+.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-2, views of run handoff-2
    :header-rows: 1
 
    * - clock
@@ -290,52 +294,57 @@ register of the block, the slices' included.
      - latest in the view
    * - ``core_clk``
      - SS
-     - 412.9
-     - 337.2
-     - 505.4
+     - 318.8
+     - 138.8
+     - 170.3
    * -
      - TT
-     - 324.1
-     - 258.3
-     - 414.9
+     - 244.6
+     - 118.8
+     - 134.7
    * -
      - FF
-     - 274.6
-     - 213.6
-     - 363.1
+     - 203.7
+     - 104.6
+     - 116.0
    * - ``fabric_clk``
      - SS
-     - 84.0
-     - 64.8
-     - 77.0
+     - 105.1
+     - 75.1
+     - 95.1
    * -
      - TT
-     - 61.7
-     - 48.4
-     - 58.5
+     - 77.7
+     - 56.8
+     - 75.6
    * -
      - FF
-     - 49.5
-     - 39.2
-     - 48.2
+     - 63.3
+     - 46.7
+     - 64.9
    * - ``test_clk``
      - SS
-     - 104.4
-     - 67.7
-     - 78.9
+     - 107.9
+     - 75.9
+     - 82.0
    * -
      - TT
-     - 76.3
-     - 54.7
-     - 63.4
+     - 79.5
+     - 61.8
+     - 67.0
    * -
      - FF
-     - 61.5
-     - 46.8
-     - 54.3
+     - 64.6
+     - 53.1
+     - 57.7
+
+The views' ``core_clk`` paths lie below the mean arrival at the top's
+registers, which they should include. The cause has not been found, so
+the mean arrivals of this table, which sign-off measures, are the figures
+to balance the chip against.
 
 ``test_clk`` also reaches the register that drives ``test_tdo`` on its
-falling edge, 101.0 to 105.9 ps after the port at SS.
+falling edge, 101.6 to 106.6 ps after the port at SS.
 
 Port budgets
 ------------
@@ -453,7 +462,7 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, at 10 ns on
 ``core_clk`` and ``fabric_clk``, as the ``scan_shift`` mode constrains it.
 Each chain has its own ports, and no chain crosses a clock or power domain.
 The TAP is not scanned. Lengths and inversion were measured in run
-netsim-2, which shifted a pattern through all 19 chains of the final
+closing-2, which shifted a pattern through all 19 chains of the final
 netlists with ``POWER`` at 0x3.
 
 .. list-table::
@@ -612,33 +621,26 @@ source with another checksum) and requires each to fail for that reason.
 Limits
 ------
 
-The first ``make handoff``, on the exports of runs top-signoff-2 and
-slice-signoff-2, wrote every view and passed every read-back but two.
+Run handoff-2, ``make handoff`` on the databases and sign-off exports of
+run closing-2, wrote every view and passed all 35 read-backs. Its manifest
+names commit e5531a1, whose flow and RTL are those of the closing run.
 
 .. list-table:: what the hand-off does not yet give
    :header-rows: 1
 
    * - item
      - state
-   * - top layout
-     - the flow's GDS was built again after run top-signoff-2 and differs in its bytes from the one that run judged, and its content was not compared, so the manifest check fails
-   * - clamps
-     - 109 of the 280 clamped outputs, all of slices 5 to 7, reach their clamp through one to three buffers on ``VDD`` (hold and placement buffers), whose inputs float with ``VDD_SW`` off, so the power intent check fails
+   * - top sign-off
+     - verdict OPEN in run closing-2 on data slew of 346.2 ps at SS (limit 320) at the inputs of four clamps of slice 7, which the placer put 60 um from the slice's pins; in the pending list
+   * - clock tree
+     - at FF, slice 3's registers see ``core_clk`` 21.6 ps after the top's port registers (20 in the implementation plan); in the pending list
+   * - Liberty views
+     - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins; the top's ``core_clk`` clock tree paths lie below the measured mean arrival at its registers (see Clocks)
    * - SRAMs
      - the kit's SRAM views are typical only, so SRAM timing (10% derate) and SRAM power are estimates, and its SRAM cells have no layout, so the GDS holds them empty
-   * - top sign-off
-     - verdict FAIL in run top-signoff-2 on hold at FF (-11.9 ps on 54 shift endpoints), port registers 65.6 ps from the mean arrival (limit 44.4) and slew of 430 ps on 6 pins (limit 320), all in the pending list
-   * - flat timing
-     - hold -21.2 ps at FF from slices 3, 5, 6 and 7 to the channel register, and setup -8.1 ps at SS from ``link0_ready``, in run flat-1
-   * - clock tree
-     - insertion 516.2 ps at SS against 355.6, skew 154.9 ps against 88.9, and slice 0's registers 61.0 ps from the top's port registers against 20, in run flat-1
-   * - Liberty views
-     - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins
    * - parasitics
      - the three extraction corners are the same file, since sign-off extracts ASAP7 with one set of rules
    * - scan capture
      - only shift is a timed mode
-   * - ECO
-     - the ECO stage on the routed top did not work and is not part of the flow
    * - mutants
      - six mutants of the top survive because no port shows them under the specification

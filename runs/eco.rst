@@ -259,3 +259,35 @@ top-cand-1 it changes nothing and routes nothing (0 cells added, 0 nets
 routed again). A pin left without access by an ECO's placement is still
 not handled: where hold or slew do miss, the stage can stop in the same
 way, and ``make`` then stops before GDS.
+
+Cells in flipped rows (run closing-1)
+-------------------------------------
+
+The first closing run (closing-1, on 5396d61, build folder empty) built
+the top on the slice views that bound flat timing. There the extraction
+showed four slew misses, so the stage ran its design repair::
+
+    [INFO FLW-0971] eco before the ECO, flow mode: hold WNS 21.5 ps (slow), 4.1 ps (fast), setup WNS 17.1 ps (slow), 4 slew and 0 capacitance violations
+    [INFO RSZ-0034] Found 42 slew violations.
+    [INFO RSZ-0038] Inserted 68 buffers in 42 nets.
+    [INFO FLW-0974] eco: 68 cells added, 0 removed, 0 resized, 43 moved, 2364 nets routed again
+    [INFO FLW-0971] eco after the ECO, func mode: hold WNS 21.2 ps (slow), 3.7 ps (fast), setup WNS 27.1 ps (slow), 4 slew and 0 capacitance violations
+
+The route converged to no violation in 35 minutes (4 threads), with the
+2,127 nets of neighbouring cells routed again, and DRT-1231 did not
+appear. The final report then stopped on the supply check::
+
+    [WARNING PSM-0039] Unconnected instance load_slew3882/VDD at location (3.942um, 122.580um).
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+All 14 cells that it named were new buffers in R0 in rows of orientation
+MX, so their VDD pins lay on the VSS rail. The incremental placer had
+kept the orientation that repair gave them. The stage now turns every
+placed cell to its row's orientation, or that orientation's mirror image
+about the y axis, before it collects the changed nets. On the routed
+database of closing-1 the same 14 cells, and no other, were out of
+orientation. Turning a cell with ``setOrient`` keeps its origin, so the
+stage sets the lower-left corner again afterwards.
+
+The slew misses themselves were not judged by sign-off in this run, since
+it stopped before GDS.

@@ -472,6 +472,94 @@ area of the level, without macros or slices.
      -
      -
      - slice_signoff
+   * - closing-1
+     - 5396d61
+     - both
+     - make signoff on a clean clone: slice signed off but for the record; the top stopped in its final report on PSM-0069 after the ECO stage put 14 new buffers in flipped rows
+     - +17.1 (flow, before ECO)
+     -
+     - +4.1 at FF (flow)
+     - 0
+     - 0
+     -
+     - closing, eco
+   * - top-preview-1
+     - ECO of 85465da on the routed top of closing-1
+     - top
+     - GDS and a full sign-off run: FAIL on one unlisted crossing (merged Gray pointer bit) and slew of 346.2 ps on 4 clamp inputs; own checks pass but the clock check at FF
+     - +27.0
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0
+     - 2,050
+     - closing
+   * - closing-2
+     - 85465da
+     - slice
+     - make signoff on a clean clone: SIGNOFF PASS
+     - +111.0
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0
+     - 3,836
+     - closing
+   * - closing-2
+     - 85465da
+     - top
+     - SIGNOFF OPEN, slew of 346.2 ps on 4 clamp inputs pending; own checks pass but the clock check at FF (slice 3 at 21.6 ps)
+     - +27.0
+     - 0
+     - +3.7 at FF
+     - 0
+     - 0
+     - 2,050
+     - closing
+   * - release-1
+     - e5531a1
+     - both
+     - signoff run --release on the databases of closing-2: slice PASS; top FAIL on the pending slew alone, every other check passing
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-2
+     - e5531a1
+     - both
+     - make handoff on the databases of closing-2: every view written, 35 of 35 read-backs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - ci-7
+     - 6688bab
+     - both
+     - CI script on a clean clone with only HOME and PATH set, at nice 10 beside closing-2: pass in 20 min 57 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
+   * - ci-8
+     - 3c07d39
+     - both
+     - CI script on a clean clone with only HOME and PATH set, at nice 10 beside closing-2: pass in 22 min 2 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -252,3 +252,9 @@ The views were written into a build folder of their own, not into
 neither sign-off's own checks (macros, corners, timing) nor the hand-off
 read-backs have read them. Yosys reads them. The typical view is not
 compared, since the flat check runs SS and FF only.
+
+On the layouts of the closing run (closing-2) the top was built and signed
+off on these views, and the flat check's comparison passed in every mode
+and corner: the views read boundary slack at most 2.5 ps above flat timing
+(``u_slice1/cfg_req_all_lanes``, setup at SS) and at most 13.3 ps below
+it. The hand-off read-backs of run handoff-2 read them too.

@@ -179,3 +179,10 @@ to FF), and it was not kept in the flow. Shortening the trunk's segments would m
 like the chains, but each added buffer also adds about 15 ps of insertion
 at SS, where the flat insertion of 352.4 ps already lies within 3.2 ps of
 its limit.
+
+In the closing run (closing-2), with the top built on the slice views that
+bound flat timing, the same tree gave a flat insertion of 352.2 ps and a
+skew of 65.6 ps at SS, with every slice within 11.9 ps of the top's port
+registers. At FF slice 3's registers arrive 21.6 ps after the top's port
+registers, against 34.5 ps in top-cand-1 and a limit of 20, and every
+other slice lies within 14.7 ps. The miss stays in ``signoff/pending``.

@@ -1,0 +1,244 @@
+Closing run
+===========
+
+The closing run is one ``make signoff`` on a fresh clone with an empty
+build folder, thread counts as the Makefile pins them (8 for each flow and
+sign-off run, 4 for the ECO stage). It builds both levels to GDS, ECO
+included, runs the sign-off command on each, and then every own check on
+the final layouts.
+
+Run closing-1
+-------------
+
+The first start (commit 5396d61) stopped at the top's final report, after
+the slice had passed sign-off but for the record of figures, which the
+pending list held open while ``runs/signoff.csv`` still held the figures
+of the runs before the peak power window::
+
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+    Error: final_report.tcl, 61 PSM-0069
+
+The ECO stage had added 68 slew buffers, and 14 of them stood in flipped
+rows with their supply pins on the wrong rails. The record ``eco.rst``
+gives the cause and the fix (commit 85465da). In that run ``make signoff``
+also stopped at the first level that failed. It now goes on to every
+later part and fails at the end, so that one run shows every miss.
+
+Run top-preview-1
+-----------------
+
+The fixed ECO stage was run on the routed top of closing-1, whose inputs
+up to the ECO are those of the next start, and sign-off was run on its
+result while the next start built the slice. It found two classes that the
+earlier runs had not shown::
+
+    FAIL  crossings    9 of 12 items passed
+            fail unlisted/func: 1 crossings with no [[crossing]] entry: u_host_bridge.u_response_fifo.write_binary[1] (core_clk) to u_host_bridge.u_response_fifo.u_write_pointer_sync.stage_first[1] (fabric_clk).
+    FAIL  electrical   21 of 25 items passed
+            fail slew/func/SS: 4 pins over; worst g_switched[7].u_clamp.g_bit[43].u_and/A 0.3462 ns (at most 0.32), g_switched[7].u_clamp.g_bit[41].u_and/A 0.3455 ns (at most 0.32)
+
+Bit 1 of a two-bit Gray pointer equals bit 1 of the binary pointer, and
+synthesis merged the two registers of the response FIFO's write pointer
+as it had merged those of its read pointer. The synchronized pointer is
+still Gray coded, so the merged register joins the synchronizer entry of
+``signoff/dds_top.toml`` (commit 3c07d39, before the top's sign-off in
+closing-2 began).
+
+The four slew misses are on wires from slice 7's ``cfg_rsp_rdata``
+outputs to their clamps. An output net of a switched slice is kept free of
+cells up to its clamp, so that nothing on ``VDD`` hangs on a floating
+input, and the placer put these clamps in the channel 60 um west of slice
+7, next to the configuration bus's registers that they feed. The slice's
+output buffer then drives the whole wire. The fix is to place each clamp
+beside the slice pin that drives it, so that the wire behind the clamp is
+on ``VDD`` and can be buffered. That changes the top's placement and needs
+a full run, so the miss stands in ``signoff/pending`` with its figure.
+
+Run closing-2
+-------------
+
+The second start (commit 85465da, build folder empty, 02:46 UTC) built the
+slice to GDS in 26 minutes and its views and sign-off in 11 more, then
+built the top to GDS in 63 minutes, 28 of them in the ECO stage, and
+signed it off in 29. Commits 3c07d39 and e5531a1 were pulled
+into the run's checkout before the top's sign-off and before the own
+checks' summary. They change only ``signoff/dds_top.toml`` (the crossing
+entry above), ``signoff/pending`` and ``runs/signoff.csv``, none of which
+the flow reads::
+
+    SIGNOFF PASS dds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN dds_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal those of top-preview-1 in every digit, and its
+``record`` check passed against ``runs/signoff.csv`` written from that
+run.
+
+.. list-table:: sign-off timing (ps), the same in func, func_swoff and mbist
+   :header-rows: 1
+
+   * - level
+     - setup WNS SS
+     - setup WNS FF
+     - setup TNS
+     - hold WNS SS
+     - hold WNS FF
+     - hold TNS
+   * - dds_slice
+     - +111.0
+     - +268.0
+     - 0
+     - +26.6
+     - +7.2
+     - 0
+   * - dds_top
+     - +27.0
+     - +240.6
+     - 0
+     - +22.1
+     - +3.7
+     - 0
+
+In ``scan_shift`` the worst setup slack is +4,489.7 ps in the slice and
++1,932.5 ps at the top (``test_tdo``), and hold is as above.
+
+.. list-table:: other figures of the sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - dds_slice
+     - dds_top
+     - limit
+   * - port registers against the mean clock arrival, worst mode and corner
+     - 9.0 ps
+     - 23.0 ps (``test_clk``), 16.2 ps (``core_clk``)
+     - 44.4 ps for ``core_clk``
+   * - clock-pin slew at TT
+     - 24.6 ps
+     - 42.8 ps
+     - 60 ps
+   * - data slew at SS
+     - pass
+     - 346.2 ps on 4 pins (pending)
+     - 320 ps
+   * - power over the peak window, TT
+     - 28.47 mW
+     - 235.2 mW
+     -
+   * - static IR at the peak
+     - 0.49% ``VDD``, 0.46% ``VSS``
+     - 1.05% ``VDD``, 1.64% ``VDD_SW``, 1.13% ``VSS``
+     - 0.5% and 1.9%
+   * - DRC (judged rules), router violations
+     - 0, 0
+     - 0, 0
+     - 0
+   * - LVS
+     - clean
+     - clean
+     -
+   * - die area
+     - 11,780.9 um2
+     - 133,563.8 um2
+     - 11,800 and 133,700 um2
+
+The top's flow inserted 165 hold buffers at the tree and 24 at global
+route, 189 in all, against 138 in top-cand-1 and 1,450 with the stock
+tree. The rise from top-cand-1 is the sample hop's hold, which the new
+slice views show to the top (``slice_views.rst``). The ECO stage found
+four slew misses and no hold miss on the extraction, added 68 buffers,
+turned 14 of them to their rows, and routed 2,364 nets again without
+violation. Global route ended with no overflow.
+
+Own checks
+----------
+
+The own checks ran on the final layouts and netlists of both levels in two
+groups side by side, the timing checks in one and the simulations in the
+other. The same checks had run before on top-preview-1 and gave the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - flat timing, every mode at SS and FF
+     - pass
+     - setup +27.0 ps SS, hold +22.2 ps SS and +2.9 ps FF, TNS 0; slice views at most 2.5 ps above flat (limit 5), 13.3 ps below at worst
+   * - sample path, two cycles
+     - pass
+     - hop 1 setup +544.2 ps SS, hold +34.6 ps FF (was -21.2 in flat-1); hop 2 hold +15.8 ps FF
+   * - SLVT share
+     - pass
+     - slice 32.65%, top 23.54%, chip 32.16% (limit 35)
+   * - clock tree targets
+     - fail, pending
+     - SS: flat insertion 352.2 ps (355.6), skew 65.6 ps (88.9), slices 1.5 to 11.9 ps from the top's port registers (20); FF: insertion 232.3 ps, skew 45.0 ps, slice 3 at 21.6 ps (20), the other slices 6.5 to 14.7 ps
+   * - scan shift, 19 chains
+     - pass
+     - every chain flushed on the final netlists
+   * - four-state reset
+     - pass
+     - 84 probes known after reset with ``test_clk`` stopped
+   * - memory BIST, 48 SRAMs
+     - pass
+     - fail mask 00 fault-free, d7 with six planted faults in slices 0, 1, 2, 4, 6 and 7
+   * - ``VDD_SW`` off and on
+     - pass
+     - with unknown and with random power-up of slices 4 to 7: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified (6 refused), no always-on bit unknown once known
+   * - IR on ``VDD`` with ``VDD_SW`` off
+     - pass
+     - 7.33 mV (1.05%) at slice 3, limit 1.9%
+
+The flat hold miss of flat-1 on the sample hop is gone because the slice
+views now bound flat timing and the top repairs that hop, at the cost of
+51 more hold buffers than top-cand-1. The clock check's FF miss on slice 3
+fell from 34.5 ps to 21.6 ps with the new views' insertion, but the trunk
+was balanced at SS and still is (``top_clock_tree.rst``).
+
+Release runs and hand-off
+-------------------------
+
+With ``runs/signoff.csv`` written from the closing run, ``signoff run
+--release`` ran at both levels on the databases of closing-2 (run
+release-1, commit e5531a1, each into a folder of its own)::
+
+    SIGNOFF PASS dds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  electrical   21 of 25 items passed
+    SIGNOFF FAIL dds_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+At a release a pending row holds nothing open, so the top's slew miss
+fails it. Every other check passed, ``levels`` and ``record`` included.
+
+``make handoff`` then wrote the views of both levels from the same
+databases and sign-off exports (run handoff-2), and every one of its 35
+read-backs passed::
+
+    ok   manifest
+    ok   lef_dds_top
+    ok   gds_dds_top
+    ok   model_dds_top_slow
+    ok   corners_dds_top
+    ok   timing_dds_top_func_SS
+    ok   upf
+    handoff read-back: PASS
+
+Its manifest lists, for ``dds_top``, GDS, LEF, Liberty at the slow,
+typical and fast corners, the netlist with and without supplies, SPEF at
+SS, TT and FF, the SDC of each of the four modes at each corner, the UPF,
+the bump sites, and IR maps of ``VDD``, ``VDD_SW`` and ``VSS`` at the peak
+and of ``VDD`` with ``VDD_SW`` off. For ``dds_slice`` it lists the same
+views but the UPF and bumps, with its three modes and its maps of ``VDD``
+and ``VSS``. Each row gives the file's size and SHA-256, its source, the
+sign-off verdict of that source's run and the commit.
+
+Not checked
+-----------
+
+The own checks' bad-input tests (``make *-test``) were not run again in
+this session. The top's Liberty views give ``core_clk`` clock tree paths
+of 138.8 to 170.3 ps at SS, below the mean arrival of 318.8 ps at the
+top's registers that sign-off measures, and the cause has not been
+found. The read-backs check the views' pins against the netlists, and
+none compares a view's clock tree paths with sign-off's arrivals.

@@ -10,15 +10,22 @@ slices on the switched supply. There are 48 SRAMs.
 
 ![routed top level](doc/images/dds_top_final.png)
 
-The design is not signed off. Both levels go from RTL to GDS in `make`,
-and the sign-off command has run every check on both, but not yet from
-one `make signoff` on a clean checkout of this commit. The slice passed
-(run slice-signoff-2) before its timing views and its power window
-changed. The top's latest full run (top-cand-1, on the previous slice
-views and on the RTL before the scan-output change) passes every check
-but the record of figures and the pending rows that it showed to be
-stale, which this commit removes. The own checks that still fail, or have
-not run on the current design, stand in `signoff/pending`.
+Release 1.0 is the design of commit 85465da, whose flow and RTL the
+closing run built, signed with the configuration of commit e5531a1. It is
+**not signed off**. The closing run, one `make signoff` on a clean clone of
+85465da with an empty build folder (run closing-2, `runs/closing.rst`),
+gave SIGNOFF PASS for `dds_slice` and SIGNOFF OPEN for `dds_top`, and two
+targets still miss:
+
+- data slew at SS on four wires from slice 7's outputs to their clamps,
+  346.2 ps against 320 (sign-off's `electrical` check);
+- at FF, slice 3's registers see the clock 21.6 ps after the top's port
+  registers, against 20 in the plan (own clock check).
+
+Both stand in `signoff/pending` with their causes. On the databases of
+closing-2, `signoff run --release` gave PASS for `dds_slice` and FAIL for
+`dds_top` on the slew alone (run release-1), and `make handoff` wrote every
+hand-off view and passed all 35 read-backs (run handoff-2).
 
 ![top clock tree](doc/images/dds_top_clock_tree.png)
 
@@ -28,45 +35,45 @@ chains balanced to the slices' measured insertion (`runs/top_clock_tree.rst`).
 
 ## Status
 
-Figures are from the runs named in each row. Run records are in `runs/`.
-Figures that rest on the SRAMs' typical-only timing are estimates.
+Every figure is from run closing-2 (commit 85465da) unless the row names
+another. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sample interval (`bench_sample_interval_cycles`) | at most 24 | 24 | top-cand-1 |
-| benches on RTL, synthesized and final netlists | pass | slice and top pass (bench, gatesim) | slice-signoff-2, top-cand-1 |
-| mutants | 26 of 30 and 14 of 20 | slice and top pass, also on the scan-output change | slice-signoff-2, top-cand-1 |
-| line and branch coverage | 90% | slice and top pass | slice-signoff-2, top-cand-1 |
-| slice setup WNS, every mode | not negative | +111.0 ps SS, +268.0 ps FF, TNS 0 | slice-signoff-2 |
-| slice hold WNS, every mode | not negative | +26.6 ps SS, +7.2 ps FF | slice-signoff-2 |
-| top setup WNS, every mode | not negative | +15.0 ps SS, +246.6 ps FF, TNS 0 | top-cand-1 |
-| top hold WNS, every mode | not negative | +25.9 ps SS, +7.9 ps FF | top-cand-1 |
-| hold buffers at the top, tree and global route | fewer than the stock tree's 1,450 | 138 | top-cand-1 |
-| port registers against the mean clock arrival (top) | 44.4 ps | 29.8 ps | top-cand-1 |
-| slew and capacitance (top) | Liberty and SDC | pass | top-cand-1 |
-| flat setup and hold, every mode and corner | not negative | setup -8.1 ps SS (`link0_ready` budget), hold -21.2 ps FF (slice to channel register) on the layouts of flat-1; not yet run on a top built on the new slice views | flat-1, open |
-| slice views against flat timing | at most 5 ps better | +3.0 ps worst, every mode and corner | slice-views-1 |
-| slice output register to formatter register | two cycles | two register stages on all 256 bits; hop 1 hold -21.2 ps at FF on flat-1's layouts | flat-1, open |
-| clock tree targets (`doc/plan.rst`), SS | see the plan | flat insertion 351.9 ps (355.6), skew 57.7 ps (88.9), slices within 8.5 ps of the top | top-cand-1 |
-| clock tree targets, FF | see the plan | slice 3's registers 34.5 ps after the top's port registers (20); the rest pass | top-cand-1, open |
-| SLVT share | at most 35% | slice 32.65%, top 10.39%, chip 31.42% | flat-1 |
-| static IR, slice (VDD, VSS), at the workload's peak | 0.5% | 0.49% (3.45 mV); 0.28% over the whole run | slice-peak-1, slice-signoff-2 |
-| static IR, top (VDD, VDD_SW, VSS), bumps as sources | 1.9% | 1.33% worst, with the slices at their whole-run power | top-cand-1 |
-| static IR on VDD with VDD_SW off | 1.9% | 0.85% (5.94 mV) | ir-swoff-1 |
-| DRC (kit deck, judged rules) and router violations | 0 | 0 and 0 at both levels | slice-signoff-2, top-cand-1 |
-| LVS (metal traced to the cells' pins) | clean | clean at both levels | slice-signoff-2, top-cand-1 |
-| global route overflow | 0 | 0 at both levels | slice-route-1, top-cand-1 |
-| outline (`die_area_um2`) | 11,800 and 133,700 um2 | 11,780.9 and 133,560 um2 | slice-signoff-2, top-cand-1 |
-| scan shift through all 19 chains of the final netlists, slices 4 to 7 clamped first | pass | pass | netsim-2 |
-| four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known | netsim-2 |
-| memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults | netsim-mbist |
-| whole chip with VDD_SW off and on, final netlists | no unknown at always-on flops and ports | channels 0 to 3 bit-exact, always-on state clean; `scan_out[15:8]` unknown after power-up, since fixed in the RTL and not yet simulated | netsim-swoff, open |
-| hand-off views read back | every read-back passes | 33 of 35 on the databases of the first pass; both misses are fixed in the flow | handoff-1 |
-| power at the workload's peak | | 28.47 mW a slice; the top's figure waits for a slice run with the window | slice-peak-1 |
+| target | limit | measured |
+|---|---|---|
+| sample interval (`bench_sample_interval_cycles`) | at most 24 | 24 |
+| benches on RTL, synthesized and final netlists | pass | pass at both levels (bench, gatesim) |
+| mutants, coverage | as the sign-off command sets them | pass at both levels |
+| slice setup WNS, every mode | not negative | +111.0 ps SS, +268.0 ps FF, TNS 0 |
+| slice hold WNS, every mode | not negative | +26.6 ps SS, +7.2 ps FF |
+| top setup WNS, every mode | not negative | +27.0 ps SS, +240.6 ps FF, TNS 0 |
+| top hold WNS, every mode | not negative | +22.1 ps SS, +3.7 ps FF |
+| flat setup and hold, every mode and corner | not negative | setup +27.0 ps SS, hold +22.2 ps SS and +2.9 ps FF |
+| slice views against flat timing | at most 5 ps better | +2.5 ps at worst |
+| slice output register to formatter register | two cycles | two register stages on all 256 bits, every hop positive |
+| port registers against the mean clock arrival (top) | 44.4 ps | 16.2 ps (`core_clk`) |
+| data slew (top) | 320 ps | **346.2 ps on 4 pins at SS, open** |
+| clock-pin slew at TT | 60 ps | 24.6 ps slice, 42.8 ps top |
+| hold buffers at the top, tree and global route | fewer than the stock tree's 1,450 | 189 |
+| clock tree targets at SS (`doc/plan.rst`) | see the plan | flat insertion 352.2 ps (355.6), skew 65.6 ps (88.9), every slice within 11.9 ps of the top's port registers (20) |
+| clock tree targets at FF | see the plan | **slice 3 at 21.6 ps from the top's port registers (20), open**; the rest pass |
+| SLVT share | at most 35% | slice 32.65%, top 23.54%, chip 32.16% |
+| static IR, slice, at the workload's peak | 0.5% | 0.49% `VDD`, 0.46% `VSS` |
+| static IR, top, at the peak, bumps as sources | 1.9% | 1.05% `VDD`, 1.64% `VDD_SW`, 1.13% `VSS` |
+| static IR on `VDD` with `VDD_SW` off | 1.9% | 1.05% (7.33 mV) |
+| DRC (kit deck, judged rules) and router violations | 0 | 0 and 0 at both levels |
+| LVS (metal traced to the cells' pins) | clean | clean at both levels |
+| global route overflow | 0 | 0 at both levels |
+| outline (`die_area_um2`) | 11,800 and 133,700 um2 | 11,780.9 and 133,563.8 um2 |
+| scan shift through all 19 chains of the final netlists | pass | pass |
+| four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
+| memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
+| whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known |
+| hand-off views read back | every read-back passes | 35 of 35 (run handoff-2) |
+| power at the workload's peak (TT) | | 28.47 mW a slice, 235.2 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
 in the plan's RTL freeze section, holds the slices' scan outputs low
-outside scan (run netsim-swoff).
+outside scan.
 
 ## Using it
 
@@ -74,8 +81,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-19 minutes on 15 cores with only HOME and PATH set (run ci-6, commit
-6378b2e).
+19 minutes on 15 cores with only HOME and PATH set (run ci-6), and in 22
+minutes beside a closing run (run ci-8, commit 3c07d39).
 
 | target | what it does |
 |---|---|
@@ -118,23 +125,21 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-The design is not signed off. The closing run, one `make signoff` on a
-clean checkout of this commit, has not run. Still open:
-
-- At FF, slice 3's registers see the clock 34.5 ps after the top's port
-  registers (limit 20), because the balance is made at SS and the long
-  trunk wires to the upper channel keep their delay at FF while the delay
-  chains speed up (`runs/top_clock_tree.rst`).
-- Flat timing and the sample path have not run on a top built on the
-  slice views that now bound flat timing (`runs/slice_views.rst`).
-- The switched-off simulation has not run on netlists of the scan-output
-  change.
-- The ECO stage can stop with DRT-1231 where it places new cells beside
-  a crowded pin (`runs/eco.rst`); on top-cand-1 it had nothing to repair.
-- The top's power and IR at the workload's peak wait for a slice run with
-  the window, since the top takes each slice's power from the slice's own
-  run.
-- `runs/signoff.csv` holds the top's figures of top-cand-1 and the
-  slice's of slice-signoff-2; the closing run will move both.
+- Data slew of 346.2 ps at SS (limit 320) on the wires from four of slice
+  7's `cfg_rsp_rdata` outputs to their clamps. An output net of a switched
+  slice carries no cell before its clamp, and the placer put these clamps
+  60 um away, beside the registers that they feed. Each clamp is to be
+  placed beside the slice pin that drives it (`runs/closing.rst`).
+- At FF, slice 3's registers see the clock 21.6 ps after the top's port
+  registers (limit 20). The trunk is balanced at SS, and at FF its delay
+  chains speed up while the long trunk wires keep their delay
+  (`runs/top_clock_tree.rst`). Three trunks have been tried.
+- The top's Liberty views give `core_clk` clock tree paths of 138.8 to
+  170.3 ps at SS, below the 318.8 ps mean arrival at its registers that
+  sign-off measures. The integration manual gives the measured figures.
+- The ECO stage can stop with DRT-1231 where it places new cells beside a
+  crowded pin (`runs/eco.rst`). In the closing run it routed its 68 new
+  buffers without a violation.
 - Six mutants of the top survive because no port shows them under the
   specification; they are listed in `runs/mutants.rst`.
+- The SRAM views are typical only, so SRAM timing and power are estimates.
