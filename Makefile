@@ -500,9 +500,9 @@ ir-maps:
 
 final-images: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	@mkdir -p $(IMAGES) $(CHECKS)
-	TREE_DB=$(TOP_RESULTS)/6_final.odb TREE_TXT=$(CHECKS)/clock_tree.txt \
+	TREE_DB=$(TOP_RESULTS)/6_final.odb TREE_TXT=$(CHECKS)/clock_tree_dump.txt \
 	  openroad -no_init -exit -threads 1 scripts/clock_tree_dump.tcl
-	$(PYTHON) scripts/clock_tree_image.py $(CHECKS)/clock_tree.txt --out $(IMAGES)/dds_top_clock_tree.png
+	$(PYTHON) scripts/clock_tree_image.py $(CHECKS)/clock_tree_dump.txt --out $(IMAGES)/dds_top_clock_tree.png
 	IMAGE_DB=$(SLICE_RESULTS)/6_final.odb IMAGE_PNG=$(IMAGES)/dds_slice_final.png \
 	  openroad -no_init -exit -threads 4 flow/dds_top/layout_image.tcl
 	IMAGE_DB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=$(IMAGES)/dds_top_final.png \

@@ -197,6 +197,16 @@ views now bound flat timing and the top repairs that hop, at the cost of
 fell from 34.5 ps to 21.6 ps with the new views' insertion, but the trunk
 was balanced at SS and still is (``top_clock_tree.rst``).
 
+The run ended at 05:50 UTC, 3 hours 4 minutes after it began, with the
+IR maps, the layout pictures and the tree's balance points written::
+
+    own check clock-check: FAIL, pending
+    own checks: 9 run, failed: clock-check
+    make signoff: every part passed
+
+The pictures in ``doc/images`` and the IR maps in ``doc/images/ir`` are
+those of this run.
+
 Release runs and hand-off
 -------------------------
 

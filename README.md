@@ -10,9 +10,10 @@ slices on the switched supply. There are 48 SRAMs.
 
 ![routed top level](doc/images/dds_top_final.png)
 
-Release 1.0 is the design of commit 85465da, whose flow and RTL the
-closing run built, signed with the configuration of commit e5531a1. It is
-**not signed off**. The closing run, one `make signoff` on a clean clone of
+Release 1.0 is the design that the closing run built from commit 85465da.
+Its release runs used the sign-off configuration of commit e5531a1, which
+adds one crossing entry and the closing run's figures. It is **not signed
+off**. The closing run, one `make signoff` on a clean clone of
 85465da with an empty build folder (run closing-2, `runs/closing.rst`),
 gave SIGNOFF PASS for `dds_slice` and SIGNOFF OPEN for `dds_top`, and two
 targets still miss:
