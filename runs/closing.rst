@@ -60,9 +60,9 @@ Run closing-2
 The second start (commit 85465da, build folder empty, 02:46 UTC) built the
 slice to GDS in 26 minutes and its views and sign-off in 11 more, then
 built the top to GDS in 63 minutes, 28 of them in the ECO stage, and
-signed it off in 29. Commits 3c07d39 and e5531a1 were pulled
-into the run's checkout before the top's sign-off and before the own
-checks' summary. They change only ``signoff/dds_top.toml`` (the crossing
+signed it off in 29. Commit 3c07d39 was pulled into the run's
+checkout before the top's sign-off, and e5531a1 and 600e59a before the
+own checks' summary. They change only ``signoff/dds_top.toml`` (the crossing
 entry above), ``signoff/pending`` and ``runs/signoff.csv``, none of which
 the flow reads::
 
