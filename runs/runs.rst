@@ -560,6 +560,17 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - ci-9
+     - 51b48e5
+     - both
+     - CI script on a clean clone with only HOME and PATH set, on an idle machine: pass in 19 min 47 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -82,8 +82,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-19 minutes on 15 cores with only HOME and PATH set (run ci-6), and in 22
-minutes beside a closing run (run ci-8, commit 3c07d39).
+20 minutes on 15 cores with only HOME and PATH set (run ci-9, commit
+51b48e5).
 
 | target | what it does |
 |---|---|
