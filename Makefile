@@ -280,7 +280,7 @@ TOP_SYNTH_INPUTS = $(TOP_JSON) $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constra
   $(TOP_CONFIG) flow/common/asap7.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dds_top/,grid.tcl slices.tcl pins.tcl taps.tcl pdn.tcl \
   switched_grid.tcl bumps.tcl scan_swap.tcl) flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = flow/common/scan_stitch.tcl
+TOP_PLACE_INPUTS = flow/dds_top/global_place.tcl flow/common/scan_stitch.tcl
 TOP_CTS_INPUTS = flow/dds_top/cts.tcl flow/dds_top/post_cts.tcl
 TOP_FINAL_INPUTS = flow/dds_top/final_report.tcl flow/dds_top/layer_rc.tcl
 

@@ -59,7 +59,7 @@ export SCAN_CHAIN_END_AVOID = *stage_first* *reset_sync.stages*
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

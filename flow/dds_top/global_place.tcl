@@ -1,0 +1,58 @@
+# clamps beside their slice pins
+# An output of a switched slice reaches its clamp with no cell between them
+# (slices.tcl keeps those nets from repair), so the slice's own output
+# driver sees the whole wire. Global placement pulls each clamp towards its
+# loads, up to 125 um from the pin, which broke the slew limit at the clamp
+# input. Each clamp is therefore moved to the row beside its pin, where the
+# wire is a few microns long, and its output net, which repair may buffer,
+# carries the distance instead. The detailed placer legalises the clamps
+# with the rest.
+set block [ord::get_db_block]
+set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set moved 0
+set longest 0
+foreach inst [$block getInsts] {
+  if {![string match {g_switched*u_clamp*} [$inst getName]]} {
+    continue
+  }
+  set input [$inst findITerm A]
+  set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+  if {$net eq "NULL"} {
+    utl::error FLW 990 "clamp [$inst getName] has no net on its A pin"
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "dds_slice" && [$iterm isOutputSignal]} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 1} {
+    utl::error FLW 991 "clamp [$inst getName]: [llength $pins] slice outputs drive its A pin, not one"
+  }
+  set pin [lindex $pins 0]
+  set slice [[$pin getInst] getBBox]
+  set box [$pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  # the first row outside the slice's halo, on the edge that holds the pin
+  if {$pin_y - [$slice yMin] < [$slice yMax] - $pin_y} {
+    set y [expr {[$slice yMin] - $halo - $height}]
+  } else {
+    set y [expr {[$slice yMax] + $halo}]
+  }
+  set x [expr {$pin_x - $width / 2}]
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {abs($old_x - $x) + abs($old_y - $y)}]
+  set longest [expr {max($longest, $distance)}]
+  $inst setLocation $x $y
+  incr moved
+}
+if {$moved != 280} {
+  utl::error FLW 992 "moved $moved clamps, the four switched slices have 280"
+}
+utl::info FLW 993 "clamps: $moved moved beside their slice pins, the farthest by [ord::dbu_to_microns $longest] um"
+
+source [file join [file dirname [info script]] .. common scan_stitch.tcl]
