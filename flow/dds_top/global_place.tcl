@@ -8,7 +8,7 @@
 # carries the distance instead. The detailed placer legalises the clamps
 # with the rest.
 set block [ord::get_db_block]
-set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set rows [$block getRows]
 set moved 0
 set longest 0
 foreach inst [$block getInsts] {
@@ -36,12 +36,23 @@ foreach inst [$block getInsts] {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set master [$inst getMaster]
   set width [$master getWidth]
-  set height [$master getHeight]
-  # the first row outside the slice's halo, on the edge that holds the pin
-  if {$pin_y - [$slice yMin] < [$slice yMax] - $pin_y} {
-    set y [expr {[$slice yMin] - $halo - $height}]
-  } else {
-    set y [expr {[$slice yMax] + $halo}]
+  # the nearest row under the pin, outside the slice on the edge that holds
+  # the pin
+  set below [expr {$pin_y - [$slice yMin] < [$slice yMax] - $pin_y}]
+  set y ""
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box xMin] > $pin_x || [$box xMax] < $pin_x} {
+      continue
+    }
+    if {$below && [$box yMax] <= [$slice yMin] && ($y eq "" || [$box yMin] > $y)} {
+      set y [$box yMin]
+    } elseif {!$below && [$box yMin] >= [$slice yMax] && ($y eq "" || [$box yMin] < $y)} {
+      set y [$box yMin]
+    }
+  }
+  if {$y eq ""} {
+    utl::error FLW 994 "clamp [$inst getName]: no row beside its pin [[$pin getMTerm] getName]"
   }
   set x [expr {$pin_x - $width / 2}]
   lassign [$inst getLocation] old_x old_y
