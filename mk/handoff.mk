@@ -267,6 +267,16 @@ handoff-test:
 	  $(call handoff_kit,SS) $(HANDOFF_TEST)/cases/dds_slice_slow.lib $(HANDOFF_SRAM_LIBS),$(HANDOFF_TOP)/dds_top.v, \
 	  $(HANDOFF_TOP)/dds_top_SS.spef,$(HANDOFF_TOP)/dds_top_func_SS.sdc,$(HANDOFF_TOP_RUN)/report.json),^FAIL link_design dds_top)
 
+# the top's view written with a slice view that has lost its latest clock
+# tree path
+	mkdir -p $(HANDOFF_TEST)/cases/tree
+	$(HANDOFF_SPOIL) drop-clock-tree-path $(HANDOFF_SLICE)/dds_slice_slow.lib $(HANDOFF_TEST)/cases/tree/dds_slice_slow.lib --side max
+	$(call handoff_expect,liberty_slice_tree,HANDOFF_VIEW=liberty HANDOFF_NAME=dds_top HANDOFF_LIBRARY=dds_top_slow \
+	  HANDOFF_DB=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_RUN)/parasitics/SS.spef HANDOFF_SDC=constraints/dds_top.sdc \
+	  HANDOFF_OUT=$(HANDOFF_TEST)/cases/tree/dds_top_slow.lib \
+	  HANDOFF_LIBS='$(call handoff_kit,SS) $(HANDOFF_TEST)/cases/tree/dds_slice_slow.lib $(HANDOFF_SRAM_LIBS)' \
+	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl,^FAIL .*dds_slice/core_clk has not both clock tree paths)
+
 # a core clock of 800 ps in the func SDC
 	$(HANDOFF_SPOIL) period $(HANDOFF_TOP)/dds_top_func_SS.sdc $(HANDOFF_TEST)/cases/dds_top_func_SS.sdc \
 	  --clock core_clk --period 800.000000

@@ -25,6 +25,146 @@ proc quiet {what args} {
   }
 }
 
+# clock tree paths
+# write_timing_model takes a clock's tree paths at the top from the slices'
+# clock pins alone, without the slice's own insertion behind each pin and
+# without the top's registers: core_clk read 138.8 to 170.3 ps at SS in
+# run handoff-2, while its registers see it from 140.1 ps (a slice pin) to
+# 354.9 ps. Every clock that drives a hardened block is therefore written
+# anew, as the earliest and the latest arrival at any register of the
+# block, each block's clock pin counting with the min and max clock tree
+# path of its own view. The block's view is one of HANDOFF_LIBS, and its
+# derates are those that it was written with. A clock without block sinks
+# (fabric_clk, test_clk) keeps the model's own figures; they are not
+# compared with the registers here.
+
+# min and max clock tree paths, rise and fall, of one pin of a view
+proc view_clock_paths {file cell pin} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set at [string first "cell (\"$cell\")" $text]
+  if {$at < 0} {
+    set at [string first "cell(\"$cell\")" $text]
+  }
+  set at [string first "pin(\"$pin\")" $text $at]
+  if {$at < 0} {
+    puts "FAIL $file has no pin $pin of $cell"
+    exit 1
+  }
+  set paths [dict create]
+  set rest [string range $text $at end]
+  set end [string first "\n    pin(" $rest 1]
+  if {$end > 0} {
+    set rest [string range $rest 0 $end]
+  }
+  foreach {all sense type rise fall} [regexp -all -inline {timing_sense : (\w+);\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\);} $rest] {
+    if {$sense ne "positive_unate"} {
+      puts "FAIL $file: a $sense ${type}_clock_tree_path on $cell/$pin, which is not read here"
+      exit 1
+    }
+    dict set paths ${type}_rise $rise
+    dict set paths ${type}_fall $fall
+  }
+  if {[dict size $paths] != 4} {
+    puts "FAIL $file: $cell/$pin has not both clock tree paths"
+    exit 1
+  }
+  return $paths
+}
+
+proc clock_tree_paths {model} {
+  # the hardened blocks' views among the libraries read
+  set views [dict create]
+  foreach lib [setting HANDOFF_LIBS] {
+    if {[regexp {^(dds_slice)_\w+\.lib$} [file tail $lib] -> cell]} {
+      dict set views $cell $lib
+    }
+  }
+  set channel [open $model]
+  set lines [split [read $channel] "\n"]
+  close $channel
+
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set port [lindex [get_property $clock sources] 0]
+    set port_name [get_full_name $port]
+    set blocks 0
+    foreach pin [all_registers -clock_pins -clock $clock_name] {
+      if {[dict exists $views [get_property [get_cells -of_objects $pin] ref_name]]} {
+        incr blocks
+      }
+    }
+    if {!$blocks} {
+      puts "$clock_name: no hardened block on the clock, the model's clock tree paths are kept"
+      continue
+    }
+    set measured [dict create]
+    foreach edge {rise fall} {
+      set early {}
+      set late {}
+      foreach pin [all_registers -clock_pins -clock $clock_name] {
+        set pin_early [get_property $pin arrival_min_$edge]
+        set pin_late [get_property $pin arrival_max_$edge]
+        if {![string is double -strict $pin_early] || !(abs($pin_early) < 1e9) || !(abs($pin_late) < 1e9)} {
+          continue
+        }
+        set cell [get_property [get_cells -of_objects $pin] ref_name]
+        if {[dict exists $views $cell]} {
+          set inside [view_clock_paths [dict get $views $cell] $cell [get_property $pin lib_pin_name]]
+          set pin_early [expr {$pin_early + [dict get $inside min_$edge]}]
+          set pin_late [expr {$pin_late + [dict get $inside max_$edge]}]
+        }
+        lappend early $pin_early
+        lappend late $pin_late
+      }
+      if {![llength $early]} {
+        puts "FAIL clock $clock_name reaches no register"
+        exit 1
+      }
+      set edge_time [sta::time_sta_ui [$clock time $edge]]
+      dict set measured min_$edge [expr {[tcl::mathfunc::min {*}$early] - $edge_time}]
+      dict set measured max_$edge [expr {[tcl::mathfunc::max {*}$late] - $edge_time}]
+    }
+
+    # the port's positive clock tree paths in the model
+    set inside_pin 0
+    set group ""
+    set type ""
+    set sense ""
+    set found 0
+    set written {}
+    foreach line $lines {
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
+        set inside_pin [expr {$pin_name eq $port_name}]
+      }
+      if {$inside_pin} {
+        regexp {timing_sense : (\w+);} $line -> sense
+        regexp {timing_type : (\w+);} $line -> type
+        regexp {^\s*(cell_rise|cell_fall)\(scalar\)} $line -> group
+        if {[regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> pad value] && $sense eq "positive_unate" \
+          && [regexp {^(min|max)_clock_tree_path$} $type -> side]} {
+          set key ${side}_[string range $group 5 end]
+          set figure [dict get $measured $key]
+          puts [format "%s %s: model %.1f, registers %.1f" $clock_name $key $value $figure]
+          set line "${pad}values(\"[format %.5f $figure]\");"
+          incr found
+        }
+      }
+      lappend written $line
+    }
+    if {$found != 4} {
+      puts "FAIL the model has $found positive clock tree path values on $port_name, not 4"
+      exit 1
+    }
+    set lines $written
+    puts "$clock_name: clock tree paths from [llength [all_registers -clock_pins -clock $clock_name]] register clock pins, $blocks of them on hardened blocks"
+  }
+  set channel [open $model w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+}
+
 set view [setting HANDOFF_VIEW]
 set name [setting HANDOFF_NAME]
 set out [setting HANDOFF_OUT]
@@ -176,6 +316,7 @@ switch $view {
     quiet "read_sdc $abstract_sdc" read_sdc $abstract_sdc
     file delete $abstract_sdc
     quiet "write_timing_model" write_timing_model -library_name [setting HANDOFF_LIBRARY] -cell_name $name $out
+    clock_tree_paths $out
   }
 
   sdc {

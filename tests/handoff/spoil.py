@@ -48,6 +48,12 @@ def add_element(text, options):
                         rf"\g<1>\2 {options.element}}}", f"domain {options.domain}")
 
 
+def drop_clock_tree_path(text, options):
+    return replace_once(text, r"^\s*timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : "
+                        rf"{re.escape(options.side)}_clock_tree_path;\s*cell_rise\(scalar\) \{{[^}}]*\}}\s*"
+                        r"cell_fall\(scalar\) \{[^}]*\}\s*\}\n", "", f"{options.side}_clock_tree_path")
+
+
 def append(text, options):
     return text + options.line + "\n"
 
@@ -69,6 +75,7 @@ for name, handler, arguments in (
         ("drop-net", drop_net, ["--net"]),
         ("add-element", add_element, ["--domain", "--element"]),
         ("append", append, ["--line"]),
+        ("drop-clock-tree-path", drop_clock_tree_path, ["--side"]),
         ("judged-input", judged_input, ["--input"])):
     command = commands.add_parser(name)
     command.add_argument("source")
