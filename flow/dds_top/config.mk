@@ -83,6 +83,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -distance_between_buffers 80 -buf_list BUFx12_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
+# Gate cloning and pin swapping connect a gate's inputs anew. On a clamp,
+# whose input net is kept from repair (slices.tcl), that stops timing repair
+# at global route (ODB-0373), once the clamps stand beside their slice pins,
+# away from their loads. Neither move was taken in the top's repair of run
+# closing-2, and keeping the clamps themselves from repair stops the
+# buffering of the clamp enable (RSZ-3006).
+export SKIP_GATE_CLONING = 1
+export SKIP_PIN_SWAP = 1
 
 # repair
 # the long channel nets are repaired to 80 percent of the slew and

@@ -131,30 +131,14 @@ source [file join [file dirname [info script]] pins.tcl]
 # clamp nets
 # an output of a switched slice must reach its clamp with no cell between
 # them, since a buffer on VDD would see a floating input while VDD_SW is
-# off, so repair may not touch those nets. The clamps themselves are kept
-# too: with the clamps beside their slice pins, timing repair at global
-# route stopped on a move that connects a pin to a kept input net
-# (ODB-0373). Their output nets stay free for repair.
+# off, so repair may not touch those nets
 set clamp_nets 0
-set clamps 0
 foreach slice {u_slice4 u_slice5 u_slice6 u_slice7} {
   foreach iterm [[$block findInst $slice] getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set net [$iterm getNet]
-      $net setDoNotTouch 1
+      [$iterm getNet] setDoNotTouch 1
       incr clamp_nets
-      foreach load [$net getITerms] {
-        set inst [$load getInst]
-        if {[string match {g_switched*u_clamp*} [$inst getName]]} {
-          $inst setDoNotTouch 1
-          incr clamps
-        }
-      }
     }
   }
 }
-# each slice's sample_valid is left unread (slice 1's serves all)
-if {$clamps != 280} {
-  utl::error FLW 709 "switched slices: $clamps clamps on their $clamp_nets output nets, not 280"
-}
-utl::info FLW 702 "switched slices: $clamp_nets output nets and their $clamps clamps kept from repair"
+utl::info FLW 702 "switched slices: $clamp_nets output nets kept from repair"
