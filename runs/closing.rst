@@ -207,6 +207,69 @@ IR maps, the layout pictures and the tree's balance points written::
 The pictures in ``doc/images`` and the IR maps in ``doc/images/ir`` are
 those of this run.
 
+Run top-preview-2
+-----------------
+
+The clamp fix was tried on a copy of closing-2's build folder, where only
+the top was built again, from synthesis to global route, with 7 threads
+beside the next start. ``flow/dds_top/global_place.tcl`` moves each of the
+280 clamps after global placement to the row beside the slice pin that
+drives it, and the detailed placer legalises them with the rest. Three
+starts:
+
+1. The hook read the floorplan's halo setting, which the placement stage
+   erases::
+
+       Error: global_place.tcl, 78 can't read "::env(MACRO_ROWS_HALO_Y)": no such variable
+
+   It now takes the nearest row outside the slice from the block's rows
+   (commit f39bcc2).
+
+2. Placement passed, and timing repair at global route stopped::
+
+       [ERROR ODB-0373] Attempt to connect iterm to dont_touch net g_switched\[7\].u_clamp.data_in\[56\]
+
+   Each clamp now stands up to 110 um from the configuration bus's
+   registers that it feeds, and repair took a move that connects a
+   clamp's inputs anew (gate cloning or pin swapping) on a net that
+   ``slices.tcl`` keeps from repair. Keeping the clamps themselves from
+   repair (commit 8213012) stopped the placer's repair of the clamp
+   enable, whose loads are the clamps' B pins::
+
+       [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'g_switched\[4\].u_clamp.g_bit\[10\].u_and/B' is dont_touch. Cannot insert a buffer.
+       [ERROR RSZ-3006] Failed to insert buffer before loads for net clamp_open
+
+3. The clamps are free again, and the top's timing repair skips gate
+   cloning and pin swapping (``SKIP_GATE_CLONING``, ``SKIP_PIN_SWAP``,
+   commit d46a252). In closing-2 the top's repair after the tree and at
+   global route cloned no gate and swapped no pin, so nothing that it
+   used is lost. The run reached global route.
+
+.. list-table:: top at global route, sign-off's corners on the flow's estimate
+   :header-rows: 1
+
+   * - figure
+     - closing-2
+     - top-preview-2 (d46a252)
+   * - farthest clamp from its slice pin after detailed placement
+     - 125 um (global placement)
+     - 4.1 um
+   * - worst slew at a clamp input, SS, global-route estimate
+     - 346.2 ps (sign-off, extracted)
+     - 112.6 ps (``g_switched[6].u_clamp.g_bit[2]``)
+   * - setup repair at global route, endpoints before repair
+     - 26
+     - 24
+   * - hold buffers, tree and global route
+     - 165 + 24 = 189
+     - 169 + 32 = 201
+   * - setup WNS SS / FF after repair (flow's report)
+     - not kept in closing-2's build folder
+     - +20.0 / +229.8 ps
+   * - hold WNS SS / FF (flow's report)
+     - not kept
+     - +24.9 / +10.1 ps
+
 Release runs and hand-off
 -------------------------
 
