@@ -18,16 +18,16 @@ dds_slice,wire_length_um,122044
 dds_top,bench_peak_end_ns,62273
 dds_top,bench_peak_start_ns,57918
 dds_top,bench_sample_interval_cycles,24
-dds_top,cell_area_um2,2049.51
+dds_top,cell_area_um2,2050.9
 dds_top,core_area_um2,131989
 dds_top,die_area_um2,133564
 dds_top,excepted_endpoints,1256
 dds_top,exceptions,22
-dds_top,hold_slack_ns,0.003653
+dds_top,hold_slack_ns,0.004154
 dds_top,max_delays_ns,34.8889
 dds_top,period_ns,0.88889
-dds_top,power_mw,235.153
-dds_top,setup_slack_ns,0.027017
+dds_top,power_mw,235.15
+dds_top,setup_slack_ns,0.026222
 dds_top,synth_cells,10784
 dds_top,timed_endpoints,24844
-dds_top,wire_length_um,181629
+dds_top,wire_length_um,182156
