@@ -47,7 +47,14 @@ set_isolation ISO_SW -domain PD_SW -applies_to outputs \
   -isolation_supply SS_AON -clamp_value 0 \
   -isolation_signal clamp_open -isolation_sense low \
   -location parent
-use_interface_cell ISO_SW_AND -domain PD_SW -strategy ISO_SW -lib_cells {AND2x2_ASAP7_75t_R}
+# The RTL instantiates AND2x2_ASAP7_75t_R. The placer's repair may resize a
+# clamp to drive its output net to the configuration bus, and keeps it an
+# AND2: in run closing-3, 18 of the 280 clamps are AND2x4 or SLVT cells.
+use_interface_cell ISO_SW_AND -domain PD_SW -strategy ISO_SW -lib_cells {
+  AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL
+  AND2x4_ASAP7_75t_R AND2x4_ASAP7_75t_L AND2x4_ASAP7_75t_SL
+  AND2x6_ASAP7_75t_R AND2x6_ASAP7_75t_L AND2x6_ASAP7_75t_SL
+}
 
 # A switched slice's sample_valid is not read at the top, which takes the
 # strobe from slice 1, so it has no clamp.

@@ -149,8 +149,8 @@ four slew misses and no hold miss on the extraction, added 68 buffers,
 turned 14 of them to their rows, and routed 2,364 nets again without
 violation. Global route ended with no overflow.
 
-Own checks
-----------
+Own checks of closing-2
+-----------------------
 
 The own checks ran on the final layouts and netlists of both levels in two
 groups side by side, the timing checks in one and the simulations in the
@@ -206,6 +206,42 @@ IR maps, the layout pictures and the tree's balance points written::
 
 The pictures in ``doc/images`` and the IR maps in ``doc/images/ir`` are
 those of this run.
+
+Release runs and hand-off of closing-2
+--------------------------------------
+
+With ``runs/signoff.csv`` written from the closing run, ``signoff run
+--release`` ran at both levels on the databases of closing-2 (run
+release-1, commit e5531a1, each into a folder of its own)::
+
+    SIGNOFF PASS dds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  electrical   21 of 25 items passed
+    SIGNOFF FAIL dds_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+At a release a pending row holds nothing open, so the top's slew miss
+fails it. Every other check passed, ``levels`` and ``record`` included.
+
+``make handoff`` then wrote the views of both levels from the same
+databases and sign-off exports (run handoff-2), and every one of its 35
+read-backs passed::
+
+    ok   manifest
+    ok   lef_dds_top
+    ok   gds_dds_top
+    ok   model_dds_top_slow
+    ok   corners_dds_top
+    ok   timing_dds_top_func_SS
+    ok   upf
+    handoff read-back: PASS
+
+Its manifest lists, for ``dds_top``, GDS, LEF, Liberty at the slow,
+typical and fast corners, the netlist with and without supplies, SPEF at
+SS, TT and FF, the SDC of each of the four modes at each corner, the UPF,
+the bump sites, and IR maps of ``VDD``, ``VDD_SW`` and ``VSS`` at the peak
+and of ``VDD`` with ``VDD_SW`` off. For ``dds_slice`` it lists the same
+views but the UPF and bumps, with its three modes and its maps of ``VDD``
+and ``VSS``. Each row gives the file's size and SHA-256, its source, the
+sign-off verdict of that source's run and the commit.
 
 Run top-preview-2
 -----------------
@@ -270,41 +306,133 @@ starts:
      - not kept
      - +24.9 / +10.1 ps
 
-Release runs and hand-off
--------------------------
+Run closing-3
+-------------
 
-With ``runs/signoff.csv`` written from the closing run, ``signoff run
---release`` ran at both levels on the databases of closing-2 (run
-release-1, commit e5531a1, each into a folder of its own)::
+The third start of the closing run is one ``make signoff`` on a fresh
+clone of commit d46a252 with an empty build folder, begun at 07:23 UTC.
+Two earlier starts of the same day, on 1397b65 and 8213012, were stopped
+during the slice's stages, before the top began, when top-preview-2 found
+the two stops above. The slice was built to GDS in 26 minutes, its views
+and sign-off took 12 more, the top was built to GDS in 35 minutes, the
+ECO stage included, and signed off in 25.
+Commits 032f977 and 11ac434 were pulled into the run's checkout while
+the own checks ran. They change only ``runs/closing.rst``,
+``runs/signoff.csv`` and the slew row of ``signoff/pending``, none of
+which the flow or the own checks read::
 
     SIGNOFF PASS dds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    FAIL  electrical   21 of 25 items passed
+    FAIL  electrical   25 of 26 items passed, 162 s
+            fail pending/slew/*: nothing fails under the pending row dds_top:electrical:slew/*: remove the row
     SIGNOFF FAIL dds_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
 
-At a release a pending row holds nothing open, so the top's slew miss
-fails it. Every other check passed, ``levels`` and ``record`` included.
+The top's one failure is the pending row of the clamp slew, which now
+fails nothing: every slew item passes, the worst data slew being 255.2
+ps at SS (``u_host_executor.state[2]``'s SE pin), against 346.2 ps at the
+clamps in closing-2. The row was removed (commit 11ac434) and the release
+runs below judge the top without it. The slice's sign-off items equal
+those of closing-2 in every figure.
 
-``make handoff`` then wrote the views of both levels from the same
-databases and sign-off exports (run handoff-2), and every one of its 35
-read-backs passed::
+.. list-table:: sign-off timing (ps) of closing-3
+   :header-rows: 1
 
-    ok   manifest
-    ok   lef_dds_top
-    ok   gds_dds_top
-    ok   model_dds_top_slow
-    ok   corners_dds_top
-    ok   timing_dds_top_func_SS
-    ok   upf
-    handoff read-back: PASS
+   * - level, modes
+     - setup WNS SS
+     - setup WNS FF
+     - setup TNS
+     - hold WNS SS
+     - hold WNS FF
+     - hold TNS
+   * - dds_slice, func and mbist
+     - +111.0
+     - +268.0
+     - 0
+     - +26.6
+     - +7.2
+     - 0
+   * - dds_top, func and mbist
+     - +26.2
+     - +247.1
+     - 0
+     - +20.7
+     - +4.2
+     - 0
+   * - dds_top, func_swoff
+     - +36.6
+     - +247.1
+     - 0
+     - +20.7
+     - +4.2
+     - 0
+   * - dds_top, scan_shift
+     - +1,933.6 (``test_tdo``)
+     - +2,060.6
+     - 0
+     - +20.7
+     - +4.2
+     - 0
 
-Its manifest lists, for ``dds_top``, GDS, LEF, Liberty at the slow,
-typical and fast corners, the netlist with and without supplies, SPEF at
-SS, TT and FF, the SDC of each of the four modes at each corner, the UPF,
-the bump sites, and IR maps of ``VDD``, ``VDD_SW`` and ``VSS`` at the peak
-and of ``VDD`` with ``VDD_SW`` off. For ``dds_slice`` it lists the same
-views but the UPF and bumps, with its three modes and its maps of ``VDD``
-and ``VSS``. Each row gives the file's size and SHA-256, its source, the
-sign-off verdict of that source's run and the commit.
+The top's worst setup path runs from ``u_regs.power_clamp`` to
+``u_cfg_bus.slice_rdata[1][124]``, and its worst FF hold path from
+``u_cfg_bus.stage_wdata[21]`` into the scan input of
+``u_host_executor.wdata_q[16]``.
+
+.. list-table:: other figures of the top in closing-3 against closing-2
+   :header-rows: 1
+
+   * - figure
+     - closing-2
+     - closing-3
+     - limit
+   * - worst data slew at SS
+     - 346.2 ps at 4 clamp inputs
+     - 255.2 ps
+     - 320 ps
+   * - port registers against the mean clock arrival, ``core_clk``
+     - 16.2 ps
+     - 16.2 ps (FF), 11.4 ps (SS)
+     - 44.4 ps
+   * - port registers against the mean clock arrival, ``test_clk``
+     - 23.0 ps
+     - 20.3 ps (SS)
+     - 1 ns
+   * - clock-pin slew at TT
+     - 42.8 ps
+     - 41.4 ps
+     - 60 ps
+   * - mean ``core_clk`` arrival at the top's registers, SS
+     - 318.8 ps
+     - 321.2 ps
+     -
+   * - static IR at the peak
+     - 1.05% ``VDD``, 1.64% ``VDD_SW``, 1.13% ``VSS``
+     - 1.05% ``VDD``, 1.64% ``VDD_SW``, 1.13% ``VSS``
+     - 1.9%
+   * - power over the peak window, TT
+     - 235.2 mW
+     - 235.1 mW
+     -
+   * - DRC (judged rules), router violations, LVS
+     - 0, 0, clean
+     - 0, 0, clean
+     -
+   * - hold buffers, tree and global route
+     - 165 + 24 = 189
+     - 169 + 32 = 201
+     - fewer than the stock tree's 1,450
+   * - ECO stage
+     - 68 slew buffers, 14 turned to their rows
+     - nothing to repair: 0 slew, capacitance or hold misses on the extraction
+     -
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+
+The clamps beside the slice pins took the long wires off the slices'
+output drivers, and the ECO stage, which in closing-2 repaired slew on four
+long channel nets, found none. Twelve more hold buffers went in at the tree
+and global route than in closing-2.
 
 Not checked
 -----------
