@@ -105,7 +105,7 @@ README.
        asynchronously by ``test_trst_n``. The BIST select is a core register
        cleared by ``core_rst_n``.
      - four-state simulation with ``test_clk`` stopped (``make
-       reset-xsim``) on the final netlists, run closing-2; ``top:mbist``
+       reset-xsim``) on the final netlists, run closing-3; ``top:mbist``
        for the function
    * - R10
      - A notch of 112 um leaves a 4 um strip under slice 5, too narrow for
@@ -114,7 +114,7 @@ README.
      - A notch of about 108 um leaving 8 um strips for the link wires only,
        slice 5 mirrored to face the upper channel, link pins within 30 um of
        the notch corner.
-     - top global route overflow (0 in run closing-2, with detailed
+     - top global route overflow (0 in run closing-3, with detailed
        route and DRC clean), and the floorplan check of pin sides,
        keep-outs and orientations (CI)
    * - R11
@@ -125,7 +125,7 @@ README.
      - Sign-off reads copies of the SRAM views with internal power removed,
        M8 and M9 are sized for 25 mA a bump, bumps are given as points over
        their pad footprint, and the SRAM clocks are gated.
-     - IR at the workload's peak at both levels in run closing-2 (slice
+     - IR at the workload's peak at both levels in run closing-3 (slice
        0.49% against 0.5, top 1.05% on ``VDD``, 1.64% on ``VDD_SW``,
        1.13% on ``VSS`` against 1.9), and ``VDD`` with ``VDD_SW`` off
        (``make ir-swoff``) in the same run; the hand estimate in the

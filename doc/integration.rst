@@ -10,8 +10,8 @@ power grid in the Kootenay-DDS implementation plan.
 
 Coordinates are in um from the lower-left corner of the block's bounding
 box, times are in ps unless another unit is named, and figures marked with
-a run were read from that run's reports. Run closing-2 is the closing
-``make signoff`` of both levels, and handoff-2 the hand-off made from its
+a run were read from that run's reports. Run closing-3 is the closing
+``make signoff`` of both levels, and handoff-3 the hand-off made from its
 databases.
 
 Outline
@@ -239,9 +239,9 @@ the typical corner's 0.7 V, with every bump fed as an ideal source. The
 drop must stay within 1.9% in the block's grid, as the implementation
 plan's section Power derives it. Inside a slice the drop over the same
 window is 0.49% (3.45 mV) on ``VDD`` and 0.46% on ``VSS`` against its
-share of 0.5%, at 28.47 mW a slice, measured in run closing-2.
+share of 0.5%, at 28.47 mW a slice, measured in run closing-3.
 
-.. list-table:: supplies at the workload's peak, measured in run closing-2
+.. list-table:: supplies at the workload's peak, measured in run closing-3
    :header-rows: 1
 
    * - net
@@ -264,7 +264,7 @@ share of 0.5%, at 28.47 mW a slice, measured in run closing-2.
      - 11.47 mV (1.64%) at slice 4
    * - ``VSS``
      - 25
-     - 235.2 mW
+     - 235.1 mW
      - 336 mA
      - 13.4 mA
      - 7.93 mV (1.13%) at slice 1
@@ -272,7 +272,7 @@ share of 0.5%, at 28.47 mW a slice, measured in run closing-2.
 ``VDD`` carries slices 0 to 3 and the top's own cells (7.4 mW), and
 ``VDD_SW`` slices 4 to 7. With ``VDD_SW`` off, slices 0 to 3 at their
 peak and the top's cells, ``VDD`` drops 7.33 mV (1.05%) at slice 3,
-measured in run closing-2. The hand-off holds maps of all four cases.
+measured in run closing-3. The hand-off holds maps of all four cases.
 
 Clocks
 ------
@@ -281,10 +281,16 @@ The three clocks are asynchronous, and each port drives one tree inside the
 block. Insertion delay is the same in every mode. The mean arrival is taken
 over the top's registers, midway between early and late, with a
 ``BUFx4_ASAP7_75t_R`` driving the port. The Liberty views give the clock
-tree paths from an ideal edge at the port with no derate, over every
-register of the block, the slices' included.
+tree paths from an ideal edge at the port with no derate and no driving
+cell. For ``core_clk`` they run over every register of the block: the
+top's registers by their own arrival, and each slice's registers by the
+arrival at the slice's clock pin plus the min or max clock tree path of
+the slice's view, which carries the slice's 5% derate. ``fabric_clk`` and
+``test_clk`` reach no slice, and their paths are those that OpenSTA's
+model writer gives, which the hand-off does not compare with the
+registers.
 
-.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-2, views of run handoff-2
+.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-3, views of run handoff-3
    :header-rows: 1
 
    * - clock
@@ -294,57 +300,57 @@ register of the block, the slices' included.
      - latest in the view
    * - ``core_clk``
      - SS
-     - 318.8
-     - 138.8
-     - 170.3
+     - 321.2
+     - 258.8
+     - 355.4
    * -
      - TT
-     - 244.6
-     - 118.8
-     - 134.7
+     - 246.8
+     - 207.0
+     - 275.6
    * -
      - FF
-     - 203.7
-     - 104.6
-     - 116.0
+     - 205.9
+     - 176.5
+     - 234.2
    * - ``fabric_clk``
      - SS
-     - 105.1
-     - 75.1
-     - 95.1
+     - 105.5
+     - 75.3
+     - 92.4
    * -
      - TT
-     - 77.7
-     - 56.8
-     - 75.6
+     - 78.0
+     - 56.9
+     - 73.0
    * -
      - FF
-     - 63.3
-     - 46.7
-     - 64.9
+     - 63.5
+     - 46.8
+     - 62.4
    * - ``test_clk``
      - SS
-     - 107.9
-     - 75.9
-     - 82.0
+     - 111.0
+     - 74.6
+     - 80.1
    * -
      - TT
-     - 79.5
-     - 61.8
-     - 67.0
+     - 81.2
+     - 60.7
+     - 65.4
    * -
      - FF
-     - 64.6
-     - 53.1
-     - 57.7
+     - 65.5
+     - 52.2
+     - 56.3
 
-The views' ``core_clk`` paths lie below the mean arrival at the top's
-registers, which they should include. The cause has not been found, so
-the mean arrivals of this table, which sign-off measures, are the figures
-to balance the chip against.
+The mean arrival is the figure to balance the chip against, and the
+views' earliest and latest paths bound the spread over the block's
+registers: for ``core_clk`` at SS they lie 62.4 ps below and 34.2 ps above
+the mean.
 
 ``test_clk`` also reaches the register that drives ``test_tdo`` on its
-falling edge, 101.6 to 106.6 ps after the port at SS.
+falling edge, 98.2 to 103.1 ps after the port at SS.
 
 Port budgets
 ------------
@@ -462,7 +468,7 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, at 10 ns on
 ``core_clk`` and ``fabric_clk``, as the ``scan_shift`` mode constrains it.
 Each chain has its own ports, and no chain crosses a clock or power domain.
 The TAP is not scanned. Lengths and inversion were measured in run
-closing-2, which shifted a pattern through all 19 chains of the final
+closing-3, which shifted a pattern through all 19 chains of the final
 netlists with ``POWER`` at 0x3.
 
 .. list-table::
@@ -615,27 +621,30 @@ UPF is read by the project's own reader. ``make handoff-test`` runs each
 check once on a spoiled input (a truncated abstract, a GDS with one slice
 removed, Liberty with a renamed cell, a fast view that is the slow one, a
 changed clock period, parasitics without one net, a missing input, a UPF
-with slice 3 in the switched domain or an unknown command, and a judged
-source with another checksum) and requires each to fail for that reason.
+with slice 3 in the switched domain or an unknown command, a judged
+source with another checksum, and the top's view written from a slice
+view without its latest clock tree path) and requires each to fail for that reason.
 
 Limits
 ------
 
-Run handoff-2, ``make handoff`` on the databases and sign-off exports of
-run closing-2, wrote every view and passed all 35 read-backs. Its manifest
-names commit e5531a1, whose flow and RTL are those of the closing run.
+Run handoff-3, ``make handoff`` on the databases and sign-off exports of
+run closing-3, wrote every view and passed all 35 read-backs. Its manifest
+names commit 32a6f50, whose flow and RTL are those of the closing run
+(d46a252); the commits between change the records, the pending list, the
+hand-off's UPF cell list and no part of the flow. ``signoff run
+--release`` gave SIGNOFF PASS at both levels on the same databases (run
+release-2).
 
 .. list-table:: what the hand-off does not yet give
    :header-rows: 1
 
    * - item
      - state
-   * - top sign-off
-     - verdict OPEN in run closing-2 on data slew of 346.2 ps at SS (limit 320) at the inputs of four clamps of slice 7, which the placer put 60 um from the slice's pins; in the pending list
    * - clock tree
-     - at FF, slice 3's registers see ``core_clk`` 21.6 ps after the top's port registers (20 in the implementation plan); in the pending list
+     - at SS the latest clock pin sees ``core_clk`` at 357.6 ps (355.6 in the implementation plan), and at FF slice 3's registers see it 27.2 ps after the top's port registers (20); in the pending list
    * - Liberty views
-     - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins; the top's ``core_clk`` clock tree paths lie below the measured mean arrival at its registers (see Clocks)
+     - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins; the clock tree paths of ``fabric_clk`` and ``test_clk`` are the model writer's and are not compared with the registers (see Clocks)
    * - SRAMs
      - the kit's SRAM views are typical only, so SRAM timing (10% derate) and SRAM power are estimates, and its SRAM cells have no layout, so the GDS holds them empty
    * - parasitics

@@ -434,12 +434,116 @@ output drivers, and the ECO stage, which in closing-2 repaired slew on four
 long channel nets, found none. Twelve more hold buffers went in at the tree
 and global route than in closing-2.
 
+Own checks of closing-3
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figures
+   * - flat timing, every mode at SS and FF
+     - pass
+     - setup +26.2 ps SS, hold +22.0 ps SS and +3.3 ps FF, TNS 0; slice views at most 3.3 ps above flat (limit 5)
+   * - sample path, two cycles
+     - pass
+     - hop 1 setup +543.8 ps SS, hold +36.0 ps FF; hop 2 hold +14.3 ps FF
+   * - SLVT share
+     - pass
+     - slice 32.65%, top 23.54%, chip 32.16% (limit 35)
+   * - clock tree targets
+     - fail, pending
+     - SS: latest clock pin 357.6 ps (355.6), skew 67.0 ps (88.9), slices within 13.1 ps of the top's port registers (20); FF: insertion 238.3 ps, skew 48.3 ps, slice 3 at 27.2 ps (20), the other slices within 17.3 ps
+   * - scan shift, 19 chains
+     - pass
+     - every chain flushed on the final netlists, lengths and inversion as in closing-2
+   * - four-state reset
+     - pass
+     - 84 probes known after reset with ``test_clk`` stopped
+   * - memory BIST, 48 SRAMs
+     - pass
+     - fail mask 00 fault-free, d7 with six planted faults in slices 0, 1, 2, 4, 6 and 7
+   * - ``VDD_SW`` off and on
+     - pass
+     - with unknown and with random power-up of slices 4 to 7: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off (33 periods), 177 host transfers answered as specified (6 refused)
+   * - IR on ``VDD`` with ``VDD_SW`` off
+     - pass
+     - 7.33 mV (1.05%) at slice 3, limit 1.9%
+
+The clock check missed at SS too in this run, by 2.0 ps on the latest
+clock pin, and slice 3's offset at FF grew from 21.6 to 27.2 ps. The
+tree is built by the same scripts as in closing-2, but the placement that
+it serves changed with the clamps (``top_clock_tree.rst``).
+
+Release runs and hand-off of closing-3
+--------------------------------------
+
+With the slew row removed and ``runs/signoff.csv`` written from
+closing-3, ``signoff run --release`` ran at both levels on the databases
+of closing-3 (run release-2, commit 11ac434, the slice from 09:07 and the
+top from 09:12 UTC, each into a folder of its own)::
+
+    SIGNOFF PASS dds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  electrical   25 of 25 items passed, 155 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dds_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` on the same databases (run handoff-3) first failed one
+read-back, the power intent::
+
+    FAIL output u_slice7/cfg_rsp_error reaches g_switched[7].u_clamp.g_bit[68].u_and/A (AND2x2_ASAP7_75t_SL) without a clamp
+    FAIL output u_slice7/cfg_rsp_rdata[31] reaches g_switched[7].u_clamp.g_bit[67].u_and/A (AND2x4_ASAP7_75t_L) without a clamp
+    handoff read-back: FAIL, 1 failed: upf
+
+With the clamps beside the slice pins, the placer's repair resized 18 of
+the 280 clamps to drive their output nets to the configuration bus: 262
+stay ``AND2x2_ASAP7_75t_R``, and 4 are ``AND2x2_ASAP7_75t_SL``, 11
+``AND2x4_ASAP7_75t_L`` and 3 ``AND2x4_ASAP7_75t_SL``. Each is still an
+AND gate on the always-on supply with ``clamp_open`` on its other input,
+but the UPF named only the first cell as the isolation cell. The UPF now
+lists the AND2 cells of drive 2, 4 and 6 in each threshold voltage
+(commit 32a6f50), and ``make handoff`` was run again on the same
+databases: every view written, and all 35 read-backs passed::
+
+    ok   manifest
+    ok   model_dds_top_slow
+    ok   corners_dds_top
+    ok   timing_dds_top_func_SS
+    ok   upf
+    handoff read-back: PASS
+
+The top's Liberty views now carry ``core_clk`` clock tree paths over all
+of the block's registers (commit 76447ba): 258.8 to 355.4 ps at SS, where
+OpenSTA's model writer gave 145.8 to 174.0 ps from the slices' clock pins
+alone, against a mean arrival of 321.2 ps at the top's registers.
+
+Bad-input tests
+---------------
+
+The own checks' bad-input tests ran again in this session. On the
+databases of closing-2 (before the closing-3 start had finished):
+``slvt-share-test`` 3 of 3, ``clock-check-test`` 2 of 2,
+``sample-path-test`` 2 of 2 and ``flat-timing-test`` 12 of 12 cases
+failed as required. On the final netlists and databases of closing-3:
+``scan-sim-test`` (chain 17 cut), ``reset-xsim-test`` (the AHB slave's
+state flop left unknown), ``swoff-sim-test`` (bit 35 of slice 5's clamp
+left open), ``ir-test`` and ``handoff-test`` (12 of 12 cases, the new
+slice view without its latest clock tree path among them) each failed on
+its bad input as required, and ``mbist-sim-test`` (the set coupling
+fault of slice 6 left out of the expectation) failed there as required.
+
+The hand-off's UPF read-back also failed on a real input in handoff-3,
+on the resized clamps above, before the UPF listed them.
+
 Not checked
 -----------
 
-The own checks' bad-input tests (``make *-test``) were not run again in
-this session. The top's Liberty views give ``core_clk`` clock tree paths
-of 138.8 to 170.3 ps at SS, below the mean arrival of 318.8 ps at the
-top's registers that sign-off measures, and the cause has not been
-found. The read-backs check the views' pins against the netlists, and
-none compares a view's clock tree paths with sign-off's arrivals.
+The clock tree paths of ``fabric_clk`` and ``test_clk`` in the top's
+Liberty views are those of OpenSTA's model writer and are not compared
+with the registers' arrivals. The read-backs check the views' pins
+against the netlists and time the netlists with them, and none compares
+a view's clock tree paths with sign-off's arrivals. No fourth trunk was
+built for the clock tree targets, and no further run was made after
+closing-3.

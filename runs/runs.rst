@@ -571,6 +571,72 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - top-preview-2
+     - 1397b65, f39bcc2, 8213012, d46a252 on a copy of closing-2's build
+     - top
+     - the clamp fix to global route: stopped on the erased halo setting, on ODB-0373 (a move reconnecting a clamp input), on RSZ-3006 (kept clamps block buffering of their enable); the fourth reached global route, worst clamp input slew 112.6 ps (estimate)
+     - +20.0 (flow)
+     - 0
+     - +10.1 at FF (flow)
+     - 0
+     -
+     - 2,051
+     - closing
+   * - ci-10
+     - 032f977
+     - both
+     - CI script on a clean clone with only HOME and PATH set, at nice 10 beside closing-3: pass in 22 min 7 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
+   * - closing-3
+     - d46a252
+     - slice
+     - make signoff on a clean clone: SIGNOFF PASS, every figure equal to closing-2's
+     - +111.0
+     - 0
+     - +7.2 at FF
+     - 0
+     - 0
+     - 3,836
+     - closing
+   * - closing-3
+     - d46a252
+     - top
+     - SIGNOFF FAIL only on the clamp slew row, which no longer failed anything (worst data slew 255.2 ps); own checks pass but the clock check (SS insertion 357.6 ps, FF slice 3 at 27.2 ps)
+     - +26.2
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0
+     - 2,051
+     - closing
+   * - release-2
+     - 11ac434
+     - both
+     - signoff run --release on the databases of closing-3: SIGNOFF PASS at both levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-3
+     - 32a6f50
+     - both
+     - make handoff on the databases of closing-3: first stopped on the UPF read-back (18 resized clamps not listed as isolation cells); with the cells listed, every view written and 35 of 35 read-backs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

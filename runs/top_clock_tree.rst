@@ -186,3 +186,13 @@ skew of 65.6 ps at SS, with every slice within 11.9 ps of the top's port
 registers. At FF slice 3's registers arrive 21.6 ps after the top's port
 registers, against 34.5 ps in top-cand-1 and a limit of 20, and every
 other slice lies within 14.7 ps. The miss stays in ``signoff/pending``.
+
+In closing-3 the clamps of the switched slices moved beside their slice
+pins (``closing.rst``), which changed the top's placement and, with it,
+the tree that the same scripts built. At SS the latest clock pin then saw
+``core_clk`` at 357.6 ps, 2.0 ps over the limit of 355.6, with a skew of
+67.0 ps and every slice within 13.1 ps of the top's port registers. At FF
+slice 3's registers arrived 27.2 ps after the top's port registers
+(limit 20), the other slices within 17.3 ps, insertion 238.3 ps and skew
+48.3 ps. Both misses stand in ``signoff/pending``; no fourth trunk was
+built.

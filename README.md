@@ -10,23 +10,28 @@ slices on the switched supply. There are 48 SRAMs.
 
 ![routed top level](doc/images/dds_top_final.png)
 
-Release 1.0 is the design that the closing run built from commit 85465da.
-Its release runs used the sign-off configuration of commit e5531a1, which
-adds one crossing entry and the closing run's figures. It is **not signed
-off**. The closing run, one `make signoff` on a clean clone of
-85465da with an empty build folder (run closing-2, `runs/closing.rst`),
-gave SIGNOFF PASS for `dds_slice` and SIGNOFF OPEN for `dds_top`, and two
-targets still miss:
+Release 1.0 is the design of commit d46a252, built by one `make signoff`
+on a clean clone with an empty build folder (run closing-3,
+`runs/closing.rst`). On its databases `signoff run --release` gave
+**SIGNOFF PASS for both `dds_slice` and `dds_top`** (run release-2, commit
+11ac434), and `make handoff` wrote every hand-off view and passed all 35
+read-backs (run handoff-3, commit 32a6f50, whose UPF lists the clamp cells
+that repair resized).
+In the closing run itself the slice passed and the top failed only on a
+pending row of the clamp slew that no longer failed anything; the row was
+removed before the release runs.
 
-- data slew at SS on four wires from slice 7's outputs to their clamps,
-  346.2 ps against 320 (sign-off's `electrical` check);
-- at FF, slice 3's registers see the clock 21.6 ps after the top's port
-  registers, against 20 in the plan (own clock check).
+One target of the implementation plan still misses after three trunks,
+so the closing run does not pass every own check, and by the closing
+criteria the design is **not signed off**, although the sign-off command
+passes both levels:
 
-Both stand in `signoff/pending` with their causes. On the databases of
-closing-2, `signoff run --release` gave PASS for `dds_slice` and FAIL for
-`dds_top` on the slew alone (run release-1), and `make handoff` wrote every
-hand-off view and passed all 35 read-backs (run handoff-2).
+- the clock tree targets of the plan (own clock check, in
+  `signoff/pending` with its cause; three trunks have been tried): at SS
+  the latest clock pin sees `core_clk` at 357.6 ps against 355.6, and at
+  FF slice 3's registers see it 27.2 ps after the top's port registers,
+  against 20. Closing-2 had 352.2 ps and 21.6 ps; moving the clamps
+  changed the top's placement and its tree.
 
 ![top clock tree](doc/images/dds_top_clock_tree.png)
 
@@ -36,7 +41,7 @@ chains balanced to the slices' measured insertion (`runs/top_clock_tree.rst`).
 
 ## Status
 
-Every figure is from run closing-2 (commit 85465da) unless the row names
+Every figure is from run closing-3 (commit d46a252) unless the row names
 another. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured |
@@ -46,17 +51,17 @@ another. Figures that rest on the SRAMs' typical-only views are estimates.
 | mutants, coverage | as the sign-off command sets them | pass at both levels |
 | slice setup WNS, every mode | not negative | +111.0 ps SS, +268.0 ps FF, TNS 0 |
 | slice hold WNS, every mode | not negative | +26.6 ps SS, +7.2 ps FF |
-| top setup WNS, every mode | not negative | +27.0 ps SS, +240.6 ps FF, TNS 0 |
-| top hold WNS, every mode | not negative | +22.1 ps SS, +3.7 ps FF |
-| flat setup and hold, every mode and corner | not negative | setup +27.0 ps SS, hold +22.2 ps SS and +2.9 ps FF |
-| slice views against flat timing | at most 5 ps better | +2.5 ps at worst |
+| top setup WNS, every mode | not negative | +26.2 ps SS, +247.1 ps FF, TNS 0 |
+| top hold WNS, every mode | not negative | +20.7 ps SS, +4.2 ps FF |
+| flat setup and hold, every mode and corner | not negative | setup +26.2 ps SS, hold +22.0 ps SS and +3.3 ps FF |
+| slice views against flat timing | at most 5 ps better | +3.3 ps at worst |
 | slice output register to formatter register | two cycles | two register stages on all 256 bits, every hop positive |
 | port registers against the mean clock arrival (top) | 44.4 ps | 16.2 ps (`core_clk`) |
-| data slew (top) | 320 ps | **346.2 ps on 4 pins at SS, open** |
-| clock-pin slew at TT | 60 ps | 24.6 ps slice, 42.8 ps top |
-| hold buffers at the top, tree and global route | fewer than the stock tree's 1,450 | 189 |
-| clock tree targets at SS (`doc/plan.rst`) | see the plan | flat insertion 352.2 ps (355.6), skew 65.6 ps (88.9), every slice within 11.9 ps of the top's port registers (20) |
-| clock tree targets at FF | see the plan | **slice 3 at 21.6 ps from the top's port registers (20), open**; the rest pass |
+| data slew (top) | 320 ps | 255.2 ps at SS (346.2 at the clamps in closing-2) |
+| clock-pin slew at TT | 60 ps | 24.6 ps slice, 41.4 ps top |
+| hold buffers at the top, tree and global route | fewer than the stock tree's 1,450 | 201 (189 in closing-2) |
+| clock tree targets at SS (`doc/plan.rst`) | see the plan | **flat insertion 357.6 ps (355.6), open**; skew 67.0 ps (88.9), every slice within 13.1 ps of the top's port registers (20) |
+| clock tree targets at FF | see the plan | **slice 3 at 27.2 ps from the top's port registers (20), open**; insertion 238.3 ps, skew 48.3 ps, the other slices within 17.3 ps |
 | SLVT share | at most 35% | slice 32.65%, top 23.54%, chip 32.16% |
 | static IR, slice, at the workload's peak | 0.5% | 0.49% `VDD`, 0.46% `VSS` |
 | static IR, top, at the peak, bumps as sources | 1.9% | 1.05% `VDD`, 1.64% `VDD_SW`, 1.13% `VSS` |
@@ -69,8 +74,8 @@ another. Figures that rest on the SRAMs' typical-only views are estimates.
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
 | whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known |
-| hand-off views read back | every read-back passes | 35 of 35 (run handoff-2) |
-| power at the workload's peak (TT) | | 28.47 mW a slice, 235.2 mW the block |
+| hand-off views read back | every read-back passes | 35 of 35 (run handoff-3) |
+| power at the workload's peak (TT) | | 28.47 mW a slice, 235.1 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
 in the plan's RTL freeze section, holds the slices' scan outputs low
@@ -82,8 +87,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-20 minutes on 15 cores with only HOME and PATH set (run ci-9, commit
-51b48e5).
+22 minutes on 15 cores with only HOME and PATH set, at nice 10 beside the
+closing run (run ci-10, commit 032f977).
 
 | target | what it does |
 |---|---|
@@ -126,21 +131,20 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-- Data slew of 346.2 ps at SS (limit 320) on the wires from four of slice
-  7's `cfg_rsp_rdata` outputs to their clamps. An output net of a switched
-  slice carries no cell before its clamp, and the placer put these clamps
-  60 um away, beside the registers that they feed. Each clamp is to be
-  placed beside the slice pin that drives it (`runs/closing.rst`).
-- At FF, slice 3's registers see the clock 21.6 ps after the top's port
-  registers (limit 20). The trunk is balanced at SS, and at FF its delay
-  chains speed up while the long trunk wires keep their delay
-  (`runs/top_clock_tree.rst`). Three trunks have been tried.
-- The top's Liberty views give `core_clk` clock tree paths of 138.8 to
-  170.3 ps at SS, below the 318.8 ps mean arrival at its registers that
-  sign-off measures. The integration manual gives the measured figures.
+- The clock tree targets of the plan: at SS the latest clock pin sees
+  `core_clk` at 357.6 ps (limit 355.6), and at FF slice 3's registers see
+  it 27.2 ps after the top's port registers (limit 20). The trunk is
+  balanced at SS, and at FF its delay chains speed up while the long trunk
+  wires keep their delay (`runs/top_clock_tree.rst`). Three trunks have
+  been tried.
+- The top's Liberty views now give `core_clk` clock tree paths over every
+  register of the block, the slices' registers through each slice view's
+  own insertion (integration manual, section Clocks). `fabric_clk` and
+  `test_clk` keep the figures that OpenSTA's model writer gives, which are
+  not compared with the registers.
 - The ECO stage can stop with DRT-1231 where it places new cells beside a
-  crowded pin (`runs/eco.rst`). In the closing run it routed its 68 new
-  buffers without a violation.
+  crowded pin (`runs/eco.rst`). In closing-2 it routed its 68 new buffers
+  without a violation; in closing-3 it found nothing to repair.
 - Six mutants of the top survive because no port shows them under the
   specification; they are listed in `runs/mutants.rst`.
 - The SRAM views are typical only, so SRAM timing and power are estimates.
