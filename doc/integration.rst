@@ -11,7 +11,7 @@ power grid in the Kootenay-DDS implementation plan.
 Coordinates are in um from the lower-left corner of the block's bounding
 box, times are in ps unless another unit is named, and figures marked with
 a run were read from that run's reports. Run closing-3 is the closing
-``make signoff`` of both levels, and handoff-3 the hand-off made from its
+``make signoff`` of both levels, and handoff-5 the hand-off made from its
 databases.
 
 Outline
@@ -290,7 +290,7 @@ the slice's view, which carries the slice's 5% derate. ``fabric_clk`` and
 model writer gives, which the hand-off does not compare with the
 registers.
 
-.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-3, views of run handoff-3
+.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-3, views of run handoff-5
    :header-rows: 1
 
    * - clock
@@ -628,13 +628,13 @@ view without its latest clock tree path) and requires each to fail for that reas
 Limits
 ------
 
-Run handoff-3, ``make handoff`` on the databases and sign-off exports of
+Run handoff-5, ``make handoff`` on the exports of the release runs
+release-2, which gave SIGNOFF PASS at both levels on the databases of
 run closing-3, wrote every view and passed all 35 read-backs. Its manifest
-names commit 32a6f50, whose flow and RTL are those of the closing run
-(d46a252); the commits between change the records, the pending list, the
-hand-off's UPF cell list and no part of the flow. ``signoff run
---release`` gave SIGNOFF PASS at both levels on the same databases (run
-release-2).
+gives each view the verdict PASS and names commit e71d694, whose flow and
+RTL are those of the closing run (d46a252); the commits between change
+the records, the pending list, the hand-off's UPF cell list and no part
+of the flow.
 
 .. list-table:: what the hand-off does not yet give
    :header-rows: 1

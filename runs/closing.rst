@@ -519,6 +519,18 @@ of the block's registers (commit 76447ba): 258.8 to 355.4 ps at SS, where
 OpenSTA's model writer gave 145.8 to 174.0 ps from the slices' clock pins
 alone, against a mean arrival of 321.2 ps at the top's registers.
 
+The manifest of handoff-3 gives the top's views the verdict FAIL, that of
+closing-3's own sign-off run, which failed on the stale pending row. The
+hand-off of the release was therefore made from the exports of the
+release runs, which judged the same databases and passed
+(``HANDOFF_TOP_RUN`` and ``HANDOFF_SLICE_RUN`` set to their folders). Run
+handoff-4 did so on the clone at 32a6f50, where the closing run's pictures
+were not yet committed, and its manifest named the commit as dirty. With
+the pictures committed (e71d694) and the clone clean, run handoff-5
+repeated it: 49 views, each with the verdict PASS and the commit e71d694
+in the manifest, and all 35 read-backs passed. Its Liberty views give the
+same clock tree paths as handoff-3's.
+
 Bad-input tests
 ---------------
 

@@ -637,6 +637,39 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - handoff-4
+     - 32a6f50
+     - both
+     - make handoff on the exports of release-2: 35 of 35 read-backs pass, every view PASS; the manifest names the clone's commit as dirty (the closing run's pictures not yet committed there), so it was repeated
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-5
+     - e71d694
+     - both
+     - make handoff on the exports of release-2, clean checkout: every view written with the verdict PASS, 35 of 35 read-backs pass; the Liberty clock tree paths equal handoff-3's
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - ci-11
+     - e71d694
+     - both
+     - CI script on a clean clone with only HOME and PATH set, beside handoff-5: pass in 21 min 54 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -14,9 +14,10 @@ Release 1.0 is the design of commit d46a252, built by one `make signoff`
 on a clean clone with an empty build folder (run closing-3,
 `runs/closing.rst`). On its databases `signoff run --release` gave
 **SIGNOFF PASS for both `dds_slice` and `dds_top`** (run release-2, commit
-11ac434), and `make handoff` wrote every hand-off view and passed all 35
-read-backs (run handoff-3, commit 32a6f50, whose UPF lists the clamp cells
-that repair resized).
+11ac434), and `make handoff` on the release runs' exports wrote every
+hand-off view, each with the verdict PASS in its manifest, and passed all
+35 read-backs (run handoff-5, commit e71d694, whose UPF lists the clamp
+cells that repair resized).
 In the closing run itself the slice passed and the top failed only on a
 pending row of the clamp slew that no longer failed anything; the row was
 removed before the release runs.
@@ -74,7 +75,7 @@ another. Figures that rest on the SRAMs' typical-only views are estimates.
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
 | whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known |
-| hand-off views read back | every read-back passes | 35 of 35 (run handoff-3) |
+| hand-off views read back | every read-back passes | 35 of 35 (run handoff-5) |
 | power at the workload's peak (TT) | | 28.47 mW a slice, 235.1 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
@@ -87,8 +88,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-22 minutes on 15 cores with only HOME and PATH set, at nice 10 beside the
-closing run (run ci-10, commit 032f977).
+22 minutes on 15 cores with only HOME and PATH set (run ci-11, commit
+e71d694).
 
 | target | what it does |
 |---|---|
