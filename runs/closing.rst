@@ -204,8 +204,7 @@ IR maps, the layout pictures and the tree's balance points written::
     own checks: 9 run, failed: clock-check
     make signoff: every part passed
 
-The pictures in ``doc/images`` and the IR maps in ``doc/images/ir`` are
-those of this run.
+Closing-2's pictures were replaced by those of closing-3.
 
 Release runs and hand-off of closing-2
 --------------------------------------
@@ -316,22 +315,28 @@ during the slice's stages, before the top began, when top-preview-2 found
 the two stops above. The slice was built to GDS in 26 minutes, its views
 and sign-off took 12 more, the top was built to GDS in 35 minutes, the
 ECO stage included, and signed off in 25.
-Commits 032f977 and 11ac434 were pulled into the run's checkout while
-the own checks ran. They change only ``runs/closing.rst``,
-``runs/signoff.csv`` and the slew row of ``signoff/pending``, none of
-which the flow or the own checks read::
+Commits 032f977, 11ac434 and 32a6f50 were pulled into the run's checkout
+while the own checks ran. They change only ``runs/closing.rst``,
+``runs/signoff.csv``, the slew row of ``signoff/pending`` and the UPF's
+list of isolation cells, none of which the flow, the sign-off runs or the
+own checks read. The run ended at 10:01 UTC, 2 hours 38 minutes after it
+began::
 
     SIGNOFF PASS dds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     FAIL  electrical   25 of 26 items passed, 162 s
             fail pending/slew/*: nothing fails under the pending row dds_top:electrical:slew/*: remove the row
     SIGNOFF FAIL dds_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+    own check clock-check: FAIL, pending
+    own checks: 9 run, failed: clock-check
+    make signoff: failed: signoff-top
 
 The top's one failure is the pending row of the clamp slew, which now
 fails nothing: every slew item passes, the worst data slew being 255.2
 ps at SS (``u_host_executor.state[2]``'s SE pin), against 346.2 ps at the
 clamps in closing-2. The row was removed (commit 11ac434) and the release
 runs below judge the top without it. The slice's sign-off items equal
-those of closing-2 in every figure.
+those of closing-2 in every item, and its figures but for the RTL
+simulation's run time.
 
 .. list-table:: sign-off timing (ps) of closing-3
    :header-rows: 1
@@ -475,6 +480,9 @@ The clock check missed at SS too in this run, by 2.0 ps on the latest
 clock pin, and slice 3's offset at FF grew from 21.6 to 27.2 ps. The
 tree is built by the same scripts as in closing-2, but the placement that
 it serves changed with the clamps (``top_clock_tree.rst``).
+
+The pictures in ``doc/images`` and the IR maps in ``doc/images/ir`` are
+those of closing-3.
 
 Release runs and hand-off of closing-3
 --------------------------------------
