@@ -30,13 +30,13 @@ proc quiet {what args} {
 # clock pins alone, without the slice's own insertion behind each pin and
 # without the top's registers: core_clk read 138.8 to 170.3 ps at SS in
 # run handoff-2, while its registers see it from 140.1 ps (a slice pin) to
-# 354.9 ps. Every clock that drives a hardened block is therefore written
-# anew, as the earliest and the latest arrival at any register of the
-# block, each block's clock pin counting with the min and max clock tree
-# path of its own view. The block's view is one of HANDOFF_LIBS, and its
-# derates are those that it was written with. A clock without block sinks
-# (fabric_clk, test_clk) keeps the model's own figures; they are not
-# compared with the registers here.
+# 354.9 ps. Every clock is therefore written anew, as the earliest and the
+# latest arrival at any register on it, each block's clock pin counting
+# with the min and max clock tree path of its own view. The block's view is
+# one of HANDOFF_LIBS, and its derates are those that it was written with.
+# A register clocked through an inversion (the test_tdo register on the
+# falling edge of test_clk) gives the negative-unate paths, counted from
+# the port's opposite edge.
 
 # min and max clock tree paths, rise and fall, of one pin of a view
 proc view_clock_paths {file cell pin} {
@@ -87,78 +87,113 @@ proc clock_tree_paths {model} {
 
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
-    set port [lindex [get_property $clock sources] 0]
-    set port_name [get_full_name $port]
-    set blocks 0
-    foreach pin [all_registers -clock_pins -clock $clock_name] {
-      if {[dict exists $views [get_property [get_cells -of_objects $pin] ref_name]]} {
-        incr blocks
-      }
-    }
-    if {!$blocks} {
-      puts "$clock_name: no hardened block on the clock, the model's clock tree paths are kept"
-      continue
-    }
-    set measured [dict create]
-    foreach edge {rise fall} {
-      set early {}
-      set late {}
-      foreach pin [all_registers -clock_pins -clock $clock_name] {
-        set pin_early [get_property $pin arrival_min_$edge]
-        set pin_late [get_property $pin arrival_max_$edge]
-        if {![string is double -strict $pin_early] || !(abs($pin_early) < 1e9) || !(abs($pin_late) < 1e9)} {
-          continue
-        }
-        set cell [get_property [get_cells -of_objects $pin] ref_name]
-        if {[dict exists $views $cell]} {
-          set inside [view_clock_paths [dict get $views $cell] $cell [get_property $pin lib_pin_name]]
-          set pin_early [expr {$pin_early + [dict get $inside min_$edge]}]
-          set pin_late [expr {$pin_late + [dict get $inside max_$edge]}]
-        }
-        lappend early $pin_early
-        lappend late $pin_late
-      }
-      if {![llength $early]} {
-        puts "FAIL clock $clock_name reaches no register"
-        exit 1
-      }
-      set edge_time [sta::time_sta_ui [$clock time $edge]]
-      dict set measured min_$edge [expr {[tcl::mathfunc::min {*}$early] - $edge_time}]
-      dict set measured max_$edge [expr {[tcl::mathfunc::max {*}$late] - $edge_time}]
+    set port_name [get_full_name [lindex [get_property $clock sources] 0]]
+    set pins [all_registers -clock_pins -clock $clock_name]
+    if {![llength $pins]} {
+      puts "FAIL clock $clock_name reaches no register"
+      exit 1
     }
 
-    # the port's positive clock tree paths in the model
+    # earliest and latest arrival by sense and by the register pin's edge,
+    # from the port's edge that starts each path
+    set measured [dict create]
+    set blocks 0
+    foreach pin $pins {
+      set pin_name [get_full_name $pin]
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set inside {}
+      if {[dict exists $views $cell]} {
+        set inside [view_clock_paths [dict get $views $cell] $cell [get_property $pin lib_pin_name]]
+        incr blocks
+      }
+      # a vertex holds paths only once a query has searched its arrivals
+      get_property $pin arrival_max_rise
+      set reached 0
+      foreach vertex [$pin vertices] {
+        foreach edge {rise fall} {
+          foreach side {min max} {
+            set iterator [$vertex path_iterator $edge $side]
+            while {[$iterator has_next]} {
+              set path [$iterator next]
+              set start [$path start_path]
+              if {[get_full_name [$start pin]] ne $port_name} {
+                continue
+              }
+              switch -- [$start edge] {
+                ^ { set start_edge rise }
+                v { set start_edge fall }
+                default {
+                  puts "FAIL a path of $clock_name to $pin_name starts on the edge [$start edge]"
+                  exit 1
+                }
+              }
+              set sense [expr {$start_edge eq $edge ? "positive_unate" : "negative_unate"}]
+              set delay [sta::time_sta_ui [expr {[$path arrival] - [$start arrival]}]]
+              if {[llength $inside]} {
+                set delay [expr {$delay + [dict get $inside ${side}_$edge]}]
+              }
+              set key "$sense ${side}_$edge"
+              if {![dict exists $measured $key]} {
+                dict set measured $key $delay
+              } elseif {$side eq "min"} {
+                dict set measured $key [expr {min([dict get $measured $key], $delay)}]
+              } else {
+                dict set measured $key [expr {max([dict get $measured $key], $delay)}]
+              }
+              incr reached
+            }
+            $iterator finish
+          }
+        }
+      }
+      if {!$reached} {
+        puts "FAIL register clock pin $pin_name has no arrival from $port_name"
+        exit 1
+      }
+    }
+
+    # the port's clock tree paths in the model
     set inside_pin 0
     set group ""
     set type ""
     set sense ""
-    set found 0
-    set written {}
+    set written [dict create]
+    set kept {}
     foreach line $lines {
-      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin_name]} {
-        set inside_pin [expr {$pin_name eq $port_name}]
+      if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+        set inside_pin [expr {$name eq $port_name}]
       }
       if {$inside_pin} {
         regexp {timing_sense : (\w+);} $line -> sense
         regexp {timing_type : (\w+);} $line -> type
         regexp {^\s*(cell_rise|cell_fall)\(scalar\)} $line -> group
-        if {[regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> pad value] && $sense eq "positive_unate" \
+        if {[regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> pad value] \
           && [regexp {^(min|max)_clock_tree_path$} $type -> side]} {
-          set key ${side}_[string range $group 5 end]
+          set key "$sense ${side}_[string range $group 5 end]"
+          if {![dict exists $measured $key]} {
+            puts "FAIL the model has a $sense ${side}_clock_tree_path on $port_name, which no register shows"
+            exit 1
+          }
+          if {[dict exists $written $key]} {
+            puts "FAIL the model has two $key clock tree paths on $port_name"
+            exit 1
+          }
           set figure [dict get $measured $key]
           puts [format "%s %s: model %.1f, registers %.1f" $clock_name $key $value $figure]
           set line "${pad}values(\"[format %.5f $figure]\");"
-          incr found
+          dict set written $key 1
         }
       }
-      lappend written $line
+      lappend kept $line
     }
-    if {$found != 4} {
-      puts "FAIL the model has $found positive clock tree path values on $port_name, not 4"
-      exit 1
+    foreach key [dict keys $measured] {
+      if {![dict exists $written $key]} {
+        puts "FAIL registers see $clock_name as $key, and the model has no such clock tree path on $port_name"
+        exit 1
+      }
     }
-    set lines $written
-    puts "$clock_name: clock tree paths from [llength [all_registers -clock_pins -clock $clock_name]] register clock pins, $blocks of them on hardened blocks"
+    set lines $kept
+    puts "$clock_name: clock tree paths from [llength $pins] register clock pins, $blocks of them on hardened blocks"
   }
   set channel [open $model w]
   puts -nonewline $channel [join $lines "\n"]
