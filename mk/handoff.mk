@@ -178,6 +178,9 @@ HANDOFF_TIMING_CHECK = HANDOFF_CHECK=timing HANDOFF_NAME=$(strip $(1)) HANDOFF_M
   HANDOFF_CORNER=$(strip $(3)) HANDOFF_LIBS='$(strip $(4))' HANDOFF_NETLIST=$(strip $(5)) HANDOFF_SPEF=$(strip $(6)) \
   HANDOFF_SDC=$(strip $(7)) HANDOFF_REPORT=$(strip $(8)) HANDOFF_TOLERANCE_PS=0.05 \
   $(HANDOFF_STA) scripts/handoff_check.tcl
+HANDOFF_TREE_CHECK = HANDOFF_CHECK=tree HANDOFF_NAME=$(strip $(1)) HANDOFF_LIBS='$(strip $(2))' \
+  HANDOFF_NETLIST=$(strip $(3)) HANDOFF_SPEF=$(strip $(4)) HANDOFF_SDC=$(strip $(5)) HANDOFF_LIB=$(strip $(6)) \
+  HANDOFF_WORK=$(strip $(7)) HANDOFF_TOLERANCE_PS=0.05 $(HANDOFF_STA) scripts/handoff_check.tcl
 HANDOFF_CORNERS_CHECK = $(HANDOFF_PY) corners --slow $(1) --typical $(2) --fast $(3)
 HANDOFF_UPF_CHECK = $(HANDOFF_TIMEOUT) $(PYTHON) scripts/handoff_upf.py $(1) --netlist $(HANDOFF_TOP)/dds_top.pg.v \
   --signal-netlist $(HANDOFF_TOP)/dds_top.v --abstract dds_slice:$(HANDOFF_SLICE)/dds_slice.lef
@@ -202,6 +205,10 @@ handoff-readback:
 	  $(HANDOFF_SLICE)/dds_slice.pg.v,$(HANDOFF_SLICE)/dds_slice_func_SS.sdc,$(HANDOFF)/logs))$(handoff_newline))
 	$(call handoff_check,corners_dds_top,$(call HANDOFF_CORNERS_CHECK,$(HANDOFF_TOP)/dds_top_slow.lib, \
 	  $(HANDOFF_TOP)/dds_top_typical.lib,$(HANDOFF_TOP)/dds_top_fast.lib))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_check,tree_dds_top_$(call handoff_view,$(corner)), \
+	  $(call HANDOFF_TREE_CHECK,dds_top,$(call handoff_top_libs,$(corner)),$(HANDOFF_TOP)/dds_top.v, \
+	  $(HANDOFF_TOP)/dds_top_$(call handoff_rc,$(corner)).spef,$(HANDOFF_TOP)/dds_top_func_$(call handoff_rc,$(corner)).sdc, \
+	  $(HANDOFF_TOP)/dds_top_$(call handoff_view,$(corner)).lib,$(HANDOFF)/logs))$(handoff_newline))
 	$(call handoff_check,corners_dds_slice,$(call HANDOFF_CORNERS_CHECK,$(HANDOFF_SLICE)/dds_slice_slow.lib, \
 	  $(HANDOFF_SLICE)/dds_slice_typical.lib,$(HANDOFF_SLICE)/dds_slice_fast.lib))
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_TOP_MODES),$(call handoff_check, \
@@ -270,12 +277,28 @@ handoff-test:
 # the top's view written with a slice view that has lost its latest clock
 # tree path
 	mkdir -p $(HANDOFF_TEST)/cases/tree
-	$(HANDOFF_SPOIL) drop-clock-tree-path $(HANDOFF_SLICE)/dds_slice_slow.lib $(HANDOFF_TEST)/cases/tree/dds_slice_slow.lib --side max
+	$(HANDOFF_SPOIL) drop-clock-tree-path $(HANDOFF_SLICE)/dds_slice_slow.lib $(HANDOFF_TEST)/cases/tree/dds_slice_slow.lib \
+	  --pin core_clk --sense positive_unate --side max
 	$(call handoff_expect,liberty_slice_tree,HANDOFF_VIEW=liberty HANDOFF_NAME=dds_top HANDOFF_LIBRARY=dds_top_slow \
 	  HANDOFF_DB=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_RUN)/parasitics/SS.spef HANDOFF_SDC=constraints/dds_top.sdc \
 	  HANDOFF_OUT=$(HANDOFF_TEST)/cases/tree/dds_top_slow.lib \
 	  HANDOFF_LIBS='$(call handoff_kit,SS) $(HANDOFF_TEST)/cases/tree/dds_slice_slow.lib $(HANDOFF_SRAM_LIBS)' \
 	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl,^FAIL .*dds_slice/core_clk has not both clock tree paths)
+
+# the top's view without the latest tree path of fabric_clk, and with the
+# earliest inverted path of test_clk 10 ps late
+	$(HANDOFF_SPOIL) drop-clock-tree-path $(HANDOFF_TOP)/dds_top_slow.lib $(HANDOFF_TEST)/cases/tree/dds_top_no_fabric.lib \
+	  --pin fabric_clk --sense positive_unate --side max
+	$(call handoff_expect,tree_fabric_missing,$(call HANDOFF_TREE_CHECK,dds_top,$(call handoff_top_libs,slow:SS), \
+	  $(HANDOFF_TOP)/dds_top.v,$(HANDOFF_TOP)/dds_top_SS.spef,$(HANDOFF_TOP)/dds_top_func_SS.sdc, \
+	  $(HANDOFF_TEST)/cases/tree/dds_top_no_fabric.lib,$(HANDOFF_TEST)/cases), \
+	  ^FAIL the view has no positive_unate max_rise clock tree path on fabric_clk)
+	$(HANDOFF_SPOIL) shift-clock-tree-path $(HANDOFF_TOP)/dds_top_slow.lib $(HANDOFF_TEST)/cases/tree/dds_top_late_test.lib \
+	  --pin test_clk --sense negative_unate --side min --ps 10
+	$(call handoff_expect,tree_test_wrong,$(call HANDOFF_TREE_CHECK,dds_top,$(call handoff_top_libs,slow:SS), \
+	  $(HANDOFF_TOP)/dds_top.v,$(HANDOFF_TOP)/dds_top_SS.spef,$(HANDOFF_TOP)/dds_top_func_SS.sdc, \
+	  $(HANDOFF_TEST)/cases/tree/dds_top_late_test.lib,$(HANDOFF_TEST)/cases), \
+	  ^FAIL test_clk negative_unate min_rise is .* ps in the view and .* ps at the registers)
 
 # a core clock of 800 ps in the func SDC
 	$(HANDOFF_SPOIL) period $(HANDOFF_TOP)/dds_top_func_SS.sdc $(HANDOFF_TEST)/cases/dds_top_func_SS.sdc \

@@ -100,6 +100,89 @@ proc outside {x y points} {
   expr {!$inside}
 }
 
+# min and max clock tree paths of one pin of a Liberty view, by sense and
+# the pin's edge, each group in the form that write_timing_model writes
+proc view_tree_paths {path cell port} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices "cell ?\\(\"$cell\"\\)" $text at]} {
+    stop "$path has no cell $cell"
+  }
+  set start [string first "pin(\"$port\")" $text [lindex $at 0]]
+  if {$start < 0} {
+    stop "$path has no pin $port of $cell"
+  }
+  set open [string first "\{" $text $start]
+  set depth 0
+  for {set end $open} {$end < [string length $text]} {incr end} {
+    set char [string index $text $end]
+    if {$char eq "\{"} {
+      incr depth
+    } elseif {$char eq "\}" && [incr depth -1] == 0} {
+      break
+    }
+  }
+  set body [string range $text $open $end]
+  set paths [dict create]
+  set groups [regexp -all -inline {timing\(\) \{\s*timing_sense : (\w+);\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*\}} $body]
+  foreach {- sense side rise fall} $groups {
+    foreach edge {rise fall} value [list $rise $fall] {
+      if {[dict exists $paths "$sense ${side}_$edge"]} {
+        stop "$path has two $sense ${side}_clock_tree_path groups on $port"
+      }
+      dict set paths "$sense ${side}_$edge" $value
+    }
+  }
+  set written [regexp -all {_clock_tree_path\s*;} $body]
+  if {$written != [llength $groups] / 5} {
+    stop "$path has $written clock tree paths on $port, and [expr {[llength $groups] / 5}] of them are in the form read here"
+  }
+  return $paths
+}
+
+# earliest and latest latency of one clock by sense and the register pin's
+# edge, from report_clock_latency with each block's view counted in
+proc clock_latency {clock} {
+  set report [quiet "report_clock_latency $clock" report_clock_latency -clock $clock -include_internal_latency -digits 5]
+  set number {(-?[0-9]+\.[0-9]+)}
+  set latency [dict create]
+  set section ""
+  set source {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^Clock (\S+)$} $line -> name]} {
+      if {$name ne $clock} {
+        stop "report_clock_latency -clock $clock reports clock $name"
+      }
+    } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> from to]} {
+      set sense [expr {$from eq $to ? "positive_unate" : "negative_unate"}]
+      set section [list $sense $to]
+      set source {}
+    } elseif {[regexp "^\\s*$number\\s+$number source latency$" $line -> early late]} {
+      set source [list $early $late]
+    } elseif {[regexp "^\\s*$number\\s+$number latency$" $line -> early late]} {
+      if {$section eq "" || $source eq ""} {
+        stop "report_clock_latency gave a latency of $clock outside a section: $line"
+      }
+      lassign $section sense to
+      dict set latency "$sense min_$to" [expr {$early - [lindex $source 0]}]
+      dict set latency "$sense max_$to" [expr {$late - [lindex $source 1]}]
+      set section ""
+    } elseif {[regexp {^\s+min\s+max$} $line] || [regexp {^-+$} $line] || [string trim $line] eq ""
+              || [regexp "^\\s*$number\\s+network latency \\S+$" $line]
+              || [regexp "^\\s*$number\\s+$number internal clock latency$" $line]
+              || [regexp "^\\s*$number skew$" $line]} {
+      continue
+    } else {
+      stop "report_clock_latency printed a line that is not understood: $line"
+    }
+  }
+  if {![dict size $latency]} {
+    stop "report_clock_latency gives no latency of $clock"
+  }
+  return $latency
+}
+
 set check [setting HANDOFF_CHECK]
 set name [setting HANDOFF_NAME]
 suppress_msg 1212
@@ -291,6 +374,71 @@ switch $check {
     }
   }
 
+  tree {
+    # the clock tree paths of the level's Liberty view against the
+    # latency of every register on each clock, timed on the netlist and
+    # parasitics from an ideal edge at the port, as the views are written:
+    # without the SDC's derates and driving cells, each block's clock pin
+    # with the paths of its own view
+    foreach lib [setting HANDOFF_LIBS] {
+      quiet "read_liberty $lib" read_liberty $lib
+    }
+    quiet "read_verilog" read_verilog [readable HANDOFF_NETLIST]
+    quiet "link_design $name" link_design $name
+    quiet "read_spef" read_spef [readable HANDOFF_SPEF]
+
+    set channel [open [readable HANDOFF_SDC]]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set dropped {}
+    set kept {}
+    foreach line $lines {
+      if {[regexp {^\s*(set_driving_cell|set_timing_derate)\M} $line -> command]} {
+        if {[string match {*\\} $line]} {
+          stop "$command goes on past its line and cannot be left out: $line"
+        }
+        dict incr dropped $command
+        continue
+      }
+      lappend kept $line
+    }
+    if {![dict exists $dropped set_driving_cell]} {
+      stop "[setting HANDOFF_SDC] has no set_driving_cell to leave out"
+    }
+    puts "left out of the SDC: $dropped"
+    set ideal [file join [setting HANDOFF_WORK] [file rootname [file tail [setting HANDOFF_SDC]]]_ideal.sdc]
+    set channel [open $ideal w]
+    puts $channel [join $kept "\n"]
+    close $channel
+    quiet "read_sdc $ideal" read_sdc $ideal
+
+    set lib [readable HANDOFF_LIB]
+    set tolerance [setting HANDOFF_TOLERANCE_PS]
+    foreach clock [all_clocks] {
+      set clock_name [get_name $clock]
+      set port [get_full_name [lindex [get_property $clock sources] 0]]
+      set view [view_tree_paths $lib $name $port]
+      set registers [clock_latency $clock_name]
+      foreach key [lsort [dict keys $registers]] {
+        set theirs [dict get $registers $key]
+        if {![dict exists $view $key]} {
+          fail [format "the view has no %s clock tree path on %s, where the registers see %s at %.1f ps" $key $port $clock_name $theirs]
+          continue
+        }
+        set ours [dict get $view $key]
+        puts [format "%s %s: view %.1f ps, registers %.1f ps" $clock_name $key $ours $theirs]
+        if {abs($ours - $theirs) > $tolerance} {
+          fail [format "%s %s is %.1f ps in the view and %.1f ps at the registers" $clock_name $key $ours $theirs]
+        }
+      }
+      foreach key [dict keys $view] {
+        if {![dict exists $registers $key]} {
+          fail "the view has a $key clock tree path on $port, which no register of $clock_name shows"
+        }
+      }
+    }
+  }
+
   model {
     # the Liberty view of the block under a wrapper that instantiates it
     # with every port of the netlist, clocked as the SDC clocks it
@@ -383,7 +531,7 @@ switch $check {
   }
 
   default {
-    stop "HANDOFF_CHECK is $check, not lef, timing or model"
+    stop "HANDOFF_CHECK is $check, not lef, timing, tree or model"
   }
 }
 

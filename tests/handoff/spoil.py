@@ -48,10 +48,40 @@ def add_element(text, options):
                         rf"\g<1>\2 {options.element}}}", f"domain {options.domain}")
 
 
+def pin_block(text, pin):
+    start = text.find(f'pin("{pin}")')
+    if start < 0:
+        stop(f"no pin {pin} to spoil")
+    depth = 0
+    for end in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[end], 0)
+        if depth == 0:
+            return start, end + 1
+    stop(f"pin {pin} is not closed")
+
+
+def clock_tree_path(options):
+    return (r"^\s*timing\(\) \{\s*timing_sense : " + re.escape(options.sense) + r";\s*timing_type : "
+            rf"{re.escape(options.side)}_clock_tree_path;\s*cell_rise\(scalar\) \{{[^}}]*\}}\s*"
+            r"cell_fall\(scalar\) \{[^}]*\}\s*\}\n")
+
+
 def drop_clock_tree_path(text, options):
-    return replace_once(text, r"^\s*timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : "
-                        rf"{re.escape(options.side)}_clock_tree_path;\s*cell_rise\(scalar\) \{{[^}}]*\}}\s*"
-                        r"cell_fall\(scalar\) \{[^}]*\}\s*\}\n", "", f"{options.side}_clock_tree_path")
+    start, end = pin_block(text, options.pin)
+    block = replace_once(text[start:end], clock_tree_path(options), "",
+                         f"{options.sense} {options.side}_clock_tree_path on {options.pin}")
+    return text[:start] + block + text[end:]
+
+
+def shift_clock_tree_path(text, options):
+    start, end = pin_block(text, options.pin)
+    block = text[start:end]
+    match = re.search(clock_tree_path(options), block, re.MULTILINE)
+    if not match:
+        stop(f"no {options.sense} {options.side}_clock_tree_path on {options.pin} to spoil")
+    shifted = re.sub(r'values\("([-0-9.]+)"\)', lambda value: f'values("{float(value.group(1)) + float(options.ps):.5f}")',
+                     match.group(0))
+    return text[:start] + block[:match.start()] + shifted + block[match.end():] + text[end:]
 
 
 def append(text, options):
@@ -75,7 +105,8 @@ for name, handler, arguments in (
         ("drop-net", drop_net, ["--net"]),
         ("add-element", add_element, ["--domain", "--element"]),
         ("append", append, ["--line"]),
-        ("drop-clock-tree-path", drop_clock_tree_path, ["--side"]),
+        ("drop-clock-tree-path", drop_clock_tree_path, ["--pin", "--sense", "--side"]),
+        ("shift-clock-tree-path", shift_clock_tree_path, ["--pin", "--sense", "--side", "--ps"]),
         ("judged-input", judged_input, ["--input"])):
     command = commands.add_parser(name)
     command.add_argument("source")
