@@ -285,6 +285,15 @@ handoff-test:
 	  HANDOFF_LIBS='$(call handoff_kit,SS) $(HANDOFF_TEST)/cases/tree/dds_slice_slow.lib $(HANDOFF_SRAM_LIBS)' \
 	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl,^FAIL .*dds_slice/core_clk has not both clock tree paths)
 
+# the top's view written from a model that has lost the inverted latest
+# tree path of test_clk
+	$(call handoff_expect,liberty_model_tree,HANDOFF_VIEW=liberty HANDOFF_NAME=dds_top HANDOFF_LIBRARY=dds_top_slow \
+	  HANDOFF_DB=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_TOP_RUN)/parasitics/SS.spef HANDOFF_SDC=constraints/dds_top.sdc \
+	  HANDOFF_OUT=$(HANDOFF_TEST)/cases/tree/dds_top_model.lib HANDOFF_LIBS='$(call handoff_top_libs,slow:SS)' \
+	  HANDOFF_MODEL_SPOIL='$(HANDOFF_SPOIL) drop-clock-tree-path --pin test_clk --sense negative_unate --side max' \
+	  $(HANDOFF_OPENROAD) tests/handoff/spoil_model.tcl, \
+	  ^FAIL registers see test_clk as negative_unate max_rise$(handoff_comma) and the model has no such clock tree path)
+
 # the top's view without the latest tree path of fabric_clk, and with the
 # earliest inverted path of test_clk 10 ps late
 	$(HANDOFF_SPOIL) drop-clock-tree-path $(HANDOFF_TOP)/dds_top_slow.lib $(HANDOFF_TEST)/cases/tree/dds_top_no_fabric.lib \
