@@ -11,8 +11,9 @@ power grid in the Kootenay-DDS implementation plan.
 Coordinates are in um from the lower-left corner of the block's bounding
 box, times are in ps unless another unit is named, and figures marked with
 a run were read from that run's reports. Run closing-3 is the closing
-``make signoff`` of both levels, and handoff-5 the hand-off made from its
-databases.
+``make signoff`` of both levels, handoff-5 the hand-off of release 1.0
+made from its databases, and handoff-6 the same hand-off with every
+clock's Liberty clock tree paths written from the registers.
 
 Outline
 -------
@@ -282,15 +283,15 @@ block. Insertion delay is the same in every mode. The mean arrival is taken
 over the top's registers, midway between early and late, with a
 ``BUFx4_ASAP7_75t_R`` driving the port. The Liberty views give the clock
 tree paths from an ideal edge at the port with no derate and no driving
-cell. For ``core_clk`` they run over every register of the block: the
-top's registers by their own arrival, and each slice's registers by the
-arrival at the slice's clock pin plus the min or max clock tree path of
-the slice's view, which carries the slice's 5% derate. ``fabric_clk`` and
-``test_clk`` reach no slice, and their paths are those that OpenSTA's
-model writer gives, which the hand-off does not compare with the
-registers.
+cell. For each clock they run over every register of the block on that
+clock: the top's registers by their own arrival, and each slice's
+registers by the arrival at the slice's clock pin plus the min or max
+clock tree path of the slice's view, which carries the slice's 5% derate.
+``fabric_clk`` and ``test_clk`` reach no slice. The mean arrival includes
+the driving cell, so for these two clocks it lies above the latest path in
+the view.
 
-.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-3, views of run handoff-5
+.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-3, views of run handoff-6
    :header-rows: 1
 
    * - clock
@@ -350,7 +351,8 @@ registers: for ``core_clk`` at SS they lie 62.4 ps below and 34.2 ps above
 the mean.
 
 ``test_clk`` also reaches the register that drives ``test_tdo`` on its
-falling edge, 98.2 to 103.1 ps after the port at SS.
+falling edge, 98.2 to 103.1 ps after the port at SS. The views give this
+register as the negative-unate clock tree paths of ``test_clk``.
 
 Port budgets
 ------------
@@ -608,6 +610,9 @@ time the block with its netlist, and at the chip the budgets above apply.
    * - corners
      - the three Liberty views of a level
      - the supply rises and every clock's latest insertion falls from slow to fast
+   * - clock tree paths
+     - each Liberty view of the top with the kit's Liberty of its corner, the slice's view of that corner, the netlist, the parasitics and the func SDC without derates and driving cells into OpenSTA
+     - every clock tree path of each clock port equals the latency that report_clock_latency gives over the registers on that clock, the slices through their views, within 0.05 ps, and neither has a path that the other lacks
    * - timing
      - Liberty, netlist, parasitics and SDC of each mode and corner into OpenSTA
      - link and annotation are clean but for drivers without a load, and the worst setup and hold slacks equal those of the sign-off run within 0.05 ps
@@ -622,8 +627,11 @@ check once on a spoiled input (a truncated abstract, a GDS with one slice
 removed, Liberty with a renamed cell, a fast view that is the slow one, a
 changed clock period, parasitics without one net, a missing input, a UPF
 with slice 3 in the switched domain or an unknown command, a judged
-source with another checksum, and the top's view written from a slice
-view without its latest clock tree path) and requires each to fail for that reason.
+source with another checksum, the top's view written from a slice
+view without its latest clock tree path or from a model without the
+inverted latest path of ``test_clk``, and the top's view without the
+latest path of ``fabric_clk`` or with an inverted ``test_clk`` path 10 ps
+late) and requires each to fail for that reason.
 
 Limits
 ------
@@ -634,7 +642,11 @@ run closing-3, wrote every view and passed all 35 read-backs. Its manifest
 gives each view the verdict PASS and names commit e71d694, whose flow and
 RTL are those of the closing run (d46a252); the commits between change
 the records, the pending list, the hand-off's UPF cell list and no part
-of the flow.
+of the flow. Run handoff-6 repeated it on the same exports with the clock
+tree paths of every clock written from the registers and read back. Its
+manifest gives each of the 49 views the verdict PASS and names commit
+ebb80e2, all 38 read-backs passed, and its clock tree paths differ from
+those of handoff-5 by at most 0.00002 ps.
 
 .. list-table:: what the hand-off does not yet give
    :header-rows: 1
@@ -644,7 +656,7 @@ of the flow.
    * - clock tree
      - at SS the latest clock pin sees ``core_clk`` at 357.6 ps (355.6 in the implementation plan), and at FF slice 3's registers see it 27.2 ps after the top's port registers (20); in the pending list
    * - Liberty views
-     - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins; the clock tree paths of ``fabric_clk`` and ``test_clk`` are the model writer's and are not compared with the registers (see Clocks)
+     - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins
    * - SRAMs
      - the kit's SRAM views are typical only, so SRAM timing (10% derate) and SRAM power are estimates, and its SRAM cells have no layout, so the GDS holds them empty
    * - parasitics

@@ -567,3 +567,66 @@ against the netlists and time the netlists with them, and none compares
 a view's clock tree paths with sign-off's arrivals. No fourth trunk was
 built for the clock tree targets, and no further run was made after
 closing-3.
+
+Run handoff-6
+-------------
+
+The top's Liberty views of handoff-5 took the clock tree paths of
+``fabric_clk`` and ``test_clk`` from OpenSTA's model writer, which no
+read-back compared with the registers. The view writer now measures every
+clock as it measured ``core_clk``, over every register clock pin on it,
+and counts each path from the port edge that starts it, so that the
+``test_tdo`` register, clocked on the falling edge of ``test_clk``, gives
+the negative-unate paths (commit 0559d73). A model path that no register
+shows, or a register sense without a model path, stops the view. The new
+read-back ``tree_dds_top_*`` compares each view with report_clock_latency
+on the hand-off netlist, parasitics and func SDC, without the SDC's
+derates and driving cells (commit ebb80e2).
+
+``make handoff`` ran on the exports of release-2 on a clean clone at
+ebb80e2 in 10 min 44 s, with the views and runs of closing-3 read through
+links in the build folder. No slice register is on ``fabric_clk`` or
+``test_clk``, and the slice's views have ``core_clk`` as their only clock
+pin::
+
+    fabric_clk: clock tree paths from 177 register clock pins, 0 of them on hardened blocks
+    test_clk negative_unate max_rise: model 103.1, registers 103.1
+    test_clk: clock tree paths from 48 register clock pins, 0 of them on hardened blocks
+    ok   tree_dds_top_slow
+    handoff read-back: PASS
+
+.. list-table:: clock tree paths (ps) of the top's views to a rising register clock pin, handoff-5 against handoff-6
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - handoff-5, model writer
+     - handoff-6, registers
+   * - ``fabric_clk``
+     - SS, TT, FF
+     - 75.3 to 92.4, 56.9 to 73.0, 46.8 to 62.4
+     - the same
+   * - ``test_clk``
+     - SS, TT, FF
+     - 74.6 to 80.1, 60.7 to 65.4, 52.2 to 56.3
+     - the same
+   * - ``test_clk``, inverted
+     - SS, TT, FF
+     - 98.2 to 103.1, 76.9 to 80.6, 64.3 to 67.1
+     - the same
+
+Every value in the three views is within 0.00002 ps of handoff-5's, so the
+model writer's paths of the two clocks were already those of their
+registers. All 49 views have the verdict PASS and all 38 read-backs
+passed. ``make handoff-test`` on these views (commit 1aee6f1) failed all
+15 cases as required, among them a view without the latest path of
+``fabric_clk``, one with the earliest inverted path of ``test_clk`` 10 ps
+late, and a model without that clock's inverted latest path::
+
+    FAIL the view has no positive_unate max_rise clock tree path on fabric_clk, where the registers see fabric_clk at 92.4 ps
+    FAIL test_clk negative_unate min_rise is 108.2 ps in the view and 98.2 ps at the registers
+    FAIL registers see test_clk as negative_unate max_rise, and the model has no such clock tree path on test_clk
+
+The slice's own views are not read back against its registers. The
+writer's stops on a register without an arrival, on two model paths of
+one kind and on an unknown start edge were not seen to fail.

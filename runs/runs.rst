@@ -670,6 +670,17 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - handoff-6
+     - ebb80e2
+     - both
+     - make handoff on the exports of release-2 with every clock's Liberty clock tree paths written from the registers: 49 views with the verdict PASS, 38 of 38 read-backs pass, the paths within 0.00002 ps of handoff-5's; handoff-test 15 of 15 cases on 1aee6f1
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
