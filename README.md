@@ -42,6 +42,9 @@ chains balanced to the slices' measured insertion (`runs/top_clock_tree.rst`).
 
 ## Status
 
+The current release is 1.0, and its notes, with those of 1.1 in
+preparation, are in `doc/releases.rst`.
+
 Every figure is from run closing-3 (commit d46a252) unless the row names
 another. Figures that rest on the SRAMs' typical-only views are estimates.
 
@@ -138,11 +141,13 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
   balanced at SS, and at FF its delay chains speed up while the long trunk
   wires keep their delay (`runs/top_clock_tree.rst`). Three trunks have
   been tried.
-- The top's Liberty views now give `core_clk` clock tree paths over every
-  register of the block, the slices' registers through each slice view's
-  own insertion (integration manual, section Clocks). `fabric_clk` and
-  `test_clk` keep the figures that OpenSTA's model writer gives, which are
-  not compared with the registers.
+- In release 1.0 the top's Liberty views give `core_clk` clock tree paths
+  over every register of the block, the slices' registers through each
+  slice view's own insertion, and keep the model writer's paths of
+  `fabric_clk` and `test_clk`, which were not compared with the registers.
+  The hand-off now writes every clock's paths from the registers and reads
+  them back at each corner (run handoff-6, integration manual, section
+  Clocks).
 - The ECO stage can stop with DRT-1231 where it places new cells beside a
   crowded pin (`runs/eco.rst`). In closing-2 it routed its 68 new buffers
   without a violation; in closing-3 it found nothing to repair.
