@@ -147,7 +147,7 @@ SLICE_SYNTH_INPUTS = $(SLICE_JSON) $(SLICE_RTL) $(SRAM_LIBS) constraints/dds_sli
   $(SLICE_CONFIG) flow/common/asap7.mk
 SLICE_FLOORPLAN_INPUTS = flow/dds_slice/layout.mk flow/dds_slice/floorplan.tcl \
   flow/dds_slice/tapcell.tcl flow/dds_slice/pdn.tcl flow/common/scan_swap.tcl
-SLICE_PLACE_INPUTS = flow/dds_slice/global_place.tcl flow/common/scan_stitch.tcl
+SLICE_PLACE_INPUTS = flow/dds_slice/global_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 
 $(SLICE_STAMPS)/synth: FORCE | $(SRAM_LIBS)
 	$(call stamp,$(SLICE_SYNTH_INPUTS),$(LANES) $(SLICE_DONT_USE))
@@ -280,7 +280,7 @@ TOP_SYNTH_INPUTS = $(TOP_JSON) $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constra
   $(TOP_CONFIG) flow/common/asap7.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dds_top/,grid.tcl slices.tcl pins.tcl taps.tcl pdn.tcl \
   switched_grid.tcl bumps.tcl scan_swap.tcl) flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = flow/dds_top/global_place.tcl flow/common/scan_stitch.tcl
+TOP_PLACE_INPUTS = flow/dds_top/global_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 TOP_CTS_INPUTS = flow/dds_top/cts.tcl flow/dds_top/post_cts.tcl
 TOP_FINAL_INPUTS = flow/dds_top/final_report.tcl flow/dds_top/layer_rc.tcl
 

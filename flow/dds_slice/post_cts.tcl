@@ -66,7 +66,7 @@ proc driver {net} {
 # drives them through a buffer beside it, because an SRAM clock pin loads
 # 25 fF and the gate (ICGx1) meets the clock slew limit only at a few fF.
 # the read gate of a state SRAM pair sits between its two pins, 30 um
-# apart, and its buffer drives one more buffer at each pin.
+# apart.
 set branches {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -174,24 +174,20 @@ foreach feed [lsort -unique [dict values $feeds]] {
   }
 }
 
+# A gate with one SRAM clock pin drives it through one BUFx12 beside the
+# pin. The read gate of a state SRAM pair drives both pins through one
+# BUFx16f halfway between them, because a buffer at each pin behind a
+# shared one made the read clocks a buffer later than the registers and
+# the latest clock pins of the chip.
 set pin_buffers 0
 foreach branch $branches {
   lassign $branch inst gated_net sram_pins x y
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$gated_net getName] \
+  set cell [expr {[llength $sram_pins] == 1 ? "BUFx12_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}]
+  insert_buffer -buffer_cell $cell -net [$gated_net getName] \
     -load_pins [lmap pin $sram_pins {lindex $pin 1}] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
   incr pin_buffers
-  if {[llength $sram_pins] == 1} {
-    continue
-  }
-  foreach pin $sram_pins {
-    lassign $pin iterm name pin_x pin_y
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [[$iterm getNet] getName] -load_pins [list $name] \
-      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-      -buffer_name sram_clock_buffer -net_name sram_clock
-    incr pin_buffers
-  }
 }
 utl::info FLW 956 "clock tree: [llength $branches] SRAM clock gates tapped, $pin_buffers SRAM clock buffers"
 

@@ -67,3 +67,35 @@ if {$moved != 280} {
 utl::info FLW 993 "clamps: $moved moved beside their slice pins, the farthest by [ord::dbu_to_microns $longest] um"
 
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# spare groups by unit
+# beside the formatter, the clamps of each switched slice, the host
+# bridge, the sequencer, memory BIST and the TAP, and then along the
+# channels and the west strip wherever a cell is still more than 42 um
+# from a group. a group holds one inverter, buffer, NAND2,
+# NOR2, AOI21, OAI21 and AO22 (the kit has no 2-input mux), and one flop
+# of each kind that the top uses.
+set spare_regions {
+  {formatter {^u_formatter[./]} 1}
+  {clamps {^g_switched} 3}
+  {bridge {^u_host_(bridge|executor)[./]} 1}
+  {sequencer {^u_(move_sequencer|frame_timer)[./]} 1}
+  {mbist {^u_mbist_ctrl[./]} 1}
+  {tap {^u_tap[./]} 1}
+}
+set spare_cells {
+  {inv INVx2_ASAP7_75t_R 1}
+  {buf BUFx2_ASAP7_75t_R 1}
+  {nand2 NAND2x1_ASAP7_75t_R 1}
+  {nor2 NOR2x1_ASAP7_75t_R 1}
+  {aoi21 AOI21x1_ASAP7_75t_R 1}
+  {oai21 OAI21x1_ASAP7_75t_R 1}
+  {mux AO22x1_ASAP7_75t_R 1}
+  {sdfh SDFHx1_ASAP7_75t_L 1}
+  {dffhqn DFFHQNx1_ASAP7_75t_L 1}
+  {dffasrhqn DFFASRHQNx1_ASAP7_75t_R 1}
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set spare_cover_um 42
+set spare_extra_groups 16
+source [file join [file dirname [info script]] .. common spares.tcl]
