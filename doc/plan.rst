@@ -267,7 +267,10 @@ model, with BUFx12 leaves in clusters of up to 20 sinks within 25 um, and
 is routed on M4 to M6. The eight SRAM clock gates are taken off
 ``core_clk`` before the tree is built, so that they do not get a macro tree
 of their own, and are then tapped from the register tree two levels above
-its leaves, each with a buffer at its SRAM clock pins. After routing the
+its leaves. A gate with one SRAM clock pin drives it through a BUFx12 beside
+the pin, and the read gate of a state SRAM pair drives both read clocks
+through one BUFx16f halfway between them, so that no SRAM clock pin lies
+more buffers from the slice pin than the registers do. After routing the
 slice's registers see the clock 165.5 ps after its pin at SS (101.3 ps at
 FF), with 18.3 ps of skew.
 
@@ -291,13 +294,17 @@ gets a tap buffer at its centre, below which the tree builder makes the
 region's own tree of BUFx12 leaves. The hook after the tree then reads the
 mean arrival of each region's registers and of each slice's registers (the
 slice pin plus the slice's own mean insertion, which the slice's build
-measures with the late derate, 156.8 ps at SS), and delays every region tap
-and slice pin with BUFx4 buffers until it meets the latest one. The chain
-buffers are then swapped among BUFx2 and BUFx4 in LVT, RVT and SLVT to
-bring each point within about 3 ps of that target on the placement
-estimate. The route moves the points by up to about 20 ps, and more at
-FF, where the long trunk wires keep their delay while the chain buffers
-speed up.
+measures with the late derate at SS and at FF), at both corners. The point
+that arrives latest at SS, slice 3 behind the most trunk wire, sets the
+targets at both corners. Every other region tap and slice pin takes BUFx4
+buffers while they lower the larger of its two distances from the targets,
+and the chain buffers are then swapped among BUFx2 and BUFx4 in LVT, RVT
+and SLVT to lower it further. A wire keeps its delay at FF while a buffer
+falls to about 0.6 of its SS delay, so a point balanced at SS alone would
+arrive earlier than slice 3 at FF. The balance at both corners leaves the
+other points somewhat later than slice 3 at SS and somewhat earlier at FF,
+which costs insertion at SS that the slice's shallow SRAM clocks leave
+room for. The route moves the points by up to about 20 ps.
 
 .. list-table:: Clock tree and utilization targets, held by the project's own check
    :header-rows: 1
@@ -324,6 +331,67 @@ speed up.
    * - the top's own cells and taps over its rows between the slices
      - 40%
      -
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only fixes after the base layers
+are final. They serve no function until a fix uses them. The flow places
+them in groups after global placement, first by region of the data flow
+and then wherever a logic cell is still far from every group, and the
+detailed placer legalizes them with the rest.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - level
+     - regions
+     - cells of a group
+   * - ``dds_slice``
+     - each lane's phase-to-amplitude stage beside its table SRAM (7 groups
+       a lane), each lane's tone pipeline beside its state SRAMs (7 a
+       lane), the partial-sum banks with the combiner (4), the host port
+       (2), the BIST engine (1), then up to 4 more where a cell is over
+       25 um from every group
+     - two each of INVx2, BUFx2, NAND2x1 and NOR2x1, one each of AOI21x1,
+       OAI21x1 and AO22x1, one SDFHx1, one TIELOx1
+   * - ``dds_top``
+     - the formatter (1), the clamps of the switched slices (3), the host
+       bridge (1), the frame timer and move sequencer (1), memory BIST
+       (1), the TAP (1), then up to 16 more along the channels and the
+       west strip where a cell is over 42 um from every group
+     - one each of INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and
+       AO22x1, one each of SDFHx1, DFFHQNx1 and DFFASRHQNx1, one TIELOx1
+
+The kit has no 2-input multiplexer, so AO22x1 stands in for one. Every
+input of a group is tied low by its tie cell, outputs are left open, and
+flop clock pins are tied low too, so no spare is in a scan chain or on a
+clock tree. The gates and tie cells are dont_touch. The flops are not,
+because a dont_touch flop stops the tree builder. Spares are LVT or RVT
+and take the supply of the rows they stand on, which is ``VDD`` at the top
+everywhere. A spare is named ``spare_<group>_<kind>_<index>``, for example
+``spare_lane0_table_3_nand2_1`` or ``spare_cover_4_sdfh_0``. A group
+counts 13 cells in the slice and 11 at the top, and the spares come to
+about 1.5 to 2% of each level's cells.
+
+A fix wires a spare into a path over a detour of twice the distance to
+the spare. A spare gate of drive x1 to x2 at SS adds about 0.75 ps for
+each micron of M2 to M4 wire that it drives (3 to 6 ps/fF at 0.17 fF/um).
+A slice path carries a full stage of about 600 ps of logic, so its detour
+may cost 5% of the period (44 ps), which allows 30 um to the spare. A top
+path runs between registers over buffered channel wire with few gates, so
+its detour may cost 10% of the period (89 ps), which allows about 59 um,
+and the limit is set at 50 um to leave room for legalization.
+
+.. list-table:: Spare distance limits, held by the project's own check
+   :header-rows: 1
+
+   * - level
+     - nearest spare of each kind from any logic cell
+   * - ``dds_slice``
+     - 30 um
+   * - ``dds_top``
+     - 50 um
 
 Power
 -----

@@ -196,3 +196,39 @@ slice 3's registers arrived 27.2 ps after the top's port registers
 (limit 20), the other slices within 17.3 ps, insertion 238.3 ps and skew
 48.3 ps. Both misses stand in ``signoff/pending``; no fourth trunk was
 built.
+
+Fourth attempt: a shallower slice tree and a balance at both corners
+--------------------------------------------------------------------
+
+The latest clock pins of closing-3 were the read clocks of the state
+SRAMs inside the slices, at 183.5 to 188.6 ps from the slice pin at SS
+against 156.1 to 174.5 ps for the slice's registers. Each pair's read gate
+drove one buffer that drove a second buffer at each SRAM pin. The slice
+now drives both pins from one BUFx16f halfway between them, which removes
+one buffer from the read clocks. Predicted at SS: read clocks at about
+160 to 165 ps, level with the write clocks (155.1 to 162.1 ps), so the
+slice's latest clock pin becomes a register at about 175 ps and the flat
+insertion falls from 357.6 to about 344 ps, the latest register of
+slice 0 in closing-3 (343.5 ps).
+
+At FF the trunk's wire keeps its delay while the delay chains speed up to
+about 0.6 of their SS delay. In closing-3 slice 3's pin saw the clock at
+169.6 ps at SS and 132.3 ps at FF, which fits about 93 ps of buffer delay
+and 77 ps of wire on its path, and slice 3, the point balanced to, came
+out 27.2 ps after the top's port registers at FF. The hook after the tree
+now balances every point to the latest point's arrivals at both corners:
+each point takes chain buffers while they lower the larger of its two
+errors. With a gap of g at FF and chains that scale by k = 0.6, the
+smallest larger error is g / (1 + k), so for g = 27 ps every other point
+comes out about 17 ps later than slice 3 at SS and slice 3 about 17 ps
+later than them at FF. Predicted: every slice within about 17 ps of the
+top's port registers at both corners, and a flat insertion at SS of about
+slice 3's mean plus 17 ps plus the spread inside a slice, about 347 ps,
+below the limit of 355.6 only because the SRAM read clocks move up. The
+kit's wide wire on the trunk, which would shrink g itself, was not tried,
+because the placement and global-route estimates that the balance and the
+repairs read do not see a wire's width, so the balance would be made on
+the wrong delays.
+
+Each change is judged on the balance points at both corners after the
+tree and at global route, before detailed routing.

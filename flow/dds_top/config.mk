@@ -77,6 +77,7 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export SLICE_INSERTION = $(SLICE_VIEWS)/dds_slice_insertion_slow.txt
+export SLICE_INSERTION_FAST = $(SLICE_VIEWS)/dds_slice_insertion_fast.txt
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 20 -sink_clustering_max_diameter 25 \

@@ -5,9 +5,26 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files.split()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.instance_property_name = "name"
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
 layout = view.active_cellview().layout()
+
+# spare groups, each as a frame 2 um round its cells
+spare_layer = layout.layer(pya.LayerInfo(1000, 0, "SPARES"))
+top = layout.top_cell()
+groups = {}
+for instance in top.each_inst():
+    name = instance.property("name")
+    if not isinstance(name, str) or not name.startswith("spare_"):
+        continue
+    group = name.rsplit("_", 2)[0]
+    groups.setdefault(group, pya.Box())
+    groups[group] += instance.bbox()
+margin = int(2.0 / layout.dbu)
+for box in groups.values():
+    top.shapes(spare_layer).insert(box.enlarged(margin, margin))
+print(f"layout image: {len(groups)} spare groups")
 
 # layers drawn: block obstructions as a fill, cell and block outlines,
 # the top straps, placement blockages and signal pins (M4 pins of the
@@ -23,6 +40,7 @@ styles = [
     ("M4.PIN", 0xd02020, 0xd02020, 0, 3),
     ("M5.PIN", 0xd02020, 0xd02020, 0, 3),
     ("M7.PIN", 0xd02020, 0xd02020, 0, 3),
+    ("SPARES", 0xc000c0, 0xc000c0, 0, 2),
 ]
 view.clear_layers()
 for name, frame, fill, dither, width in styles:

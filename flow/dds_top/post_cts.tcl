@@ -34,29 +34,61 @@ utl::info FLW 776 "clock tree: $far_sinks registers more than 40 um from their c
 
 # slice insertion delay
 # the slice's build measures the mean arrival at its registers and SRAMs
-# from its clock pin, with the late derate, at SS
-set insertion [open $::env(SLICE_INSERTION)]
-set text [read $insertion]
-close $insertion
-if {![regexp {mean_ps ([0-9.]+)} $text -> slice_insertion]} {
-  utl::error FLW 770 "slice clock: no mean_ps in $::env(SLICE_INSERTION)"
+# from its clock pin, with the late derate, at SS and at FF
+foreach {corner variable} {slow SLICE_INSERTION fast SLICE_INSERTION_FAST} {
+  set insertion [open $::env($variable)]
+  set text [read $insertion]
+  close $insertion
+  if {![regexp {mean_ps ([0-9.]+)} $text -> slice_insertion($corner)]} {
+    utl::error FLW 770 "slice clock: no mean_ps in $::env($variable)"
+  }
 }
 
 # balance points
 # a region's registers and a slice's registers stand for one point each,
-# at their mean arrival, and each point is delayed at its tap input
-proc point_arrival {point} {
+# at their mean arrival at SS and at FF. the FF mean is taken over at most
+# 48 of a region's registers, evenly spread, since each needs a report of
+# its own.
+proc fast_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene fast $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> value]} {
+    utl::error FLW 771 "clock tree: no rising core_clk arrival at $pin at FF"
+  }
+  return $value
+}
+
+proc point_arrival {point corner} {
   upvar slice_insertion slice_insertion
   lassign $point kind name pins
   set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  if {$corner eq "slow"} {
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    set count [llength $pins]
+  } else {
+    set stride [expr {max(1, [llength $pins] / 48)}]
+    set count 0
+    for {set i 0} {$i < [llength $pins]} {incr i $stride} {
+      set sum [expr {$sum + [fast_arrival [lindex $pins $i]]}]
+      incr count
+    }
   }
-  set arrival [expr {$sum / [llength $pins]}]
+  set arrival [expr {$sum / $count}]
   if {$kind eq "slice"} {
-    set arrival [expr {$arrival + $slice_insertion}]
+    set arrival [expr {$arrival + $slice_insertion($corner)}]
   }
   return $arrival
+}
+
+# a point's error is its larger distance from the targets at SS and FF
+proc point_error {point} {
+  upvar target target slice_insertion slice_insertion
+  set slow [point_arrival $point slow]
+  set fast [point_arrival $point fast]
+  return [expr {max(abs($slow - $target(slow)), abs($fast - $target(fast)))}]
 }
 
 set points {}
@@ -80,86 +112,100 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_
 }
 
 # delay chains
-# Each point gets BUFx4 buffers in front of its tap or its slice pin, one
-# at a time, while that brings it closer to the latest point. Its chain
-# buffers are then swapped one by one to the size and Vt that comes
-# closest, since the sizes alone differ by only a few ps.
-# A point that needs less than half a buffer gets one trim buffer, kept
-# only where it brings the point closer. Delaying one point lightens the
-# trunk wire that it hangs on, so every point is measured and balanced a
-# second time.
+# The point that arrives latest at SS can only be matched, so its arrivals
+# at SS and FF are the targets. Its path has the most trunk wire, whose
+# delay stays at FF while buffers speed up, so a point balanced at SS alone
+# arrives earlier than it at FF. Each other point therefore gets BUFx4
+# buffers in front of its tap or its slice pin, one at a time, while that
+# lowers the larger of its two errors, which leaves it somewhat later than
+# the target at SS and somewhat earlier at FF. Its chain buffers are then
+# swapped one by one to the size and Vt that gives the smallest error. A
+# point that needs no whole buffer gets one trim buffer, kept only where it
+# lowers the error. Delaying one point lightens the trunk wire that it
+# hangs on, so every point is measured and balanced a second time, to the
+# same point's new arrivals.
 set chain_cell BUFx4_ASAP7_75t_L
 set trim_cells {BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set chain_limit 24
-set close_enough 3.0
-set step 30.0
+set close_enough 2.0
 set chain_buffers 0
+set latest ""
 foreach pass {1 2} {
-  set target 0.0
   foreach point $points {
-    set arrival [point_arrival $point]
-    set start($pass,[lindex $point 1]) $arrival
+    set name [lindex $point 1]
+    set start($pass,$name) [list [point_arrival $point slow] [point_arrival $point fast]]
     if {$pass == 1} {
-      utl::info FLW 782 [format "clock tree: %s %s before balancing at %.1f ps" {*}[lrange $point 0 1] $arrival]
+      utl::info FLW 782 [format "clock tree: %s %s before balancing at %.1f ps SS, %.1f ps FF" \
+        {*}[lrange $point 0 1] {*}$start($pass,$name)]
     }
-    set target [expr {max($target, $arrival)}]
+    if {$pass == 1 && ($latest eq "" || [lindex $start($pass,$name) 0] > [lindex $start($pass,$latest) 0])} {
+      set latest $name
+    }
   }
-  utl::info FLW 783 [format "clock tree: pass %d balances every point to %.1f ps, slice insertion %.1f ps" \
-    $pass $target $slice_insertion]
+  lassign $start($pass,$latest) target(slow) target(fast)
+  utl::info FLW 783 [format "clock tree: pass %d balances every point to %s at %.1f ps SS and %.1f ps FF, slice insertion %.1f and %.1f ps" \
+    $pass $latest $target(slow) $target(fast) $slice_insertion(slow) $slice_insertion(fast)]
   foreach point $points {
     lassign $point kind name pins load_pin location
+    if {$name eq $latest} {
+      continue
+    }
     set location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
     set load_iterm [sta::sta_to_db_pin [get_pins $load_pin]]
-    set arrival [point_arrival $point]
+    set error [point_error $point]
     set chain {}
-    while {[llength $chain] < $chain_limit && $target - $arrival > $step / 2.0} {
+    while {[llength $chain] < $chain_limit && $error > $close_enough} {
       insert_buffer -buffer_cell $chain_cell -net [[$load_iterm getNet] getName] -load_pins [list $load_pin] \
         -location $location -buffer_name clock_delay -net_name clock_delay_chain
-      lappend chain [[[[$load_iterm getNet] getFirstOutput] getInst] getName]
+      set buffer [[[[$load_iterm getNet] getFirstOutput] getInst] getName]
       estimate_parasitics -placement
-      set before $arrival
-      set arrival [point_arrival $point]
-      set step [expr {$arrival - $before}]
-      if {$step <= 0} {
-        utl::error FLW 773 "clock tree: a buffer in front of $load_pin added no delay"
+      set new_error [point_error $point]
+      if {$new_error >= $error} {
+        remove_buffers $buffer
+        estimate_parasitics -placement
+        break
       }
+      lappend chain $buffer
+      set error $new_error
     }
     set trial ""
-    if {$chain eq {} && $target - $arrival > $close_enough} {
+    if {$chain eq {} && $error > $close_enough} {
       insert_buffer -buffer_cell $chain_cell -net [[$load_iterm getNet] getName] -load_pins [list $load_pin] \
         -location $location -buffer_name clock_trim -net_name clock_delay_chain
       set trial [[[[$load_iterm getNet] getFirstOutput] getInst] getName]
       set chain [list $trial]
-      set error_before [expr {abs($target - $arrival)}]
+      set error_before $error
+      estimate_parasitics -placement
+      set error [point_error $point]
     }
     foreach buffer $chain {
-      if {abs($target - $arrival) <= $close_enough} {
+      if {$error <= $close_enough} {
         break
       }
       set best_cell [[[$block findInst $buffer] getMaster] getName]
-      set best_error [expr {abs($target - $arrival)}]
+      set best_error $error
       foreach cell $trim_cells {
         replace_cell $buffer $cell
         estimate_parasitics -placement
-        set error [expr {abs($target - [point_arrival $point])}]
-        if {$error < $best_error} {
+        set cell_error [point_error $point]
+        if {$cell_error < $best_error} {
           set best_cell $cell
-          set best_error $error
+          set best_error $cell_error
         }
       }
       replace_cell $buffer $best_cell
       estimate_parasitics -placement
-      set arrival [point_arrival $point]
+      set error [point_error $point]
     }
-    if {$trial ne "" && abs($target - $arrival) >= $error_before} {
+    if {$trial ne "" && $error >= $error_before} {
       remove_buffers $trial
       estimate_parasitics -placement
-      set arrival [point_arrival $point]
+      set error [point_error $point]
       set chain {}
     }
     incr chain_buffers [llength $chain]
-    utl::info FLW 774 [format "clock tree: pass %d, %s %s from %.1f to %.1f ps with %d buffers" \
-      $pass $kind $name $start($pass,$name) $arrival [llength $chain]]
+    utl::info FLW 774 [format "clock tree: pass %d, %s %s from %.1f / %.1f to %.1f / %.1f ps at SS / FF with %d buffers" \
+      $pass $kind $name {*}$start($pass,$name) [point_arrival $point slow] [point_arrival $point fast] [llength $chain]]
   }
 }
 utl::info FLW 784 "clock tree: $chain_buffers delay buffers in front of the taps and slice pins"
