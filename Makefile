@@ -533,7 +533,7 @@ clock-points: $(SRAM_LIBS)
 # stands in signoff/pending under its own name.
 # the timing checks and the simulations share no built file, so the two
 # groups run side by side, each check with its own log.
-OWN_CHECK_GROUPS = "ir-swoff scan-sim reset-xsim mbist-sim swoff-sim" "flat-timing sample-path slvt-share clock-check"
+OWN_CHECK_GROUPS = "ir-swoff scan-sim reset-xsim mbist-sim swoff-sim" "flat-timing sample-path slvt-share clock-check spare-check"
 OWN_CHECKS = $(subst ",,$(OWN_CHECK_GROUPS))
 FINAL_NETSIM = NETSIM_SLICE_DB=$(SLICE_RESULTS)/6_final.odb NETSIM_TOP_DB=$(TOP_RESULTS)/6_final.odb
 
@@ -580,7 +580,7 @@ own-checks:
 	echo "own checks: $(words $(OWN_CHECKS)) run, failed: $${failed:-none}"; \
 	exit $$status
 
-# flat timing, sample path, SLVT share and clock tree
+# flat timing, sample path, SLVT share, clock tree and spare cells
 # the inputs are the final views of both levels' sign-off runs
 CHECKS = $(BUILD)/checks
 CHECK_SLICE_RUN ?= $(SLICE_SIGNOFF)
@@ -591,7 +591,7 @@ CHECK_RUN = $(CHECK_INPUTS) tclsh scripts/flat_timing_run.tcl
 CHECK_TEST = $(CHECK_INPUTS) CHECK_WORK=$(CHECKS)/test tclsh tests/checks/run.tcl
 
 .PHONY: flat-timing flat-timing-test sample-path sample-path-test slvt-share slvt-share-test \
-  clock-check clock-check-test
+  clock-check clock-check-test spare-check spare-check-test
 
 flat-timing: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS)
@@ -610,6 +610,11 @@ clock-check: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS)
 	CHECK_WORK=$(CHECKS)/clock $(CHECK_RUN) clock_tree_check | tee $(CHECKS)/clock_tree.txt
 
+spare-check:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/spare_check_run.py --slice $(CHECK_SLICE_RUN)/layout/final.odb \
+	  --top $(CHECK_TOP_RUN)/layout/final.odb | tee $(CHECKS)/spare_check.txt
+
 # each check on inputs spoiled from the same runs must fail and name the fault
 flat-timing-test: $(SRAM_LIBS)
 	$(CHECK_TEST) flat_timing
@@ -622,6 +627,9 @@ slvt-share-test:
 
 clock-check-test: $(SRAM_LIBS)
 	$(CHECK_TEST) clock_tree_check
+
+spare-check-test:
+	$(CHECK_TEST) spare_check
 
 include mk/handoff.mk
 

@@ -267,31 +267,23 @@ def check_level(name, path):
 
 
 def main():
-    levels = []
-    for name, variable in (("dds_slice", "SPARE_SLICE_DB"), ("dds_top", "SPARE_TOP_DB")):
-        path = os.environ.get(variable, "")
-        if not path:
-            level = Level(name)
-            level.fail("database", f"{variable} is not set, so {name} was not checked")
-        else:
-            try:
-                level = check_level(name, path)
-            except Exception as error:
-                level = Level(name)
-                level.fail("error", f"the check stopped: {type(error).__name__}: {error}")
-        levels.append(level)
-
-    failed = 0
-    for level in levels:
-        lines = level.failure_lines()
-        for line in lines:
-            print(line)
-        if lines:
-            failed += 1
-        else:
-            print(f"{level.name} spare cells: pass")
-    print(f"spare_check: {len(levels) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+    name = os.environ.get("SPARE_LEVEL", "")
+    path = os.environ.get("SPARE_DB", "")
+    if name not in LIMIT_UM or not path:
+        print(f"FAIL {name or 'level'}: SPARE_LEVEL must be dds_slice or dds_top and SPARE_DB a database")
+        return 1
+    try:
+        level = check_level(name, path)
+    except Exception as error:
+        level = Level(name)
+        level.fail("error", f"the check stopped: {type(error).__name__}: {error}")
+    lines = level.failure_lines()
+    for line in lines:
+        print(line)
+    if lines:
+        return 1
+    print(f"{name} spare cells: pass")
+    return 0
 
 
 sys.exit(main())

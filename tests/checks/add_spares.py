@@ -16,7 +16,7 @@ GROUP_CELLS = {
     "dds_top": {"tie": 1, **{kind: 1 for kind in MASTERS if kind != "tie"}},
 }
 PHYSICAL_NAME = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-FAULTS = {"good", "group_removed", "clustered", "input_open", "output_connected", "not_dont_touch",
+FAULTS = {"good", "no_spares", "group_removed", "clustered", "input_open", "output_connected", "not_dont_touch",
           "flop_dont_touch", "slvt", "clock_pin", "unparsed_name"}
 
 
@@ -134,7 +134,7 @@ def spoil(database, block, fault, groups):
         slvt = find_master(database, "BUFx2_ASAP7_75t_SL")
         edit(block.findInst(f"spare_{target}_buf_0"), lambda inst: inst.swapMaster(slvt))
     elif fault == "clock_pin":
-        clock = next(net for net in block.getNets() if net.getSigType() == "CLOCK" and net.getName().startswith("clknet_leaf"))
+        clock = next(net for net in block.getNets() if net.getSigType() == "CLOCK")
         term = block.findInst(f"spare_{target}_{first_flop}_0").findITerm("CLK")
         term.disconnect()
         term.connect(clock)
@@ -154,6 +154,13 @@ for fault in faults:
     block = database.getChip().getBlock()
     kinds = GROUP_CELLS[block.getName()]
 
+    # spares that the flow placed are removed, so that every copy holds the same groups
+    for inst in [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]:
+        inst.setDoNotTouch(False)
+        odb.dbInst_destroy(inst)
+    for net in [net for net in block.getNets() if net.getName().startswith("spare_")]:
+        odb.dbNet_destroy(net)
+
     # the fewest groups that reach a 1.5% share, so that one group less is under it
     logic = logic_cells(block)
     size = sum(kinds.values())
@@ -162,13 +169,16 @@ for fault in faults:
     if fault == "clustered":
         locations = [locations[0]] * count
     groups = [f"point_{index}" for index in range(count)]
+    if fault == "no_spares":
+        groups = []
 
     # the groups stand on cells of the final layout, which the check does not look at
     for index, (group, location) in enumerate(zip(groups, locations)):
         if fault == "clustered":
             location = (location[0], location[1] + 270 * (index % 8 - 4))
         place_group(database, block, group, location, kinds, "R" if index % 2 else "L")
-    spoil(database, block, fault, groups)
+    if groups:
+        spoil(database, block, fault, groups)
     path = os.path.join(result_dir, f"{fault}.odb")
     odb.write_db(database, path)
-    print(f"{path}: {count} groups of {size} cells on {len(logic)} logic cells, {fault}")
+    print(f"{path}: {len(groups)} groups of {size} cells on {len(logic)} logic cells, {fault}")

@@ -1,8 +1,8 @@
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 set here [file join $root tests checks]
 set check [lindex $argv 0]
-if {$check ni {flat_timing sample_path slvt_share clock_tree_check}} {
-  puts "FAIL the check is '$check', not flat_timing, sample_path, slvt_share or clock_tree_check"
+if {$check ni {flat_timing sample_path slvt_share clock_tree_check spare_check}} {
+  puts "FAIL the check is '$check', not flat_timing, sample_path, slvt_share, clock_tree_check or spare_check"
   exit 1
 }
 foreach name {SLICE_RUN TOP_RUN} {
@@ -339,6 +339,71 @@ switch $check {
       set want [lsearch -inline -index 0 $cases $name]
       expect $name $code $output [lindex $want 3] [lindex $want 4]
     }
+  }
+
+  spare_check {
+    # spare groups placed on copies of both final databases, each copy but
+    # the good one spoiled once
+    set spoiled {
+      dds_slice {good no_spares group_removed clustered input_open output_connected not_dont_touch}
+      dds_top {good group_removed flop_dont_touch slvt clock_pin unparsed_name}
+    }
+    set sources [dict create dds_slice $slice_run/layout/final.odb dds_top $top_run/layout/final.odb]
+    foreach {level faults} $spoiled {
+      set ::env(SPARE_SOURCE_DB) [dict get $sources $level]
+      set ::env(SPARE_RESULT_DIR) $work/$level
+      set ::env(SPARE_FAULTS) $faults
+      if {[catch {exec -ignorestderr openroad -python -no_init -exit -threads 1 [file join $here add_spares.py] 2>@1} message] ||
+          ![file exists $work/$level/[lindex $faults end].odb]} {
+        puts "FAIL $level: the spare groups were not added: [lindex [split $message \n] end]"
+        incr failed
+      }
+    }
+    set channel [open $work/dds_top/good.odb rb]
+    set head [read $channel 2000000]
+    close $channel
+    set channel [open $work/dds_top/truncated.odb wb]
+    puts -nonewline $channel $head
+    close $channel
+
+    set command "python3 scripts/spare_check_run.py"
+    set good_slice "--slice $work/dds_slice/good.odb"
+    set good_top "--top $work/dds_top/good.odb"
+    add_case good {} "$command $good_slice $good_top" 0 {}
+    add_case slice_no_spares {} "$command --slice $work/dds_slice/no_spares.odb $good_top" 1 \
+      [list "FAIL dds_slice: no spare cell in $work/dds_slice/no_spares.odb"]
+    add_case slice_group_removed {} "$command --slice $work/dds_slice/group_removed.odb $good_top" 1 \
+      [list "FAIL dds_slice: spare share * is under 1.5%"]
+    add_case slice_clustered {} "$command --slice $work/dds_slice/clustered.odb $good_top" 1 \
+      [list "FAIL dds_slice: * logic cells are over 30 um from the nearest inv spare, *" \
+        "FAIL dds_slice: * logic cells are over 30 um from the nearest sdfh spare, *"]
+    add_case slice_input_open {} "$command --slice $work/dds_slice/input_open.odb $good_top" 1 \
+      [list "FAIL dds_slice: spare_point_*_nand2_0 input B is open, not driven by a spare tie cell"]
+    add_case slice_output_connected {} "$command --slice $work/dds_slice/output_connected.odb $good_top" 1 \
+      [list "FAIL dds_slice: spare_point_*_inv_0 output Y is connected to *"]
+    add_case slice_not_dont_touch {} "$command --slice $work/dds_slice/not_dont_touch.odb $good_top" 1 \
+      [list "FAIL dds_slice: spare_point_*_nor2_0 is not dont_touch"]
+    add_case top_group_removed {} "$command $good_slice --top $work/dds_top/group_removed.odb" 1 \
+      [list "FAIL dds_top: spare share * is under 1.5%"]
+    add_case top_flop_dont_touch {} "$command $good_slice --top $work/dds_top/flop_dont_touch.odb" 1 \
+      [list "FAIL dds_top: spare_point_*_sdfh_0 is a spare flop and is dont_touch"]
+    add_case top_slvt {} "$command $good_slice --top $work/dds_top/slvt.odb" 1 \
+      [list "FAIL dds_top: spare_point_*_buf_0 is in SLVT (BUFx2_ASAP7_75t_SL)"]
+    add_case top_clock_pin {} "$command $good_slice --top $work/dds_top/clock_pin.odb" 1 \
+      [list "FAIL dds_top: spare_point_*_sdfh_0 input CLK is on the clock net *"]
+    add_case top_unparsed_name {} "$command $good_slice --top $work/dds_top/unparsed_name.odb" 1 \
+      [list "FAIL dds_top: spare_point_*_buffer_0 has an unparsed spare name"]
+    add_case top_truncated {} "$command $good_slice --top $work/dds_top/truncated.odb" 1 \
+      [list "FAIL dds_top: openroad stopped with *"]
+    add_case top_missing {} "$command $good_slice --top $work/missing.odb" 1 \
+      [list "FAIL dds_top: database $work/missing.odb is missing"]
+    run_cases
+    foreach case $cases {
+      set name [lindex $case 0]
+      lassign [result $name] code output
+      expect $name $code $output [lindex $case 3] [lindex $case 4]
+    }
+    file delete -force {*}[glob -nocomplain $work/*/*.odb]
   }
 }
 
