@@ -41,7 +41,6 @@ class Level:
     def __init__(self, name):
         self.name = name
         self.failures = defaultdict(list)
-        self.clock_nets = set()
 
     def fail(self, rule, text):
         self.failures[rule].append(text)
@@ -78,7 +77,7 @@ def check_spare(level, spare, spares):
     master = inst.getMaster().getName()
     match = KIT_MASTER.match(master)
     if not match or match.group(1) != KIND_MASTERS[kind]:
-        level.fail("master", f"{name} is a {master}, not a {KIND_MASTERS[kind]} of RVT or LVT")
+        level.fail("master", f"{name} is {master}, not {KIND_MASTERS[kind]} in RVT or LVT")
     elif match.group(2) == "SL":
         level.fail("slvt", f"{name} is in SLVT ({master})")
 
@@ -97,19 +96,18 @@ def check_spare(level, spare, spares):
         if net is None:
             level.fail("input", f"{name} input {pin} is open, not driven by a spare tie cell")
             continue
-        if net.getSigType() == "CLOCK" or net.getName() in level.clock_nets:
+        if net.getSigType() == "CLOCK":
             level.fail("clock", f"{name} input {pin} is on the clock net {net.getName()}")
-        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
-        drivers += [port for port in net.getBTerms() if port.getIoType() in ("INPUT", "INOUT")]
-        tie = spares.get(drivers[0].getInst().getName()) if len(drivers) == 1 and isinstance(drivers[0], odb.dbITerm) else None
+        drivers = [other.getInst().getName() for other in net.getITerms() if other.isOutputSignal()]
+        drivers += [f"port {port.getName()}" for port in net.getBTerms() if port.getIoType() in ("INPUT", "INOUT")]
+        tie = spares.get(drivers[0]) if len(drivers) == 1 else None
         if tie is None or tie["kind"] != "tie":
-            names = ", ".join(other.getName() if isinstance(other, odb.dbBTerm) else other.getInst().getName()
-                              for other in drivers) or "nothing"
-            level.fail("input", f"{name} input {pin} is on net {net.getName()}, driven by {names}, not by a spare tie cell")
+            level.fail("input", f"{name} input {pin} is on net {net.getName()}, driven by "
+                       f"{', '.join(drivers) or 'nothing'}, not by a spare tie cell")
         elif tie["group"] != spare["group"]:
-            level.fail("input", f"{name} input {pin} is tied by {tie['inst'].getName()} of another group")
-        elif net.getName() != tie["inst"].getName():
-            level.fail("tie net", f"{name} input {pin} is on net {net.getName()}, not on {tie['inst'].getName()}")
+            level.fail("input", f"{name} input {pin} is tied by {drivers[0]} of another group")
+        elif net.getName() != drivers[0]:
+            level.fail("tie net", f"{name} input {pin} is on net {net.getName()}, not on {drivers[0]}")
 
     if kind == "tie":
         return
@@ -147,7 +145,6 @@ def check_level(name, path):
         level.fail("database", f"{path} holds {block.getName()}, not {name}")
         return level
     scale = float(block.getDbUnitsPerMicron())
-    level.clock_nets = {net.getName() for net in block.getNets() if net.getSigType() == "CLOCK"}
 
     # classify the instances
     spares = {}
@@ -253,12 +250,10 @@ def check_level(name, path):
         targets = numpy.array([centre(inst, scale) for inst in kind_spares])
         best, where = nearest(points, targets)
         worst = int(best.argmax())
-        histogram = numpy.histogram(best, bins=edges + [numpy.inf])[0]
-        histogram[-2] += numpy.count_nonzero(best == limit)
-        histogram[-1] -= numpy.count_nonzero(best == limit)
+        over = int(numpy.count_nonzero(best > limit))
+        histogram = list(numpy.histogram(best[best <= limit], bins=edges)[0]) + [over]
         cell = logic[worst].getName()
         print(f"{kind:<11}{best[worst]:>9.2f}" + "".join(f"{count:>9}" for count in histogram) + f"  {cell}")
-        over = int(numpy.count_nonzero(best > limit))
         if over:
             level.fail("distance", f"{over} logic cells are over {limit:.0f} um from the nearest {kind} spare, "
                        f"worst {best[worst]:.2f} um at {cell} (nearest {kind_spares[int(where[worst])].getName()})")

@@ -17,7 +17,7 @@ GROUP_CELLS = {
 }
 PHYSICAL_NAME = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FAULTS = {"good", "no_spares", "group_removed", "clustered", "input_open", "output_connected", "not_dont_touch",
-          "flop_dont_touch", "slvt", "clock_pin", "unparsed_name"}
+          "flop_dont_touch", "slvt", "wrong_master", "foreign_tie", "clock_pin", "unparsed_name"}
 
 
 def find_master(database, name):
@@ -133,6 +133,13 @@ def spoil(database, block, fault, groups):
     elif fault == "slvt":
         slvt = find_master(database, "BUFx2_ASAP7_75t_SL")
         edit(block.findInst(f"spare_{target}_buf_0"), lambda inst: inst.swapMaster(slvt))
+    elif fault == "wrong_master":
+        inst = block.findInst(f"spare_{target}_inv_0")
+        larger = find_master(database, inst.getMaster().getName().replace("INVx2", "INVx3"))
+        edit(inst, lambda inst: inst.swapMaster(larger))
+    elif fault == "foreign_tie":
+        other = block.findNet(f"spare_{groups[0]}_tie_0")
+        edit(block.findInst(f"spare_{target}_mux_0"), lambda inst: inst.findITerm("A1").connect(other))
     elif fault == "clock_pin":
         clock = next(net for net in block.getNets() if net.getSigType() == "CLOCK")
         term = block.findInst(f"spare_{target}_{first_flop}_0").findITerm("CLK")

@@ -346,7 +346,7 @@ switch $check {
     # the good one spoiled once
     set spoiled {
       dds_slice {good no_spares group_removed clustered input_open output_connected not_dont_touch}
-      dds_top {good group_removed flop_dont_touch slvt clock_pin unparsed_name}
+      dds_top {good group_removed flop_dont_touch slvt wrong_master foreign_tie clock_pin unparsed_name}
     }
     set sources [dict create dds_slice $slice_run/layout/final.odb dds_top $top_run/layout/final.odb]
     foreach {level faults} $spoiled {
@@ -389,6 +389,10 @@ switch $check {
       [list "FAIL dds_top: spare_point_*_sdfh_0 is a spare flop and is dont_touch"]
     add_case top_slvt {} "$command $good_slice --top $work/dds_top/slvt.odb" 1 \
       [list "FAIL dds_top: spare_point_*_buf_0 is in SLVT (BUFx2_ASAP7_75t_SL)"]
+    add_case top_wrong_master {} "$command $good_slice --top $work/dds_top/wrong_master.odb" 1 \
+      [list "FAIL dds_top: spare_point_*_inv_0 is INVx3_ASAP7_75t_?, not INVx2 in RVT or LVT"]
+    add_case top_foreign_tie {} "$command $good_slice --top $work/dds_top/foreign_tie.odb" 1 \
+      [list "FAIL dds_top: spare_point_*_mux_0 input A1 is tied by spare_point_0_tie_0 of another group"]
     add_case top_clock_pin {} "$command $good_slice --top $work/dds_top/clock_pin.odb" 1 \
       [list "FAIL dds_top: spare_point_*_sdfh_0 input CLK is on the clock net *"]
     add_case top_unparsed_name {} "$command $good_slice --top $work/dds_top/unparsed_name.odb" 1 \
