@@ -532,6 +532,129 @@ interface specification's section Test access port and memory BIST.
      - shift ``request`` at 0 and pass Update-DR
      - the select falls, and the tone states and tables must be loaded again
 
+Spare cells
+-----------
+
+Spare cells are placed in groups by the flow after global placement, in
+``dds_slice`` and in ``dds_top``, so that a later fix can be made in metal
+alone. They serve no function until such a fix connects them. Every spare
+instance is named ``spare_<group>_<kind>_<n>``, where the group name is
+made of lower-case letters, digits and underscores (``lane0_state_1``,
+``formatter_0``, ``clamp5_0``) and ``n`` counts each kind of a group from 0.
+
+.. list-table:: cells of a spare group
+   :header-rows: 1
+
+   * - kind
+     - master
+     - slice group
+     - top group
+   * - ``inv``
+     - INVx2
+     - 2
+     - 1
+   * - ``buf``
+     - BUFx2
+     - 2
+     - 1
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - 1
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - 1
+   * - ``aoi21``
+     - AOI21x1
+     - 1
+     - 1
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - 1
+   * - ``mux``
+     - AO22x1
+     - 1
+     - 1
+   * - ``sdfh``
+     - SDFHx1
+     - 1
+     - 1
+   * - ``dffhqn``
+     - DFFHQNx1
+     - 0
+     - 1
+   * - ``dffasrhqn``
+     - DFFASRHQNx1
+     - 0
+     - 1
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - 1
+
+Each master is taken in RVT or LVT (``_ASAP7_75t_R`` or ``_ASAP7_75t_L``)
+and never in SLVT. The kit has no two-input multiplexer, so an AO22 stands
+in for one, and a slice group holds only the slice's own flop, SDFHx1.
+The gates and tie cells are dont_touch and the flops are not. Every input
+of a group, the flops' clock pins included, is tied low by the group's tie
+cell on the net of the same name (``spare_<group>_tie_<n>``), and every
+output is left open. No spare is therefore on a clock tree or in a scan
+chain.
+
+Logic cells are the standard cells that are neither spares nor fill, tap
+or decap cells. The slices are blocks at the top and are not logic cells
+there, and each slice's spares serve the slice alone.
+
+.. list-table:: spare targets
+   :header-rows: 1
+
+   * - target
+     - ``dds_slice``
+     - ``dds_top``
+   * - spares among the standard cells (fill, tap and decap left out)
+     - 1.5% to 2.0%
+     - 1.5% to 2.0%
+   * - distance from every logic cell to the nearest spare of each kind
+     - at most 30 um
+     - at most 50 um
+
+Distances are Manhattan, between instance centres.
+
+``make spare-check`` reads the final database of each level's sign-off
+run and prints every group with its centre (the mean of its cell centres)
+and its cells by kind and master, the spares of each kind, the share, and
+for each kind the worst distance, the logic cell that has it and a
+histogram in 10 um steps. It fails a level on any of these:
+
+- a database that is missing or cannot be read, or that holds no spare
+- an instance named ``spare_`` whose name does not parse
+- a group whose cells differ from the table above, or a spare of another
+  master, in SLVT, or not placed
+- a gate or tie cell that is not dont_touch, or a flop that is
+- an input that is open, on a clock net, or driven by anything but a tie
+  cell of its own group on that cell's net
+- an output connected to any other pin or port
+- a share outside the limits, or a logic cell beyond the distance limit.
+
+Each level is read in its own OpenROAD session, so a session that stops
+fails its level with the tool's message. The check treats every
+``spare_`` instance as unused, so a spare that a fix has connected fails
+it. Whether the spares stand legally in their rows is left to sign-off's
+placement check. The databases of release 1.0 hold no spares, so the check
+fails on them.
+
+``make spare-check-test`` places spare groups on copies of both levels'
+final databases (``tests/checks/add_spares.py``), at locations chosen
+from the logic cells and over the cells already there, with the fewest
+groups that reach 1.5%. The unspoiled copies must pass. Each other copy is
+spoiled once and must fail, naming the fault: no spare, one group removed,
+every group in one place, an open input, an output on a logic net, a gate
+that is not dont_touch, a flop that is, an SLVT buffer, an INVx3, an input
+on another group's tie, a clock pin on a clock net, a name that does not
+parse, a truncated database and a missing one.
+
 Hand-off views
 --------------
 

@@ -100,7 +100,7 @@ e71d694).
 | `make top-place`, `make top-report`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the same stages for the top |
 | `make top-bumps` | the bump feed points of `signoff/dds_top_bumps.toml`, checked against the grid |
 | `make signoff` | both levels to GDS, `signoff run` on each, then every own check below |
-| `make flat-timing`, `make sample-path`, `make slvt-share`, `make clock-check` (and `-test`) | flat timing of the chip, the two-cycle sample path, the SLVT share, the clock tree and utilization targets, and their bad-input tests |
+| `make flat-timing`, `make sample-path`, `make slvt-share`, `make clock-check`, `make spare-check` (and `-test`) | flat timing of the chip, the two-cycle sample path, the SLVT share, the clock tree and utilization targets, the spare cells, and their bad-input tests |
 | `make scan-sim`, `make reset-xsim` (and `-test`) | the scan shift and four-state reset simulations of the netlists |
 | `make ir-swoff`, `make ir-test`, `make ir-maps` | static IR on VDD with VDD_SW off, its bad-input test, the IR maps in `doc/images/ir/` |
 | `make early`, `make floorplan-check floorplan-test` | `signoff run --early` at both levels, the floorplan check and its bad-input test |
