@@ -27,7 +27,7 @@ GROUP_CELLS = {
 LIMIT_UM = {"dds_slice": 30.0, "dds_top": 50.0}
 SHARE_PCT = (1.5, 2.0)
 BIN_UM = 10.0
-SHOWN_PER_RULE = 10
+SHOWN_PER_RULE = 12
 
 SPARE_NAME = re.compile(r"^spare_([a-z0-9_]+)_(" + "|".join(KIND_MASTERS) + r")_(\d+)$")
 KIT_MASTER = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
@@ -186,7 +186,8 @@ def check_level(name, path):
         groups[spare["group"]].append(spare)
     wanted = GROUP_CELLS[name]
     print(f"{'group':<24}{'x um':>9}{'y um':>9}  cells by kind")
-    for group in sorted(groups):
+    for group in sorted(groups, key=lambda group: [int(part) if part.isdigit() else part
+                                                   for part in re.split(r"(\d+)", group)]):
         members = sorted(groups[group], key=lambda spare: (list(KIND_MASTERS).index(spare["kind"]), spare["index"]))
         points = [centre(spare["inst"], scale) for spare in members]
         x = sum(point[0] for point in points) / len(points)
@@ -216,7 +217,7 @@ def check_level(name, path):
     standard = len(logic) + len(spares)
     share = 100.0 * len(spares) / standard
     print(f"{'kind':<11}{'spares':>7}  masters")
-    for kind in KIND_MASTERS:
+    for kind in [kind for kind in KIND_MASTERS if kind in wanted or counts[kind]]:
         masters = Counter(spare["inst"].getMaster().getName() for spare in spares.values() if spare["kind"] == kind)
         listed = ", ".join(f"{master} {count}" for master, count in sorted(masters.items())) or "-"
         print(f"{kind:<11}{counts[kind]:>7}  {listed}")

@@ -11,6 +11,7 @@ MASTERS = {
     "dffasrhqn": "DFFASRHQNx1", "tie": "TIELOx1",
 }
 FLOPS = {"sdfh", "dffhqn", "dffasrhqn"}
+# the tie cell comes first, since it drives the inputs of the others
 GROUP_CELLS = {
     "dds_slice": {"tie": 1, "inv": 2, "buf": 2, "nand2": 2, "nor2": 2, "aoi21": 1, "oai21": 1, "mux": 1, "sdfh": 1},
     "dds_top": {"tie": 1, **{kind: 1 for kind in MASTERS if kind != "tie"}},
