@@ -359,12 +359,14 @@ switch $check {
         incr failed
       }
     }
-    set channel [open $work/dds_top/good.odb rb]
-    set head [read $channel 2000000]
-    close $channel
-    set channel [open $work/dds_top/truncated.odb wb]
-    puts -nonewline $channel $head
-    close $channel
+    if {[file exists $work/dds_top/good.odb]} {
+      set channel [open $work/dds_top/good.odb rb]
+      set head [read $channel 2000000]
+      close $channel
+      set channel [open $work/dds_top/truncated.odb wb]
+      puts -nonewline $channel $head
+      close $channel
+    }
 
     set command "python3 scripts/spare_check_run.py"
     set good_slice "--slice $work/dds_slice/good.odb"
