@@ -203,13 +203,17 @@ Fourth attempt: a shallower slice tree and a balance at both corners
 The latest clock pins of closing-3 were the read clocks of the state
 SRAMs inside the slices, at 183.5 to 188.6 ps from the slice pin at SS
 against 156.1 to 174.5 ps for the slice's registers. Each pair's read gate
-drove one buffer that drove a second buffer at each SRAM pin. The slice
-now drives both pins from one BUFx16f halfway between them, which removes
-one buffer from the read clocks. Predicted at SS: read clocks at about
-160 to 165 ps, level with the write clocks (155.1 to 162.1 ps), so the
-slice's latest clock pin becomes a register at about 175 ps and the flat
-insertion falls from 357.6 to about 344 ps, the latest register of
-slice 0 in closing-3 (343.5 ps).
+drove one buffer that drove a second buffer at each SRAM pin. A first
+change drove both pins from one BUFx16f halfway between them. On the
+global-route estimate at SS (preview slice-preview-1) that moved the read
+clocks only from 229.2 to 238.0 ps down to 220.1 to 229.2 ps, still 13 ps
+after the latest register (215.7 ps), because the weak gate then drives the
+larger buffer. The read gates therefore also hang one tree level higher,
+on the net ahead of the tree's root buffer, which removes a second buffer
+from their path. Predicted at SS: read clocks about 25 ps earlier again,
+within the registers' range, so the slice's latest clock pin becomes a
+register and the flat insertion falls from 357.6 ps to about 344 ps, the
+latest register of slice 0 in closing-3 (343.5 ps).
 
 At FF the trunk's wire keeps its delay while the delay chains speed up to
 about 0.6 of their SS delay. In closing-3 slice 3's pin saw the clock at

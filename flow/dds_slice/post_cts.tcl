@@ -110,12 +110,14 @@ if {[llength $branches] == 0} {
 }
 
 # tap the gates
-# the gates under one tree net two levels above their leaves share a
+# The gates under one tree net two levels above their leaves share a
 # BUFx16f of their own, hung on the net that feeds that level, so that it
-# stands in for a tree buffer. the gate and its SRAM clock buffer add
+# stands in for a tree buffer. The gate and its SRAM clock buffer add
 # about two buffer delays, so the SRAM clocks arrive near the registers'
-# own. the shared buffer also keeps the gates' wires, up to 60 um long,
-# off the trunk.
+# own. The read gate of a state SRAM pair drives two SRAM clock pins 30 um
+# apart, which made its clocks the slice's latest, so it hangs one level
+# higher still. The shared buffer also keeps the gates' wires, up to 60 um
+# long, off the trunk.
 set groups {}
 set feeds {}
 foreach branch $branches {
@@ -137,9 +139,13 @@ foreach branch $branches {
   set branch_net [[lindex [signal_iterms $parent INPUT] 0] getNet]
   set upper [driver $branch_net]
   set feed [expr {$upper eq "" ? $branch_net : [[lindex [signal_iterms $upper INPUT] 0] getNet]}]
+  if {[llength $sram_pins] > 1 && [driver $feed] ne ""} {
+    set feed [[lindex [signal_iterms [driver $feed] INPUT] 0] getNet]
+  }
   [$inst findITerm CLK] connect $feed
-  dict lappend groups [$branch_net getName] $inst
-  dict set feeds [$branch_net getName] [$feed getName]
+  set tap "[$branch_net getName] [$feed getName]"
+  dict lappend groups $tap $inst
+  dict set feeds $tap [$feed getName]
 }
 estimate_parasitics -placement
 
@@ -156,12 +162,19 @@ dict for {tap gates} $groups {
   # halfway between the feeding buffer and the gates, to share the wire
   # between the two stages
   set count [llength $gates]
-  lassign [[driver [$block findNet [dict get $feeds $tap]]] getLocation] feed_x feed_y
+  set feed_driver [driver [$block findNet [dict get $feeds $tap]]]
+  if {$feed_driver ne ""} {
+    lassign [$feed_driver getLocation] feed_x feed_y
+  } else {
+    set pin_box [[$block findBTerm core_clk] getBBox]
+    set feed_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set feed_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  }
   set tap_x [expr {($feed_x + double($sum_x) / $count) / 2.0 / $dbu}]
   set tap_y [expr {($feed_y + double($sum_y) / $count) / 2.0 / $dbu}]
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [dict get $feeds $tap] -load_pins $pins \
     -location [list $tap_x $tap_y] -buffer_name sram_clock_tap -net_name sram_clock_tap
-  utl::info FLW 954 "clock tree: $count SRAM clock gates under $tap tapped from [dict get $feeds $tap]"
+  utl::info FLW 954 "clock tree: $count SRAM clock gates under [lindex $tap 0] tapped from [dict get $feeds $tap]"
 }
 
 # the tapped nets now drive the far ends of the die as well, so their
