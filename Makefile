@@ -361,6 +361,30 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_slow_fast.rpt
 top-route: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/route_slow_fast.rpt
 top-final: $(TOP_RESULTS)/6_final.gds
 
+# top netlist for the crossing faults
+# The top is synthesized in a folder of its own, and its netlist and linked
+# database replace files.synth and files.odb, so that crossings judge a
+# patched RTL without a layout. This overwrites the routed top, which is
+# why it runs only with REPLACE_ROUTED_TOP=1, as the faults in the copies
+# of the project give it. Both files are removed before the copy, because
+# in a build folder that links to another build they may be links.
+TOP_NETLIST_WORK = $(BUILD)/orfs/dds_top_netlist
+TOP_NETLIST_RESULTS = $(TOP_NETLIST_WORK)/results/asap7/dds_top/base
+
+.PHONY: top-netlist
+
+top-netlist:
+	@test "$(REPLACE_ROUTED_TOP)" = 1 || { echo "top-netlist: it replaces $(TOP_RESULTS)/6_final.odb, so give REPLACE_ROUTED_TOP=1"; exit 1; }
+	@for view in $(SRAM_LIBS) $(SLICE_VIEWS)/dds_slice.lef $(SLICE_VIEWS)/dds_slice_slow.lib $(SLICE_VIEWS)/dds_slice_fast.lib; do \
+	  test -f $$view || { echo "top-netlist: $$view is missing"; exit 1; }; \
+	done
+	rm -rf $(TOP_NETLIST_WORK)
+	$(TOP_ORFS) WORK_HOME=$(abspath $(TOP_NETLIST_WORK)) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_NETLIST_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_NETLIST_RESULTS)/1_synth.odb $(TOP_RESULTS)/6_final.odb
+
 include mk/eco.mk
 
 # constraints and taps before routing
