@@ -62,3 +62,16 @@ reason = "the flow swaps every flop for its scan twin after synthesis and stitch
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the slice has no asynchronous reset or clock mux that test mode must bypass, so its scan_mode port, which the interface specification gives every slice, drives nothing"
+
+# faults of the design
+# a phase accumulator that steps at its load runs every tone one step ahead
+[[fault]]
+name = "phase_step_at_load"
+patch = "tests/faults/phase_step_at_load.patch"
+fails = "bench:run/test=workload"
+
+# a move taken in mid-frame gives the last tone its staged state a frame early
+[[fault]]
+name = "move_mid_frame"
+patch = "tests/faults/move_mid_frame.patch"
+fails = "bench:run/test=move48"
