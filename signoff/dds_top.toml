@@ -152,3 +152,18 @@ reason = "IEEE 1149.1 resets the TAP asynchronously, and test_clk may be stopped
 what = "unread_input"
 names = ["ahb_hburst*", "ahb_hprot*", "ahb_htrans*"]
 reason = "the AHB-Lite slave ignores HBURST and HPROT, as the interface specification states, and NONSEQ and SEQ differ from IDLE and BUSY in HTRANS[1] alone, so synthesis drops HTRANS[0]"
+
+# faults of the design
+# an open bit of a switched slice's clamp shows on link 1 while the group is clamped
+[[fault]]
+name = "clamp_bit_open"
+patch = "tests/faults/clamp_bit_open.patch"
+fails = "bench:run/test=clamp"
+
+# the bench passes with a synchronizer cut to one flop, so only crossings
+# sees it, on the top synthesized anew and linked without a layout
+[[fault]]
+name = "bridge_sync_one_stage"
+patch = "tests/faults/bridge_sync_one_stage.patch"
+build = "make top-netlist REPLACE_ROUTED_TOP=1 TOP_CORES=4"
+fails = "crossings:synchroniser/u_host_bridge.core_up"
