@@ -670,6 +670,28 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - faults-1
+     - fb141de and the fault entries
+     - both
+     - signoff run --only faults on 4 cores, each fault failing its whole check: 4 of 4 caught, slice in 69 s, top in 131 s; crossings on the unpatched netlist of make top-netlist pass 14 of 14 items, and the top's bench on the one-flop synchronizer patch passes 17 of 17
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
+   * - faults-2
+     - 5fdeac2
+     - both
+     - signoff run --only faults on 4 cores, each fault on its named item: 4 of 4 caught; slice 74 s (each fault's bench 34 s, the clean bench 35 s), top 141 s (clamp_bit_open's bench 69 s, bridge_sync_one_stage's netlist 37 s and crossings 33 s, the clean bench 64 s and crossings 34 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     - README, Using it
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

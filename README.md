@@ -109,6 +109,25 @@ e71d694).
 | `make mbist-sim`, `make swoff-sim` (and `-test`) | memory BIST through the TAP, and the whole chip with VDD_SW off and on, on the final netlists |
 | `make clock-points`, `make estimate-compare` | the mean clock arrival at each balance point of the top's tree, and the flow's estimate against sign-off's extraction |
 | `make handoff`, `make handoff-test` | the hand-off views of both levels in `build/handoff` with their manifest and read-back checks, and each read-back on a bad input |
+| `make top-netlist REPLACE_ROUTED_TOP=1` | the top synthesized alone, its netlist and database put in place of the routed top's, for the crossing fault |
+
+The sign-off configurations list the design's own faults as `[[fault]]`
+entries, each a patch in `tests/faults/`. The faults check of every full
+`signoff run` plants each one in a copy of the project and requires the
+named item to fail where it passes without the patch. No fault needs a
+layout to be rebuilt.
+
+| level | fault | caught by |
+|---|---|---|
+| slice | `phase_step_at_load`: the phase accumulator adds the step at its load, so every tone runs one step ahead | bench, run `test=workload` |
+| slice | `move_mid_frame`: a lane takes the move when the slice decides it, so tone 23 moves a frame early | bench, run `test=move48` |
+| top | `clamp_bit_open`: bit 16 of slice 5's sample passes its clamp | bench, run `test=clamp` |
+| top | `bridge_sync_one_stage`: `fabric_up` enters the core through one flop | crossings, item `synchroniser/u_host_bridge.core_up`, on the netlist of `make top-netlist` |
+
+The bench passes with the one-flop synchronizer (run faults-1), so
+crossings alone sees it. `signoff run CONFIG --only faults` runs the faults with a clean run of
+each named check, in 74 s for the slice and 141 s for the top on 4 cores
+(run faults-2, commit 5fdeac2).
 
 Needed on the machine: the installed `signoff` command (the project's
 sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
