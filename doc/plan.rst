@@ -268,10 +268,9 @@ is routed on M4 to M6. The eight SRAM clock gates are taken off
 ``core_clk`` before the tree is built, so that they do not get a macro tree
 of their own, and are then tapped from the register tree two levels above
 its leaves. A gate with one SRAM clock pin drives it through a BUFx12 beside
-the pin. The read gate of a state SRAM pair drives both read clocks
-through one BUFx16f halfway between them and hangs one level higher, ahead
-of the tree's root buffer, so that the read clocks arrive within the
-registers' range and not after it. After routing the
+the pin. The read gate of a state SRAM pair is an ICGx2 and drives
+both read clocks through one BUFx16f halfway between them, so that the
+read clocks arrive within the registers' range and not after it. After routing the
 slice's registers see the clock 165.5 ps after its pin at SS (101.3 ps at
 FF), with 18.3 ps of skew.
 

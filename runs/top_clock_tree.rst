@@ -208,10 +208,14 @@ change drove both pins from one BUFx16f halfway between them. On the
 global-route estimate at SS (preview slice-preview-1) that moved the read
 clocks only from 229.2 to 238.0 ps down to 220.1 to 229.2 ps, still 13 ps
 after the latest register (215.7 ps), because the weak gate then drives the
-larger buffer. The read gates therefore also hang one tree level higher,
-on the net ahead of the tree's root buffer, which removes a second buffer
-from their path. Predicted at SS: read clocks about 25 ps earlier again,
-within the registers' range, so the slice's latest clock pin becomes a
+larger buffer. Hanging the read gates one tree level higher, on the net
+ahead of the tree's root buffer, brought the read clocks to 198.5 ps on
+the placement estimate but made every other clock pin about 34 ps later
+(latest register 245.1 ps against 211.2), since the port's driver then
+drives a long wire, and it was dropped. With the read gates swapped from
+ICGx1 to ICGx2 the same estimate gave 198.7 and 191.9 ps against 218.8
+and 211.6, the latest register staying at 211.2 ps, so the read gates
+are ICGx2. Predicted at SS: the slice's latest clock pin becomes a
 register and the flat insertion falls from 357.6 ps to about 344 ps, the
 latest register of slice 0 in closing-3 (343.5 ps).
 

@@ -110,14 +110,12 @@ if {[llength $branches] == 0} {
 }
 
 # tap the gates
-# The gates under one tree net two levels above their leaves share a
+# the gates under one tree net two levels above their leaves share a
 # BUFx16f of their own, hung on the net that feeds that level, so that it
-# stands in for a tree buffer. The gate and its SRAM clock buffer add
+# stands in for a tree buffer. the gate and its SRAM clock buffer add
 # about two buffer delays, so the SRAM clocks arrive near the registers'
-# own. The read gate of a state SRAM pair drives two SRAM clock pins 30 um
-# apart, which made its clocks the slice's latest, so it hangs one level
-# higher still. The shared buffer also keeps the gates' wires, up to 60 um
-# long, off the trunk.
+# own. the shared buffer also keeps the gates' wires, up to 60 um long,
+# off the trunk.
 set groups {}
 set feeds {}
 foreach branch $branches {
@@ -139,13 +137,9 @@ foreach branch $branches {
   set branch_net [[lindex [signal_iterms $parent INPUT] 0] getNet]
   set upper [driver $branch_net]
   set feed [expr {$upper eq "" ? $branch_net : [[lindex [signal_iterms $upper INPUT] 0] getNet]}]
-  if {[llength $sram_pins] > 1 && [driver $feed] ne ""} {
-    set feed [[lindex [signal_iterms [driver $feed] INPUT] 0] getNet]
-  }
   [$inst findITerm CLK] connect $feed
-  set tap "[$branch_net getName] [$feed getName]"
-  dict lappend groups $tap $inst
-  dict set feeds $tap [$feed getName]
+  dict lappend groups [$branch_net getName] $inst
+  dict set feeds [$branch_net getName] [$feed getName]
 }
 estimate_parasitics -placement
 
@@ -162,19 +156,12 @@ dict for {tap gates} $groups {
   # halfway between the feeding buffer and the gates, to share the wire
   # between the two stages
   set count [llength $gates]
-  set feed_driver [driver [$block findNet [dict get $feeds $tap]]]
-  if {$feed_driver ne ""} {
-    lassign [$feed_driver getLocation] feed_x feed_y
-  } else {
-    set pin_box [[$block findBTerm core_clk] getBBox]
-    set feed_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set feed_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  }
+  lassign [[driver [$block findNet [dict get $feeds $tap]]] getLocation] feed_x feed_y
   set tap_x [expr {($feed_x + double($sum_x) / $count) / 2.0 / $dbu}]
   set tap_y [expr {($feed_y + double($sum_y) / $count) / 2.0 / $dbu}]
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [dict get $feeds $tap] -load_pins $pins \
     -location [list $tap_x $tap_y] -buffer_name sram_clock_tap -net_name sram_clock_tap
-  utl::info FLW 954 "clock tree: $count SRAM clock gates under [lindex $tap 0] tapped from [dict get $feeds $tap]"
+  utl::info FLW 954 "clock tree: $count SRAM clock gates under $tap tapped from [dict get $feeds $tap]"
 }
 
 # the tapped nets now drive the far ends of the die as well, so their
@@ -191,11 +178,17 @@ foreach feed [lsort -unique [dict values $feeds]] {
 # pin. The read gate of a state SRAM pair drives both pins through one
 # BUFx16f halfway between them, because a buffer at each pin behind a
 # shared one made the read clocks a buffer later than the registers and
-# the latest clock pins of the chip.
+# the latest clock pins of the chip. An ICGx1 drives the larger buffer
+# slowly, so the read gates become ICGx2, which brings their clocks about
+# 20 ps earlier, within the registers' range.
 set pin_buffers 0
+set read_gate [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 foreach branch $branches {
   lassign $branch inst gated_net sram_pins x y
   set cell [expr {[llength $sram_pins] == 1 ? "BUFx12_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_L"}]
+  if {[llength $sram_pins] > 1} {
+    $inst swapMaster $read_gate
+  }
   insert_buffer -buffer_cell $cell -net [$gated_net getName] \
     -load_pins [lmap pin $sram_pins {lindex $pin 1}] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
