@@ -147,7 +147,7 @@ SLICE_SYNTH_INPUTS = $(SLICE_JSON) $(SLICE_RTL) $(SRAM_LIBS) constraints/dds_sli
   $(SLICE_CONFIG) flow/common/asap7.mk
 SLICE_FLOORPLAN_INPUTS = flow/dds_slice/layout.mk flow/dds_slice/floorplan.tcl \
   flow/dds_slice/tapcell.tcl flow/dds_slice/pdn.tcl flow/common/scan_swap.tcl
-SLICE_PLACE_INPUTS = flow/dds_slice/global_place.tcl flow/common/scan_stitch.tcl
+SLICE_PLACE_INPUTS = flow/dds_slice/global_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 
 $(SLICE_STAMPS)/synth: FORCE | $(SRAM_LIBS)
 	$(call stamp,$(SLICE_SYNTH_INPUTS),$(LANES) $(SLICE_DONT_USE))
@@ -280,7 +280,7 @@ TOP_SYNTH_INPUTS = $(TOP_JSON) $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constra
   $(TOP_CONFIG) flow/common/asap7.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dds_top/,grid.tcl slices.tcl pins.tcl taps.tcl pdn.tcl \
   switched_grid.tcl bumps.tcl scan_swap.tcl) flow/common/scan_swap.tcl
-TOP_PLACE_INPUTS = flow/dds_top/global_place.tcl flow/common/scan_stitch.tcl
+TOP_PLACE_INPUTS = flow/dds_top/global_place.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 TOP_CTS_INPUTS = flow/dds_top/cts.tcl flow/dds_top/post_cts.tcl
 TOP_FINAL_INPUTS = flow/dds_top/final_report.tcl flow/dds_top/layer_rc.tcl
 
@@ -360,6 +360,30 @@ top-cts: $(TOP_RESULTS)/4_cts.odb $(TOP_REPORTS)/cts_slow_fast.rpt
 top-grt: $(TOP_RESULTS)/5_1_grt.odb $(TOP_REPORTS)/grt_slow_fast.rpt
 top-route: $(TOP_RESULTS)/5_route.odb $(TOP_REPORTS)/route_slow_fast.rpt
 top-final: $(TOP_RESULTS)/6_final.gds
+
+# top netlist for the crossing faults
+# The top is synthesized in a folder of its own, and its netlist and linked
+# database replace files.synth and files.odb, so that crossings judge a
+# patched RTL without a layout. This overwrites the routed top, which is
+# why it runs only with REPLACE_ROUTED_TOP=1, as the faults in the copies
+# of the project give it. Both files are removed before the copy, because
+# in a build folder that links to another build they may be links.
+TOP_NETLIST_WORK = $(BUILD)/orfs/dds_top_netlist
+TOP_NETLIST_RESULTS = $(TOP_NETLIST_WORK)/results/asap7/dds_top/base
+
+.PHONY: top-netlist
+
+top-netlist:
+	@test "$(REPLACE_ROUTED_TOP)" = 1 || { echo "top-netlist: it replaces $(TOP_RESULTS)/6_final.odb, so give REPLACE_ROUTED_TOP=1"; exit 1; }
+	@for view in $(SRAM_LIBS) $(SLICE_VIEWS)/dds_slice.lef $(SLICE_VIEWS)/dds_slice_slow.lib $(SLICE_VIEWS)/dds_slice_fast.lib; do \
+	  test -f $$view || { echo "top-netlist: $$view is missing"; exit 1; }; \
+	done
+	rm -rf $(TOP_NETLIST_WORK)
+	$(TOP_ORFS) WORK_HOME=$(abspath $(TOP_NETLIST_WORK)) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(TOP_RESULTS)
+	rm -f $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/6_final.odb
+	cp $(TOP_NETLIST_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_NETLIST_RESULTS)/1_synth.odb $(TOP_RESULTS)/6_final.odb
 
 include mk/eco.mk
 
@@ -533,7 +557,7 @@ clock-points: $(SRAM_LIBS)
 # stands in signoff/pending under its own name.
 # the timing checks and the simulations share no built file, so the two
 # groups run side by side, each check with its own log.
-OWN_CHECK_GROUPS = "ir-swoff scan-sim reset-xsim mbist-sim swoff-sim" "flat-timing sample-path slvt-share clock-check"
+OWN_CHECK_GROUPS = "ir-swoff scan-sim reset-xsim mbist-sim swoff-sim" "flat-timing sample-path slvt-share clock-check spare-check"
 OWN_CHECKS = $(subst ",,$(OWN_CHECK_GROUPS))
 FINAL_NETSIM = NETSIM_SLICE_DB=$(SLICE_RESULTS)/6_final.odb NETSIM_TOP_DB=$(TOP_RESULTS)/6_final.odb
 
@@ -580,7 +604,7 @@ own-checks:
 	echo "own checks: $(words $(OWN_CHECKS)) run, failed: $${failed:-none}"; \
 	exit $$status
 
-# flat timing, sample path, SLVT share and clock tree
+# flat timing, sample path, SLVT share, clock tree and spare cells
 # the inputs are the final views of both levels' sign-off runs
 CHECKS = $(BUILD)/checks
 CHECK_SLICE_RUN ?= $(SLICE_SIGNOFF)
@@ -591,7 +615,7 @@ CHECK_RUN = $(CHECK_INPUTS) tclsh scripts/flat_timing_run.tcl
 CHECK_TEST = $(CHECK_INPUTS) CHECK_WORK=$(CHECKS)/test tclsh tests/checks/run.tcl
 
 .PHONY: flat-timing flat-timing-test sample-path sample-path-test slvt-share slvt-share-test \
-  clock-check clock-check-test
+  clock-check clock-check-test spare-check spare-check-test
 
 flat-timing: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS)
@@ -610,6 +634,11 @@ clock-check: $(SRAM_LIBS)
 	@mkdir -p $(CHECKS)
 	CHECK_WORK=$(CHECKS)/clock $(CHECK_RUN) clock_tree_check | tee $(CHECKS)/clock_tree.txt
 
+spare-check:
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/spare_check_run.py --slice $(CHECK_SLICE_RUN)/layout/final.odb \
+	  --top $(CHECK_TOP_RUN)/layout/final.odb | tee $(CHECKS)/spare_check.txt
+
 # each check on inputs spoiled from the same runs must fail and name the fault
 flat-timing-test: $(SRAM_LIBS)
 	$(CHECK_TEST) flat_timing
@@ -622,6 +651,9 @@ slvt-share-test:
 
 clock-check-test: $(SRAM_LIBS)
 	$(CHECK_TEST) clock_tree_check
+
+spare-check-test:
+	$(CHECK_TEST) spare_check
 
 include mk/handoff.mk
 
