@@ -83,13 +83,21 @@ proc point_arrival {point corner} {
   return $arrival
 }
 
-# a point's error is its larger distance from the targets at SS and FF
+# A point's error is its larger distance from the targets at SS and FF.
+# The placement estimate puts more delay on the long trunk wires than the
+# extraction does, so it shows a larger gap at FF than the route will
+# have, and a point may lie at most slow_allowance after the target at SS.
 proc point_error {point} {
-  upvar target target slice_insertion slice_insertion
+  upvar target target slice_insertion slice_insertion slow_allowance slow_allowance
   set slow [point_arrival $point slow]
   set fast [point_arrival $point fast]
-  return [expr {max(abs($slow - $target(slow)), abs($fast - $target(fast)))}]
+  set error [expr {max(abs($slow - $target(slow)), abs($fast - $target(fast)))}]
+  if {$slow - $target(slow) > $slow_allowance} {
+    set error [expr {$error + 1000.0}]
+  }
+  return $error
 }
+set slow_allowance 12.0
 
 set points {}
 foreach {node names} $::clock_regions {
