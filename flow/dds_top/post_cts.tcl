@@ -45,11 +45,15 @@ foreach {corner variable} {slow SLICE_INSERTION fast SLICE_INSERTION_FAST} {
 }
 
 # balance points
-# a region's registers and a slice's registers stand for one point each,
-# at their mean arrival at SS and at FF. the FF mean is taken over at most
-# 48 of a region's registers, evenly spread, since each needs a report of
-# its own.
-proc fast_arrival {pin} {
+# A region's registers and a slice's registers stand for one point each,
+# at their mean arrival at SS and at FF. A chain shifts every register of
+# its point alike, so each trial reads only 8 of them, evenly spread, and
+# adds their shift to the full mean taken at the start of the pass, since
+# an FF arrival needs a report of its own.
+proc pin_arrival {pin corner} {
+  if {$corner eq "slow"} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+  }
   sta::redirect_string_begin
   report_arrival -scene fast $pin
   set text [sta::redirect_string_end]
@@ -59,28 +63,37 @@ proc fast_arrival {pin} {
   return $value
 }
 
-proc point_arrival {point corner} {
-  upvar slice_insertion slice_insertion
-  lassign $point kind name pins
+proc mean_arrival {pins corner} {
   set sum 0.0
-  if {$corner eq "slow"} {
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    set count [llength $pins]
-  } else {
-    set stride [expr {max(1, [llength $pins] / 48)}]
-    set count 0
-    for {set i 0} {$i < [llength $pins]} {incr i $stride} {
-      set sum [expr {$sum + [fast_arrival [lindex $pins $i]]}]
-      incr count
-    }
+  foreach pin $pins {
+    set sum [expr {$sum + [pin_arrival $pin $corner]}]
   }
-  set arrival [expr {$sum / $count}]
-  if {$kind eq "slice"} {
-    set arrival [expr {$arrival + $slice_insertion($corner)}]
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc sample_pins {pins} {
+  set stride [expr {max(1, [llength $pins] / 8)}]
+  set sample {}
+  for {set i 0} {$i < [llength $pins]} {incr i $stride} {
+    lappend sample [lindex $pins $i]
   }
-  return $arrival
+  return $sample
+}
+
+proc measure_point {point} {
+  upvar slice_insertion slice_insertion full full sampled sampled
+  lassign $point kind name pins
+  foreach corner {slow fast} {
+    set offset [expr {$kind eq "slice" ? $slice_insertion($corner) : 0.0}]
+    set full($name,$corner) [expr {[mean_arrival $pins $corner] + $offset}]
+    set sampled($name,$corner) [mean_arrival [sample_pins $pins] $corner]
+  }
+}
+
+proc point_arrival {point corner} {
+  upvar full full sampled sampled
+  lassign $point kind name pins
+  return [expr {$full($name,$corner) + [mean_arrival [sample_pins $pins] $corner] - $sampled($name,$corner)}]
 }
 
 # A point's error is its larger distance from the targets at SS and FF.
@@ -88,7 +101,7 @@ proc point_arrival {point corner} {
 # extraction does, so it shows a larger gap at FF than the route will
 # have, and a point may lie at most slow_allowance after the target at SS.
 proc point_error {point} {
-  upvar target target slice_insertion slice_insertion slow_allowance slow_allowance
+  upvar target target full full sampled sampled slow_allowance slow_allowance
   set slow [point_arrival $point slow]
   set fast [point_arrival $point fast]
   set error [expr {max(abs($slow - $target(slow)), abs($fast - $target(fast)))}]
@@ -141,7 +154,8 @@ set latest ""
 foreach pass {1 2} {
   foreach point $points {
     set name [lindex $point 1]
-    set start($pass,$name) [list [point_arrival $point slow] [point_arrival $point fast]]
+    measure_point $point
+    set start($pass,$name) [list $full($name,slow) $full($name,fast)]
     if {$pass == 1} {
       utl::info FLW 782 [format "clock tree: %s %s before balancing at %.1f ps SS, %.1f ps FF" \
         {*}[lrange $point 0 1] {*}$start($pass,$name)]
