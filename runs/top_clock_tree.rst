@@ -238,5 +238,31 @@ because the placement and global-route estimates that the balance and the
 repairs read do not see a wire's width, so the balance would be made on
 the wrong delays.
 
+The slice's clock buffers also move to SLVT. On the placement estimate at
+SS that took the slice's latest register from 211.2 to 183.6 ps and its
+mean from about 200 to 173.7 ps, with every SRAM clock pin at 155.3 to
+179.9 ps. The top's balance then no longer anchors on slice 3 alone,
+since slice 3's pin plus the shorter insertion comes out near the regions
+behind the same trunk wire (upper4, west).
+
+A first run of the balance at both corners (preview top-preview-3, on
+closing-3's slice views) showed that the placement estimate sees a far
+larger gap at FF than the route had in closing-3: slice 3 at 352.1 ps SS
+and 255.2 ps FF, and the root region, once matched at SS, about 40 ps
+earlier at FF, against 24 to 27 ps on closing-3's extraction. Balanced
+on that estimate every region came out 20 to 26 ps after slice 3 at SS,
+which the route would keep, since a chain's buffers are estimated well,
+and the SS insertion would then break its limit. The estimate puts more
+delay on the trunk's vertical wires than the extraction does (the points
+behind the right channel read 10 to 28 ps later on the estimate than on
+closing-3's extraction, those along the lower channel 2 to 8 ps). A point
+may therefore lie at most 12 ps after the target at SS. Predicted on the
+route: every other point up to about 12 ps after the anchor at SS, the
+anchor about 7 ps closer to the others at FF than with a balance at SS
+alone (12 ps times the chains' FF to SS ratio of about 0.6), slice 3
+within about 20 ps of the top's port registers at FF, and a flat
+insertion at SS of about 343.5 - 28 + 12, near 328 ps.
+
 Each change is judged on the balance points at both corners after the
-tree and at global route, before detailed routing.
+tree and at global route, before detailed routing. The closing run
+closing-4 (commit 496580d) carries all of them.
