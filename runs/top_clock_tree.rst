@@ -256,13 +256,15 @@ and the SS insertion would then break its limit. The estimate puts more
 delay on the trunk's vertical wires than the extraction does (the points
 behind the right channel read 10 to 28 ps later on the estimate than on
 closing-3's extraction, those along the lower channel 2 to 8 ps). A point
-may therefore lie at most 12 ps after the target at SS. Predicted on the
-route: every other point up to about 12 ps after the anchor at SS, the
-anchor about 7 ps closer to the others at FF than with a balance at SS
-alone (12 ps times the chains' FF to SS ratio of about 0.6), slice 3
-within about 20 ps of the top's port registers at FF, and a flat
-insertion at SS of about 343.5 - 28 + 12, near 328 ps.
+may therefore lie at most 16 ps after the target at SS, where the SS and
+FF distances come out equal for closing-3's gap (27 - 0.6 x 16 = 17).
+Predicted on the route: every other point up to about 16 ps after the
+anchor at SS, the anchor about 10 ps closer to the others at FF than with
+a balance at SS alone, every slice within about 17 ps of the top's port
+registers at both corners, and a flat insertion at SS of about
+343.5 - 28 + 16, near 332 ps. Only the last two buffers of each chain are
+trimmed, since trimming every buffer took a minute a point.
 
 Each change is judged on the balance points at both corners after the
 tree and at global route, before detailed routing. The closing run
-closing-4 (commit 496580d) carries all of them.
+closing-4 carries all of them.

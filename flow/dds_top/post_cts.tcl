@@ -100,6 +100,9 @@ proc point_arrival {point corner} {
 # The placement estimate puts more delay on the long trunk wires than the
 # extraction does, so it shows a larger gap at FF than the route will
 # have, and a point may lie at most slow_allowance after the target at SS.
+# 16 ps is where the slices' distances from the top's port registers at SS
+# and at FF come out equal for a gap of 27 ps at FF on the extraction and
+# chains that keep 0.6 of their SS delay (27 - 0.6 x 16 = 17).
 proc point_error {point} {
   upvar target target full full sampled sampled slow_allowance slow_allowance
   set slow [point_arrival $point slow]
@@ -110,7 +113,7 @@ proc point_error {point} {
   }
   return $error
 }
-set slow_allowance 12.0
+set slow_allowance 16.0
 
 set points {}
 foreach {node names} $::clock_regions {
@@ -139,8 +142,9 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_
 # arrives earlier than it at FF. Each other point therefore gets BUFx4
 # buffers in front of its tap or its slice pin, one at a time, while that
 # lowers the larger of its two errors, which leaves it somewhat later than
-# the target at SS and somewhat earlier at FF. Its chain buffers are then
-# swapped one by one to the size and Vt that gives the smallest error. A
+# the target at SS and somewhat earlier at FF. The last two of its chain
+# buffers are then swapped one by one to the size and Vt that gives the
+# smallest error. A
 # point that needs no whole buffer gets one trim buffer, kept only where it
 # lowers the error. Delaying one point lightens the trunk wire that it
 # hangs on, so every point is measured and balanced a second time, to the
@@ -200,7 +204,7 @@ foreach pass {1 2} {
       estimate_parasitics -placement
       set error [point_error $point]
     }
-    foreach buffer $chain {
+    foreach buffer [lrange $chain end-1 end] {
       if {$error <= $close_enough} {
         break
       }
