@@ -539,10 +539,11 @@ Spare cells
 
 Spare cells are placed in groups by the flow after global placement, in
 ``dds_slice`` and in ``dds_top``, so that a later fix can be made in metal
-alone. They serve no function until such a fix connects them. Every spare
+alone. The implementation plan (section Spare cells) gives the regions,
+the number of groups and the derivation of the distance limits. They serve no function until such a fix connects them. Every spare
 instance is named ``spare_<group>_<kind>_<n>``, where the group name is
 made of lower-case letters, digits and underscores (``lane0_state_1``,
-``formatter_0``, ``clamp5_0``) and ``n`` counts each kind of a group from 0.
+``formatter_0``, ``clamps_2``, ``cover_5``) and ``n`` counts each kind of a group from 0.
 
 .. list-table:: cells of a spare group
    :header-rows: 1

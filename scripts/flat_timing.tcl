@@ -25,9 +25,20 @@ if {$flat_level eq "top"} {
 set report $check_work/${flat_mode}_${flat_corner}.rpt
 
 # registers without a clock
+# the spare flops' clock pins are tied low until a metal fix uses them,
+# so they are counted apart and every other unclocked pin fails
 set unclocked [flat_output check_setup check_setup -verbose -no_clock]
 if {[regexp {There (?:is|are) (\d+) unclocked} $unclocked -> count]} {
-  flat_fail "$count register clock pins without a clock: [lindex [regexp -inline -line {^  \S+$} $unclocked] 0]"
+  set pins [lmap line [regexp -all -inline -line {^  \S+$} $unclocked] {string trim $line}]
+  if {[llength $pins] != $count} {
+    flat_stop "check_setup: $count unclocked pins announced and [llength $pins] listed"
+  }
+  set spares [lsearch -all -inline -regexp $pins {(^|/)spare_[^/]+/[^/]+$}]
+  set others [lsearch -all -inline -not -regexp $pins {(^|/)spare_[^/]+/[^/]+$}]
+  if {[llength $others]} {
+    flat_fail "[llength $others] register clock pins without a clock: [lindex $others 0]"
+  }
+  puts "flat timing $flat_mode $flat_corner: [llength $spares] spare flop clock pins unclocked"
 } elseif {[string trim $unclocked] ne ""} {
   flat_stop "check_setup: unread output '[string range [string trim $unclocked] 0 200]'"
 }

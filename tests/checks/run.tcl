@@ -171,6 +171,13 @@ switch $check {
       regsub {\n (BUFx\d+f?_ASAP7_75t_[RL]) } $text "\n NOCELLx1_ASAP7_75t_R " text
       set text
     }
+    # one top register that is no spare with its clock pin tied low
+    copy_edited $top_run/layout/final.v $work/top_unclocked.v {
+      if {![regexp -indices {\n SDFHx1_ASAP7_75t_[RL] (?!spare_)[^;]*?\.CLK\(([^)]*)\)} $text -> net]} {
+        error "no register of the top to unclock"
+      }
+      string replace $text {*}$net "1'b0"
+    }
     # a line that is no Verilog
     copy_edited $top_run/layout/final.v $work/top_unread.v {
       regsub {\n wire } $text "\n wire = ;\n wire " text
@@ -198,6 +205,8 @@ switch $check {
       [list "FAIL parasitics: * loaded drivers unannotated, *"]
     add_case unknown_cell [concat $func_slow TOP_NETLIST $work/top_unlinked.v] "$sta scripts/flat_timing.tcl" 1 \
       [list "FAIL link_design dds_top: *NOCELLx1_ASAP7_75t_R*"]
+    add_case unclocked_register [concat $func_slow TOP_NETLIST $work/top_unclocked.v] "$sta scripts/flat_timing.tcl" 1 \
+      [list "FAIL 1 register clock pins without a clock: *"]
     add_case unread_netlist [concat $func_slow TOP_NETLIST $work/top_unread.v] "$sta scripts/flat_timing.tcl" 1 \
       [list "FAIL read_verilog $work/top_unread.v: *"]
     add_case short_period [concat $func_slow TOP_SDC $short_sdc] "$sta scripts/flat_timing.tcl" 1 \
@@ -210,7 +219,7 @@ switch $check {
     puts "     good input: exit $code"
     set good_wns ""
     regexp -line {^SUMMARY\tfunc\tslow\tsetup\t(\S+)\t} $output -> good_wns
-    foreach name {missing_top_parasitics unannotated_slice_net unknown_cell unread_netlist short_period} {
+    foreach name {missing_top_parasitics unannotated_slice_net unknown_cell unclocked_register unread_netlist short_period} {
       lassign [result $name] code output
       set want [lsearch -inline -index 0 $cases $name]
       expect $name $code $output [lindex $want 3] [lindex $want 4]
