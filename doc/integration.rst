@@ -602,7 +602,7 @@ and never in SLVT. The kit has no two-input multiplexer, so an AO22 stands
 in for one, and a slice group holds only the slice's own flop, SDFHx1.
 The gates and tie cells are dont_touch and the flops are not. Every input
 of a group, the flops' clock pins included, is tied low by the group's tie
-cell on the net of the same name (``spare_<group>_tie_<n>``), and every
+cell ``spare_<group>_tie_<n>`` on the net ``spare_<group>_low_<n>``, and every
 output is left open. No spare is therefore on a clock tree or in a scan
 chain.
 

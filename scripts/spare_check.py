@@ -106,8 +106,8 @@ def check_spare(level, spare, spares):
                        f"{', '.join(drivers) or 'nothing'}, not by a spare tie cell")
         elif tie["group"] != spare["group"]:
             level.fail("input", f"{name} input {pin} is tied by {drivers[0]} of another group")
-        elif net.getName() != drivers[0]:
-            level.fail("tie net", f"{name} input {pin} is on net {net.getName()}, not on {drivers[0]}")
+        elif net.getName() != tie_net_name(drivers[0]):
+            level.fail("tie net", f"{name} input {pin} is on net {net.getName()}, not on {tie_net_name(drivers[0])}")
 
     if kind == "tie":
         return
@@ -117,6 +117,12 @@ def check_spare(level, spare, spares):
             pins = other_pins(net, term)
             level.fail("output", f"{name} output {term.getMTerm().getName()} is connected to {pins[0]}"
                        + (f" and {len(pins) - 1} more" if len(pins) > 1 else ""))
+
+
+def tie_net_name(tie):
+    # spare_<group>_tie_<n> drives spare_<group>_low_<n>
+    head, _, index = tie.rpartition("_tie_")
+    return f"{head}_low_{index}"
 
 
 def nearest(points, targets):

@@ -2,14 +2,16 @@
 # The level's own file sets spare_regions (name, instance name pattern,
 # groups), spare_cells (kind, master, count), spare_cover_um and
 # spare_extra_groups before this is sourced, and spare_tie_master names
-# the tie cell, whose output is L. Each region's cells are split
-# into its groups by k-means on their placed centres, and a group stands
-# at the cell nearest its cluster's centre, so that it never lands on a
-# macro or a slice. More groups then go, one at a time, to the logic cell
-# farthest from every group while it is more than spare_cover_um away, and
-# the step fails if that takes more than spare_extra_groups. Inputs are tied low, outputs stay open,
-# and gates and ties are dont_touch. Flops are left free, because a
-# dont_touch flop stops the tree builder.
+# the tie cell, whose output is L. Each region's cells are split into its
+# groups by k-means on their placed centres, and a group stands at the
+# cell nearest its cluster's centre, so that it never lands on a macro or
+# a slice. More groups then go, one at a time, to the logic cell farthest
+# from every group while it is more than spare_cover_um away, and the step
+# fails if that takes more than spare_extra_groups. Inputs are tied low,
+# outputs stay open, and gates and ties are dont_touch. Flops are left
+# free, because a dont_touch flop stops the tree builder. The tie net is
+# named apart from its tie cell, since a Verilog netlist cannot hold a
+# wire and a cell of one name.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -174,7 +176,7 @@ foreach site $sites {
     utl::error FLW 1003 "spares: no master $spare_tie_master"
   }
   set tie [odb::dbInst_create $block $tie_master spare_${group}_tie_0]
-  set tie_net [odb::dbNet_create $block spare_${group}_tie_0]
+  set tie_net [odb::dbNet_create $block spare_${group}_low_0]
   [$tie findITerm L] connect $tie_net
   set cells [list $tie]
   foreach entry $spare_cells {

@@ -97,7 +97,7 @@ def place_group(database, block, group, location, kinds, flavour):
         inst.setPlacementStatus("PLACED")
         left += masters[kind].getWidth()
         if kind == "tie":
-            tie_net = odb.dbNet_create(block, name)
+            tie_net = odb.dbNet_create(block, f"spare_{group}_low_{index}")
             inst.findITerm("L").connect(tie_net)
         for term in inst.getITerms():
             if term.getSigType() not in ("POWER", "GROUND") and term.getIoType() == "INPUT":
@@ -120,7 +120,7 @@ def spoil(database, block, fault, groups):
         for inst in [inst for inst in block.getInsts() if inst.getName().startswith(f"spare_{target}_")]:
             inst.setDoNotTouch(False)
             odb.dbInst_destroy(inst)
-        odb.dbNet_destroy(block.findNet(f"spare_{target}_tie_0"))
+        odb.dbNet_destroy(block.findNet(f"spare_{target}_low_0"))
     elif fault == "input_open":
         edit(block.findInst(f"spare_{target}_nand2_0"), lambda inst: inst.findITerm("B").disconnect())
     elif fault == "output_connected":
@@ -139,7 +139,7 @@ def spoil(database, block, fault, groups):
         larger = find_master(database, inst.getMaster().getName().replace("INVx2", "INVx3"))
         edit(inst, lambda inst: inst.swapMaster(larger))
     elif fault == "foreign_tie":
-        other = block.findNet(f"spare_{groups[0]}_tie_0")
+        other = block.findNet(f"spare_{groups[0]}_low_0")
         edit(block.findInst(f"spare_{target}_mux_0"), lambda inst: inst.findITerm("A1").connect(other))
     elif fault == "clock_pin":
         clock = next(net for net in block.getNets() if net.getSigType() == "CLOCK")

@@ -171,18 +171,17 @@ switch $check {
       regsub {\n (BUFx\d+f?_ASAP7_75t_[RL]) } $text "\n NOCELLx1_ASAP7_75t_R " text
       set text
     }
-    # one top register that is no spare with its clock pin tied low
-    copy_edited $top_run/layout/final.v $work/top_unclocked.v {
-      if {![regexp -indices {\n SDFHx1_ASAP7_75t_[RL] (?!spare_)[^;]*?\.CLK\(([^)]*)\)} $text -> net]} {
-        error "no register of the top to unclock"
-      }
-      string replace $text {*}$net "1'b0"
-    }
     # a line that is no Verilog
     copy_edited $top_run/layout/final.v $work/top_unread.v {
       regsub {\n wire } $text "\n wire = ;\n wire " text
       set text
     }
+    # test_clk taken away, so that the TAP's registers have no clock
+    set unclocked_sdc $work/unclocked.sdc
+    set channel [open $unclocked_sdc w]
+    puts $channel "source [file join $root constraints dds_top.sdc]"
+    puts $channel {delete_clock [get_clocks test_clk]}
+    close $channel
     # core_clk redefined 188.89 ps shorter than the specification's period
     set short_sdc $work/short_period.sdc
     set channel [open $short_sdc w]
@@ -205,8 +204,8 @@ switch $check {
       [list "FAIL parasitics: * loaded drivers unannotated, *"]
     add_case unknown_cell [concat $func_slow TOP_NETLIST $work/top_unlinked.v] "$sta scripts/flat_timing.tcl" 1 \
       [list "FAIL link_design dds_top: *NOCELLx1_ASAP7_75t_R*"]
-    add_case unclocked_register [concat $func_slow TOP_NETLIST $work/top_unclocked.v] "$sta scripts/flat_timing.tcl" 1 \
-      [list "FAIL 1 register clock pins without a clock: *"]
+    add_case unclocked_register [concat $func_slow TOP_SDC $unclocked_sdc] "$sta scripts/flat_timing.tcl" 1 \
+      [list "FAIL * register clock pins without a clock: *"]
     add_case unread_netlist [concat $func_slow TOP_NETLIST $work/top_unread.v] "$sta scripts/flat_timing.tcl" 1 \
       [list "FAIL read_verilog $work/top_unread.v: *"]
     add_case short_period [concat $func_slow TOP_SDC $short_sdc] "$sta scripts/flat_timing.tcl" 1 \
