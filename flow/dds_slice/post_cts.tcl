@@ -200,8 +200,11 @@ utl::info FLW 956 "clock tree: [llength $branches] SRAM clock gates tapped, $pin
 # SLVT clock buffers
 # The slice's insertion at SS is the largest part of the chip's, since the
 # top balances every point to slice 3, the farthest. Every buffer of the
-# tree and of the SRAM branches therefore moves to SLVT, which takes about
-# a sixth off each buffer's delay. They are about 1% of the slice's cells.
+# tree and the SRAM clock taps therefore move to SLVT, which takes about a
+# sixth off each buffer's delay. They are about 1% of the slice's cells.
+# The buffers at the SRAM clock pins stay LVT, because in SLVT the one
+# beside a table SRAM raised the slice's drop on VDD from 0.495 to 0.523%
+# of the 0.5% that the slice may take.
 set swapped 0
 set queue [list [[$block findBTerm core_clk] getNet]]
 set seen {}
@@ -227,7 +230,7 @@ while {[llength $queue] > 0} {
         lappend queue [$output getNet]
       }
     }
-    if {[string match ICG* $base] || $flavour eq "SL"} {
+    if {[string match ICG* $base] || $flavour eq "SL" || [string match *sram_clock_buffer* $name]} {
       continue
     }
     set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
