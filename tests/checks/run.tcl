@@ -176,11 +176,12 @@ switch $check {
       regsub {\n wire } $text "\n wire = ;\n wire " text
       set text
     }
-    # test_clk taken away, so that the TAP's registers have no clock
+    # test_clk stopped at its first buffer, so that the TAP's registers
+    # have no clock (delete_clock crashes the timer)
     set unclocked_sdc $work/unclocked.sdc
     set channel [open $unclocked_sdc w]
     puts $channel "source [file join $root constraints dds_top.sdc]"
-    puts $channel {delete_clock [get_clocks test_clk]}
+    puts $channel {set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports test_clk]] -filter "direction == input"]]}
     close $channel
     # core_clk redefined 188.89 ps shorter than the specification's period
     set short_sdc $work/short_period.sdc
