@@ -363,6 +363,8 @@ top-final: $(TOP_RESULTS)/6_final.gds
 
 include mk/eco.mk
 
+include mk/eco_metal.mk
+
 # constraints and taps before routing
 # the top is judged on its placed database when it has one, else on its
 # synthesized netlist
