@@ -2,8 +2,8 @@
 # ECO_LEVEL is slice or top, and ECO_NAME names the change, whose patches
 # are eco/ECO_NAME/*.patch. The start database is the release's
 # 6_final.odb, built by make from a clean clone of ECO_RELEASE, unless
-# ECO_START_DB names one already built (with its 1_2_yosys.v and
-# 6_final.sdc beside it).
+# ECO_START_DB names one already built (with its 1_2_yosys.v, 6_final.sdc
+# and 6_final.def beside it).
 ECO_LEVEL ?= slice
 ECO_NAME ?= none
 ECO_PATCHES ?= eco/$(ECO_NAME)
@@ -38,6 +38,7 @@ ECO_RELEASE_RESULTS = $(ECO_RELEASE_DIR)/build/orfs/$(ECO_DESIGN)/results/asap7/
 ECO_START_DB ?= $(ECO_RELEASE_RESULTS)/6_final.odb
 ECO_START_SYNTH ?= $(dir $(ECO_START_DB))1_2_yosys.v
 ECO_START_SDC ?= $(dir $(ECO_START_DB))6_final.sdc
+ECO_START_DEF ?= $(dir $(ECO_START_DB))6_final.def
 ECO_SLICE_VIEWS ?= $(ECO_RELEASE_DIR)/build/views/dds_slice
 ECO_SLICE_GDS ?= $(ECO_RELEASE_DIR)/build/orfs/dds_slice/results/asap7/dds_slice/base/6_final.gds
 
@@ -75,13 +76,16 @@ eco-release: $(ECO_RELEASE_RESULTS)/6_final.odb
 
 # start database
 eco-metal-start: $(ECO_START_DB)
-	@for file in $(ECO_START_DB) $(ECO_START_SYNTH) $(ECO_START_SDC); do \
+	@for file in $(ECO_START_DB) $(ECO_START_SYNTH) $(ECO_START_SDC) $(ECO_START_DEF); do \
 	  test -s $$file || { echo "eco-metal: $$file is missing"; exit 1; }; \
 	done
 	rm -rf $(ECO_WORK)/start
 	mkdir -p $(ECO_WORK)/start
-	cp $(ECO_START_DB) $(ECO_START_SYNTH) $(ECO_START_SDC) $(ECO_WORK)/start/
-	cd $(ECO_WORK)/start && sha256sum $(notdir $(ECO_START_DB) $(ECO_START_SYNTH) $(ECO_START_SDC)) > sha256.txt
+	cp $(ECO_START_DB) $(ECO_START_SYNTH) $(ECO_START_SDC) $(ECO_START_DEF) $(ECO_WORK)/start/
+	cd $(ECO_WORK)/start && sha256sum $(notdir $(ECO_START_DB) $(ECO_START_SYNTH) $(ECO_START_SDC) $(ECO_START_DEF)) > sha256.txt
+	printf 'read_db %s\nset out [open %s w]\nforeach net [[ord::get_db_block] getNets] {puts $$out [$$net getName]}\nclose $$out\n' \
+	  $(ECO_WORK)/start/6_final.odb $(ECO_WORK)/start/nets.txt | openroad -no_init -threads 1 -exit > $(ECO_WORK)/start/nets.log 2>&1
+	@test -s $(ECO_WORK)/start/nets.txt || { cat $(ECO_WORK)/start/nets.log; exit 1; }
 
 # patched sources
 # only rtl/ and tb/ are copied, so a patch may touch nothing else, and
@@ -116,31 +120,38 @@ eco-metal-synth: $(SRAM_LIBS)
 	@test -s $(ECO_SYNTH) || { echo "eco-metal: synthesis wrote no $(ECO_SYNTH)"; exit 1; }
 
 # cones
-# both netlists are compared register by register. the changed cones are
-# mapped onto the spare kinds by ABC and written as the patch that the
-# next step makes.
+# both netlists are compared register by register. a cone that differs
+# in structure is changed unless Yosys's SAT solver proves it equal. the
+# changed cones, cut where a net of the start netlist with the same
+# structure stands in the database, are mapped onto the spare kinds by
+# ABC and written as the patch that the next step makes.
 ECO_YOSYS = yosys -q -l
+ECO_SPARE_CELLS = INVx*_ASAP7_75t_* BUFx*_ASAP7_75t_* NAND2x*_ASAP7_75t_* NOR2x*_ASAP7_75t_* \
+  AOI21x*_ASAP7_75t_* OAI21x*_ASAP7_75t_* AO22x*_ASAP7_75t_*
 eco-metal-cones: $(SRAM_LIBS)
 	rm -rf $(ECO_CONES)
 	mkdir -p $(ECO_CONES)
 	libs="$$($(ECO_ORFS) WORK_HOME=$(abspath $(ECO_WORK)/synth) print-SLOW_LIB_FILES | sed -n 's/^.*_LIB_FILES[: =]*//p')"; \
 	test -n "$$libs" || { echo "eco-metal: no libraries"; exit 1; }; \
-	views=""; cells=""; \
+	views=""; cells=""; cell_libs=""; \
 	for lib in $$libs; do \
 	  views="$$views read_liberty -lib $$lib;"; \
-	  case $$lib in */asap7sc7p5t_*) cells="$$cells read_liberty -ignore_miss_func $$lib;";; esac; \
+	  case $$lib in */asap7sc7p5t_*) cells="$$cells read_liberty -ignore_miss_func $$lib;"; cell_libs="$$cell_libs $$lib";; esac; \
 	done; \
 	$(ECO_YOSYS) $(ECO_CONES)/start.log -p "$$views read_verilog $(ECO_WORK)/start/1_2_yosys.v; hierarchy -top $(ECO_DESIGN); write_json $(ECO_CONES)/start.json"; \
 	$(ECO_YOSYS) $(ECO_CONES)/new.log -p "$$views read_verilog $(ECO_SYNTH); hierarchy -top $(ECO_DESIGN); write_json $(ECO_CONES)/new.json"; \
+	$(ECO_YOSYS) $(ECO_CONES)/cells.log -p "$$cells write_json $(ECO_CONES)/cells.json"; \
 	$(PYTHON) scripts/eco_cones.py compare --old $(ECO_CONES)/start.json --new $(ECO_CONES)/new.json --top $(ECO_DESIGN) \
-	  --report $(ECO_CONES)/compare.txt --verilog $(ECO_CONES)/cones.v --list $(ECO_CONES)/cones.json; \
+	  --report $(ECO_CONES)/compare.txt --verilog $(ECO_CONES)/cones.v --list $(ECO_CONES)/cones.json \
+	  --nets $(ECO_WORK)/start/nets.txt --miter $(ECO_CONES)/miter --liberty $$cell_libs --cells $(ECO_CONES)/cells.json; \
 	if [ "$$(jq '.endpoints | length' $(ECO_CONES)/cones.json)" -gt 0 ]; then \
 	  $(ECO_YOSYS) $(ECO_CONES)/map.log -p "$$cells read_verilog $(ECO_CONES)/cones.v; hierarchy -top eco_cone; \
-	    flatten; opt; techmap; opt; abc -g cmos3; opt_clean -purge; write_json $(ECO_CONES)/mapped.json"; \
+	    blackbox $(ECO_SPARE_CELLS); flatten; opt; techmap; opt; abc -g cmos3; opt_clean -purge; \
+	    write_json $(ECO_CONES)/mapped.json"; \
 	fi
 	$(PYTHON) scripts/eco_cones.py place --list $(ECO_CONES)/cones.json --mapped $(ECO_CONES)/mapped.json \
 	  --tcl $(ECO_CONES)/patch.tcl
-	@head -4 $(ECO_CONES)/compare.txt
+	@head -5 $(ECO_CONES)/compare.txt
 
 # spares rewired and the changed nets routed again, written as the fill
 # step's result of the eco variant, as the level's own flow does

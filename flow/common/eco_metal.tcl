@@ -15,6 +15,15 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# the database escapes brackets that are not a bus index
+proc find_object {kind name} {
+  set object [[ord::get_db_block] find$kind $name]
+  if {$object eq "NULL"} {
+    set object [[ord::get_db_block] find$kind [string map {[ \\[ ] \\]} $name]]
+  }
+  return $object
+}
+
 proc has_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -100,7 +109,7 @@ foreach endpoint $eco_endpoints {
     set place [centre [$bterm getBBox]]
   } else {
     set split [string last : $key]
-    set inst [$block findInst [string range $key 0 [expr {$split - 1}]]]
+    set inst [find_object Inst [string range $key 0 [expr {$split - 1}]]]
     if {$inst eq "NULL" || [$inst findITerm [string range $key [expr {$split + 1}] end]] eq "NULL"} {
       utl::error FLW 991 "eco metal: no pin $key in the start database"
     }
@@ -162,9 +171,14 @@ foreach leaf $eco_leaves {
       utl::error FLW 991 "eco metal: no port [string range $where 5 end] in the start database"
     }
     set net [$bterm getNet]
+  } elseif {[string match net:* $where]} {
+    set net [find_object Net [string range $where 4 end]]
+    if {$net eq "NULL"} {
+      utl::error FLW 991 "eco metal: no net [string range $where 4 end] in the start database"
+    }
   } else {
     regexp {^out:(.*):([^:]+)$} $where -> inst_name pin
-    set inst [$block findInst $inst_name]
+    set inst [find_object Inst $inst_name]
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
       utl::error FLW 991 "eco metal: no pin $inst_name/$pin in the start database"
     }
@@ -179,7 +193,7 @@ foreach leaf $eco_leaves {
 
 # rewire the spares
 set changed_nets [dict create]
-set pins_of {inv {A} buf {A} nand2 {A B} nor2 {A B} aoi21 {A1 A2 B} oai21 {A1 A2 B}}
+set pins_of {inv {A} buf {A} nand2 {A B} nor2 {A B} aoi21 {A1 A2 B} oai21 {A1 A2 B} mux {A1 A2 B1 B2}}
 set used [dict create]
 dict for {gate spare} $assigned {
   lassign $spare inst group
@@ -227,7 +241,7 @@ foreach endpoint $eco_endpoints place $endpoint_places {
     set term [$block findBTerm [string range $key 5 end]]
   } else {
     set split [string last : $key]
-    set term [[$block findInst [string range $key 0 [expr {$split - 1}]]] findITerm [string range $key [expr {$split + 1}] end]]
+    set term [[find_object Inst [string range $key 0 [expr {$split - 1}]]] findITerm [string range $key [expr {$split + 1}] end]]
   }
   if {[$term getNet] ne "NULL"} {
     lappend old_nets [$term getNet]
@@ -349,7 +363,7 @@ write_db $::env(ECO_OUTPUT)
 set channel [open $report w]
 puts $channel [format "%-28s %8d" "endpoints patched" [llength $eco_endpoints]]
 puts $channel [format "%-28s %8d" "free spares at the start" [expr {[dict size $assigned] + [llength [concat {*}[dict values $spares]]]}]]
-foreach kind {inv buf nand2 nor2 aoi21 oai21} {
+foreach kind {inv buf nand2 nor2 aoi21 oai21 mux} {
   puts $channel [format "%-28s %8d" "spare $kind used" [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]]
 }
 puts $channel [format "%-28s %8d" "dead gates cut" $dead]
