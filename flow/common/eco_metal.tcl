@@ -161,6 +161,12 @@ if {[llength $missing] > 0} {
   utl::error FLW 993 "eco metal: [llength $missing] gates found no free spare within $::env(ECO_REACH) um, and the database was not written"
 }
 
+# the incremental global route follows every connection made from here on
+if {[llength $eco_endpoints] > 0} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
+
 # leaves of the cones
 set sources [dict create]
 foreach leaf $eco_leaves {
@@ -319,8 +325,6 @@ utl::info FLW 995 "eco metal: [dict size $assigned] spares used, $dead dead gate
 set drc_report [file rootname $report]_drc.rpt
 set router_violations 0
 if {[dict size $changed_nets] > 0} {
-  source $::env(FASTROUTE_TCL)
-  global_route -start_incremental
   foreach name [dict keys $changed_nets] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
