@@ -625,6 +625,106 @@ with slice 3 in the switched domain or an unknown command, a judged
 source with another checksum, and the top's view written from a slice
 view without its latest clock tree path) and requires each to fail for that reason.
 
+Metal-only ECOs
+---------------
+
+A functional change to a released layout is made in metal alone. Spare
+cells, placed in groups after global placement at both levels and named
+``spare_<group>_<kind>_<n>``, stand unused with their inputs on the
+group's tie net. An ECO rewires the nearest free spares into the changed
+logic, so that no cell is added or moved and the base layers of the
+release stay as they are. The RTL and the flow of the release are left
+untouched, so that make can rebuild the start database from the release's
+commit. The change itself is a set of patches in ``eco/NAME/`` which make
+applies to a copy of ``rtl/`` and ``tb/``, and a patch that touches any
+other file, or the RTL of the other level, is refused. ``eco/none`` holds
+no patch.
+
+The flow runs these steps, each as a target of its own:
+
+#. ``eco-metal-start`` copies the release's ``6_final.odb`` with its
+   ``1_2_yosys.v``, ``6_final.sdc`` and ``6_final.def``, and lists the
+   database's nets. The release is built by ``make eco-release`` from a
+   clean clone of ``ECO_RELEASE`` in ``build/release/COMMIT`` unless
+   ``ECO_START_DB`` names a database already built.
+#. ``eco-metal-source`` applies the patches, and ``eco-metal-synth``
+   synthesizes the patched RTL with the level's own ORFS settings.
+#. ``eco-metal-cones`` compares the new netlist with the release's,
+   register by register. Register, macro and port names match between the
+   two, while gate and net names do not. A register input whose fan-in
+   cone differs in structure counts as changed if random simulation shows
+   a difference or Yosys's SAT solver fails to prove the two cones equal.
+   The new cone of each changed input is cut wherever a net of the
+   release netlist computes the same function (same structure, or proved
+   equal) and the database still holds that net under its name. The
+   remaining gates are mapped by ABC onto inverters, NAND2, NOR2, AOI21
+   and OAI21, and kit cells of a spare's function, AO22 among them, are
+   kept as they are.
+#. ``eco-metal-route`` gives each gate the nearest free spare of its kind
+   to the register that it feeds, connects them, moves the register's
+   input to the new cone and cuts every gate that then drives nothing.
+   A cut gate keeps its place, and its inputs go to the nearest tie net as
+   a spare's do. Only the nets whose pins changed lose their wires, and
+   they are routed again by the incremental global route and
+   ``detailed_route``. With no changed net the router is not run.
+#. ``eco-metal-final`` writes the final report and the GDS of the
+   ``eco`` flow variant, as the level's own finish step does.
+#. ``eco-metal-signoff`` runs ``signoff/dds_slice_eco.toml`` or
+   ``signoff/dds_top_eco.toml`` into ``build/signoff_eco/LEVEL_NAME``.
+
+``make eco-metal`` runs the first five steps in order. Every step starts
+afresh, so a rerun repeats it.
+
+.. list-table:: settings
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - ``ECO_LEVEL``
+     - ``slice``
+     - ``slice`` or ``top``
+   * - ``ECO_NAME``
+     - ``none``
+     - the change, whose patches are ``eco/NAME/*.patch``, and the folder ``build/eco_metal/LEVEL/NAME``
+   * - ``ECO_RELEASE``
+     - ``d46a252``
+     - the release commit from which the start database is built
+   * - ``ECO_START_DB``
+     - the release build's ``6_final.odb``
+     - a start database already built
+   * - ``ECO_SLICE_VIEWS``, ``ECO_SLICE_GDS``, ``ECO_SLICE_REPORT``
+     - the release build's, and ``build/signoff/dds_slice/report.json``
+     - the slice that the top's ECO is synthesized, finished and judged with
+
+A spare is in reach within 60 um of the register at the slice and 100 um
+at the top, twice the spacing of the groups, so that a cone can draw on
+the neighbouring groups. Every gate is given its spare before the
+database is edited. If a kind has no free spare in reach, the step names
+the kind and the register and stops without writing the database.
+
+The ECO's sign-off configuration includes the level's limits and judges
+the ECO's own netlist, database and GDS, with the patched RTL as the
+design. Its ``[frozen]`` table keeps the ports, clock tree, placement,
+base layers, pins, pin order and outline of the start, and its goals allow
+no added, removed, resized or moved cell. The start is given as the
+release's DEF, because sign-off refuses a start that is the final layout
+itself, and an ECO with no change writes the start database unchanged.
+
+A metal-only ECO cannot add or remove a register, change a port or change
+a clock pin's cone, and the cone step stops on each. The spare flops
+(``sdfh``, ``dffhqn``, ``dffasrhqn``) are therefore not used, nor are the
+buffers, since ABC leaves none. The router can move wires of nets beside
+the changed ones, the clock nets among them, because it holds no other
+net. Sign-off's timing checks judge the result.
+
+``make eco-metal-test`` applies a change of ``bist_fail`` to the slice of
+release 1.0, which has no spares, and requires the spare search to stop
+there. ``make eco-metal-fixture`` builds a copy of that slice with 30
+spare groups placed and tied around ``bist_fail``, and
+``make eco-metal-spare-test`` makes the same change on it and runs the
+frozen, equiv and goals checks.
+
 Limits
 ------
 

@@ -122,10 +122,10 @@ eco-metal-synth: $(SRAM_LIBS)
 
 # cones
 # both netlists are compared register by register. a cone that differs
-# in structure is changed unless Yosys's SAT solver proves it equal. the
-# changed cones, cut where a net of the start netlist with the same
-# structure stands in the database, are mapped onto the spare kinds by
-# ABC and written as the patch that the next step makes.
+# in structure counts as changed unless Yosys's SAT solver proves it
+# equal. a changed cone is cut wherever a net of the start that the
+# database still holds does the same, and the rest is mapped by ABC onto
+# the spare kinds, with kit cells of a spare's function kept as they are.
 ECO_YOSYS = yosys -q -l
 ECO_SPARE_CELLS = INVx*_ASAP7_75t_* BUFx*_ASAP7_75t_* NAND2x*_ASAP7_75t_* NOR2x*_ASAP7_75t_* \
   AOI21x*_ASAP7_75t_* OAI21x*_ASAP7_75t_* AO22x*_ASAP7_75t_*

@@ -332,6 +332,18 @@ if {[dict size $changed_nets] > 0} {
     }
   }
   global_route -end_incremental
+  set unguided 0
+  foreach name [dict keys $changed_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
+      && [llength [$net getGuides]] == 0} {
+      utl::warn FLW 999 "eco metal: $name got no guides from the incremental global route"
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    utl::error FLW 989 "eco metal: $unguided changed nets got no guides"
+  }
   file delete $drc_report
   detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   if {![file exists $drc_report]} {

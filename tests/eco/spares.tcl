@@ -33,6 +33,7 @@ set groups $::env(SPARE_GROUPS)
 set side [expr {int(ceil(sqrt($groups)))}]
 set pitch [expr {8 * $units}]
 set spares {}
+set kept {}
 for {set group 0} {$group < $groups} {incr group} {
   set x [expr {$anchor_x + ($group % $side - $side / 2) * $pitch}]
   set y [expr {$anchor_y + ($group / $side - $side / 2) * $pitch}]
@@ -56,7 +57,7 @@ for {set group 0} {$group < $groups} {incr group} {
         }
       }
       if {$kind ni {sdfh}} {
-        $inst setDoNotTouch 1
+        lappend kept $inst
       }
     }
   }
@@ -65,12 +66,22 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+# global_connect skips a cell that is dont_touch, so the gates and ties
+# are kept only once their supplies are connected
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
 check_placement -verbose
 utl::info FLW 982 "spares: [llength $spares] spare cells in $groups groups"
 
 # tie nets
 global_route -end_incremental
+for {set group 0} {$group < $groups} {incr group} {
+  if {[llength [[$block findNet spare_fixture${group}_tie_0] getGuides]] == 0} {
+    utl::error FLW 984 "spares: spare_fixture${group}_tie_0 got no guides"
+  }
+}
 set drc_report $::env(SPARE_OUTPUT_DIR)/spares_drc.rpt
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 set channel [open $drc_report]

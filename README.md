@@ -106,6 +106,8 @@ e71d694).
 | `make early`, `make floorplan-check floorplan-test` | `signoff run --early` at both levels, the floorplan check and its bad-input test |
 | `make layout-images`, `make final-images` | the placed and routed pictures in `doc/images/`, the top's clock tree among them |
 | `make top-eco`, `make slice-eco` | the ECO stage on the routed database, which `top-final` and `slice-final` run before GDS |
+| `make eco-metal`, `make eco-metal-signoff` (`ECO_LEVEL`, `ECO_NAME`) | a metal-only ECO of a release on its spare cells, to GDS, and its own sign-off run (integration manual, section Metal-only ECOs) |
+| `make eco-metal-test`, `make eco-metal-fixture eco-metal-spare-test` | the ECO on a database without spares, which must stop, and on a test copy of the slice with spares |
 | `make mbist-sim`, `make swoff-sim` (and `-test`) | memory BIST through the TAP, and the whole chip with VDD_SW off and on, on the final netlists |
 | `make clock-points`, `make estimate-compare` | the mean clock arrival at each balance point of the top's tree, and the flow's estimate against sign-off's extraction |
 | `make handoff`, `make handoff-test` | the hand-off views of both levels in `build/handoff` with their manifest and read-back checks, and each read-back on a bad input |
@@ -127,6 +129,7 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 | `flow/` | ORFS settings and the project's Tcl hooks |
 | `scripts/` | the own checks and netlist simulations |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | the patches of each metal-only ECO, a folder an ECO |
 | `doc/` | the interface specification, the implementation plan, the design review, the integration manual, pictures |
 | `runs/` | the run table and the records of deciding runs |
 
