@@ -181,12 +181,15 @@ eco-metal:
 	$(MAKE) --no-print-directory eco-metal-route
 	$(MAKE) --no-print-directory eco-metal-final
 
-# sign-off of the ECO's database against the start, in a folder of its own
+# sign-off of the ECO's database against the start, in a folder of its own.
+# ECO_SIGNOFF_ONLY names some checks, and ECO_SIGNOFF_RECORD=1 writes the
+# run's figures into runs/signoff.csv.
 ECO_SIGNOFF_ONLY ?=
+ECO_SIGNOFF_RECORD ?=
 eco-metal-signoff:
 	$(SIGNOFF) run signoff/$(ECO_DESIGN)_eco.toml -j $(ECO_THREADS) -D eco=$(ECO_WORK) \
 	  $(if $(filter top,$(ECO_LEVEL)),-D slice_views=$(ECO_SLICE_VIEWS) -D slice_gds=$(ECO_SLICE_GDS) -D slice_report=$(ECO_SLICE_REPORT)) \
-	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) --out $(ECO_SIGNOFF_OUT)
+	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY)) $(if $(ECO_SIGNOFF_RECORD),--record) --out $(ECO_SIGNOFF_OUT)
 
 # a change of bist_fail on a database without spares must stop at the
 # spare search, before the database is written

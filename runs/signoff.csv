@@ -15,6 +15,22 @@ dds_slice,setup_slack_ns,0.111042
 dds_slice,synth_cells,28534
 dds_slice,timed_endpoints,21248
 dds_slice,wire_length_um,122044
+dds_slice_eco,bench_cycles,10636
+dds_slice_eco,bench_peak_end_ns,9446
+dds_slice_eco,bench_peak_start_ns,5205
+dds_slice_eco,bench_sample_interval_cycles,24
+dds_slice_eco,cell_area_um2,3835.58
+dds_slice_eco,core_area_um2,11547.7
+dds_slice_eco,die_area_um2,11780.9
+dds_slice_eco,excepted_endpoints,0
+dds_slice_eco,exceptions,4
+dds_slice_eco,hold_slack_ns,0.007215
+dds_slice_eco,period_ns,0.88889
+dds_slice_eco,power_mw,28.4671
+dds_slice_eco,setup_slack_ns,0.111042
+dds_slice_eco,synth_cells,28534
+dds_slice_eco,timed_endpoints,21248
+dds_slice_eco,wire_length_um,122044
 dds_top,bench_peak_end_ns,62273
 dds_top,bench_peak_start_ns,57918
 dds_top,bench_sample_interval_cycles,24

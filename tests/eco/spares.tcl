@@ -62,6 +62,9 @@ for {set group 0} {$group < $groups} {incr group} {
     }
   }
 }
+# a site of room on each side keeps the neighbours' pins reachable, since
+# a spare that abuts a pin left the router without access to it (DRT-1231)
+set_placement_padding -instances [lmap inst $spares {$inst getName}] -left 1 -right 1
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
@@ -83,7 +86,23 @@ for {set group 0} {$group < $groups} {incr group} {
   }
 }
 set drc_report $::env(SPARE_OUTPUT_DIR)/spares_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# a pin still left without access loses its net's wires, and the route
+# runs again
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin] || $attempt == 3} {
+    utl::error FLW 985 "spares: the router stopped with $message"
+  }
+  set split [string last / $pin]
+  set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  utl::warn FLW 986 "spares: no access to $pin, [$net getName] is routed again"
+  odb::dbWire_destroy [$net getWire]
+}
 set channel [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
