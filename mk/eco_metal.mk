@@ -197,7 +197,7 @@ eco-metal-test:
 	@mkdir -p $(BUILD)/eco_metal
 	! $(MAKE) --no-print-directory eco-metal ECO_LEVEL=slice ECO_NAME=test_no_spare ECO_PATCHES=tests/eco/bist_stop \
 	  2>&1 | tee $(BUILD)/eco_metal/test_no_spare.log
-	grep -q 'FLW-0993.*gates found no free spare' $(BUILD)/eco_metal/test_no_spare.log
+	grep -q 'FLW-0803.*gates found no free spare' $(BUILD)/eco_metal/test_no_spare.log
 	grep -q 'no free spare .* of bist/bist_fail' $(BUILD)/eco_metal/test_no_spare.log
 	test ! -e $(BUILD)/eco_metal/slice/test_no_spare/results/asap7/dds_slice/eco/6_1_fill.odb
 

@@ -88,7 +88,7 @@ dict for {group nets} $tie_nets {
     }
   }
 }
-utl::info FLW 990 "eco metal: $spare_count spare cells, [llength $tie_places] tie nets, [llength $eco_endpoints] endpoints to patch"
+utl::info FLW 800 "eco metal: $spare_count spare cells, [llength $tie_places] tie nets, [llength $eco_endpoints] endpoints to patch"
 
 # endpoints
 set gate_kinds [dict create]
@@ -104,14 +104,14 @@ foreach endpoint $eco_endpoints {
   if {[string match port:* $key]} {
     set bterm [$block findBTerm [string range $key 5 end]]
     if {$bterm eq "NULL"} {
-      utl::error FLW 991 "eco metal: no port [string range $key 5 end] in the start database"
+      utl::error FLW 801 "eco metal: no port [string range $key 5 end] in the start database"
     }
     set place [centre [$bterm getBBox]]
   } else {
     set split [string last : $key]
     set inst [find_object Inst [string range $key 0 [expr {$split - 1}]]]
     if {$inst eq "NULL" || [$inst findITerm [string range $key [expr {$split + 1}] end]] eq "NULL"} {
-      utl::error FLW 991 "eco metal: no pin $key in the start database"
+      utl::error FLW 801 "eco metal: no pin $key in the start database"
     }
     set place [centre [$inst getBBox]]
   }
@@ -156,9 +156,9 @@ foreach endpoint $eco_endpoints place $endpoint_places {
 }
 if {[llength $missing] > 0} {
   foreach item [lsort -unique $missing] {
-    utl::warn FLW 992 "eco metal: no free spare [lindex $item 0] within $::env(ECO_REACH) um of [lindex $item 2]"
+    utl::warn FLW 802 "eco metal: no free spare [lindex $item 0] within $::env(ECO_REACH) um of [lindex $item 2]"
   }
-  utl::error FLW 993 "eco metal: [llength $missing] gates found no free spare within $::env(ECO_REACH) um, and the database was not written"
+  utl::error FLW 803 "eco metal: [llength $missing] gates found no free spare within $::env(ECO_REACH) um, and the database was not written"
 }
 
 # the incremental global route follows every connection made from here on
@@ -174,19 +174,19 @@ foreach leaf $eco_leaves {
   if {[string match port:* $where]} {
     set bterm [$block findBTerm [string range $where 5 end]]
     if {$bterm eq "NULL"} {
-      utl::error FLW 991 "eco metal: no port [string range $where 5 end] in the start database"
+      utl::error FLW 801 "eco metal: no port [string range $where 5 end] in the start database"
     }
     set net [$bterm getNet]
   } elseif {[string match net:* $where]} {
     set net [find_object Net [string range $where 4 end]]
     if {$net eq "NULL"} {
-      utl::error FLW 991 "eco metal: no net [string range $where 4 end] in the start database"
+      utl::error FLW 801 "eco metal: no net [string range $where 4 end] in the start database"
     }
   } else {
     regexp {^out:(.*):([^:]+)$} $where -> inst_name pin
     set inst [find_object Inst $inst_name]
     if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
-      utl::error FLW 991 "eco metal: no pin $inst_name/$pin in the start database"
+      utl::error FLW 801 "eco metal: no pin $inst_name/$pin in the start database"
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -237,7 +237,7 @@ foreach endpoint $eco_endpoints place $endpoint_places {
       }
     }
     if {$nearest eq ""} {
-      utl::error FLW 994 "eco metal: $key is tied low, and the database has no tie net"
+      utl::error FLW 804 "eco metal: $key is tied low, and the database has no tie net"
     }
     set net [lindex $nearest 0]
   } else {
@@ -317,7 +317,7 @@ while {[llength $queue] > 0} {
     incr destroyed
   }
 }
-utl::info FLW 995 "eco metal: [dict size $assigned] spares used, $dead dead gates cut, $destroyed nets removed, [dict size $changed_nets] nets to route"
+utl::info FLW 805 "eco metal: [dict size $assigned] spares used, $dead dead gates cut, $destroyed nets removed, [dict size $changed_nets] nets to route"
 
 # routing
 # only the changed nets lose their wires. with none changed the router
@@ -337,23 +337,43 @@ if {[dict size $changed_nets] > 0} {
     set net [$block findNet $name]
     if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 \
       && [llength [$net getGuides]] == 0} {
-      utl::warn FLW 999 "eco metal: $name got no guides from the incremental global route"
+      utl::warn FLW 812 "eco metal: $name got no guides from the incremental global route"
       incr unguided
     }
   }
   if {$unguided > 0} {
-    utl::error FLW 989 "eco metal: $unguided changed nets got no guides"
+    utl::error FLW 809 "eco metal: $unguided changed nets got no guides"
   }
-  file delete $drc_report
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  # the router can find a pin beside the changed nets without access
+  # (DRT-1231). that pin's net then loses its wires too, and the route
+  # runs again, up to three times.
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    file delete $drc_report
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin] || $attempt == 3} {
+      utl::error FLW 808 "eco metal: the router stopped with $message"
+    }
+    set split [string last / $pin]
+    set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    utl::warn FLW 807 "eco metal: no access to $pin, so [$net getName] is routed again"
+    dict set changed_nets [$net getName] 1
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   if {![file exists $drc_report]} {
-    utl::error FLW 996 "eco metal: the router wrote no report $drc_report"
+    utl::error FLW 806 "eco metal: the router wrote no report $drc_report"
   }
   set channel [open $drc_report]
   set router_violations [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   if {$router_violations > 0} {
-    utl::error FLW 997 "eco metal: $router_violations router violations remain, see $drc_report"
+    utl::error FLW 810 "eco metal: $router_violations router violations remain, see $drc_report"
   }
 }
 
@@ -371,7 +391,7 @@ proc fill_count {} {
 set fill_before [fill_count]
 filler_placement $::env(FILL_CELLS)
 if {[fill_count] != $fill_before} {
-  utl::error FLW 998 "eco metal: fill went from $fill_before to [fill_count] cells, so the start database had a gap"
+  utl::error FLW 811 "eco metal: fill went from $fill_before to [fill_count] cells, so the start database had a gap"
 }
 check_placement -verbose
 write_db $::env(ECO_OUTPUT)

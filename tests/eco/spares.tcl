@@ -8,7 +8,7 @@ if {$anchor eq "NULL"} {
   set anchor [$block findInst [string map {[ \\[ ] \\]} $::env(SPARE_ANCHOR)]]
 }
 if {$anchor eq "NULL"} {
-  utl::error FLW 981 "spares: no instance $::env(SPARE_ANCHOR)"
+  utl::error FLW 820 "spares: no instance $::env(SPARE_ANCHOR)"
 }
 set box [$anchor getBBox]
 set anchor_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -76,13 +76,13 @@ foreach inst $kept {
   $inst setDoNotTouch 1
 }
 check_placement -verbose
-utl::info FLW 982 "spares: [llength $spares] spare cells in $groups groups"
+utl::info FLW 821 "spares: [llength $spares] spare cells in $groups groups"
 
 # tie nets
 global_route -end_incremental
 for {set group 0} {$group < $groups} {incr group} {
   if {[llength [[$block findNet spare_fixture${group}_tie_0] getGuides]] == 0} {
-    utl::error FLW 984 "spares: spare_fixture${group}_tie_0 got no guides"
+    utl::error FLW 823 "spares: spare_fixture${group}_tie_0 got no guides"
   }
 }
 set drc_report $::env(SPARE_OUTPUT_DIR)/spares_drc.rpt
@@ -96,18 +96,18 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
     break
   }
   if {![regexp {Pin (\S+) does not have access point} $output -> pin] || $attempt == 3} {
-    utl::error FLW 985 "spares: the router stopped with $message"
+    utl::error FLW 824 "spares: the router stopped with $message"
   }
   set split [string last / $pin]
   set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-  utl::warn FLW 986 "spares: no access to $pin, [$net getName] is routed again"
+  utl::warn FLW 825 "spares: no access to $pin, [$net getName] is routed again"
   odb::dbWire_destroy [$net getWire]
 }
 set channel [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 if {$violations > 0} {
-  utl::error FLW 983 "spares: $violations router violations, see $drc_report"
+  utl::error FLW 822 "spares: $violations router violations, see $drc_report"
 }
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
