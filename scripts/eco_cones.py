@@ -435,16 +435,6 @@ def compare(args):
                            [(old_points[key], new_points[key]) for key in unsure], "endpoints")
     proved = {unsure[index] for index in proved_indices}
 
-    # signatures of every net that a gate drives
-    def all_signatures(netlist, signatures):
-        found = {}
-        for bit, source in netlist.driver.items():
-            if source[0] == "cell" and not netlist.boundary(source[1]) \
-                    and tie_value(netlist.cells[source[1]][0]) is None:
-                found.setdefault(signatures.of(bit), bit)
-        return found
-
-    old_nets = all_signatures(old, old_signatures)
     changed = [key for key in candidates if key not in proved]
     old_ports = {name: (d, len(b)) for name, (d, b) in old.ports.items()}
     new_ports = {name: (d, len(b)) for name, (d, b) in new.ports.items()}
@@ -478,11 +468,15 @@ def compare(args):
     with open(args.nets) as handle:
         database_nets = {line.strip().replace("\\", "") for line in handle}
     reuse = {}
-    for signature, bit in old_nets.items():
+    reuse_bits = {}
+    for bit, source in old.driver.items():
+        if source[0] != "cell" or old.boundary(source[1]) or tie_value(old.cells[source[1]][0]) is not None:
+            continue
+        signature = old_signatures.of(bit)
         for name in old.names.get(bit, []):
-            if name in database_nets:
+            if signature not in reuse and name in database_nets:
                 reuse[signature] = name
-                break
+                reuse_bits[signature] = bit
     roots = [new_points[key] for key in changed]
     gates, leaves = cone(new, new_signatures, roots, lambda bit: new_signatures.of(bit) in reuse)
 
@@ -490,9 +484,9 @@ def compare(args):
     # does: matched by simulation, and taken only where the proof holds
     by_value = {}
     for signature, name in reuse.items():
-        value = old_simulation.of(old_nets[signature])
+        value = old_simulation.of(reuse_bits[signature])
         if value not in (0, old_simulation.mask):
-            by_value.setdefault(value, (old_nets[signature], name))
+            by_value.setdefault(value, (reuse_bits[signature], name))
     matches = []
     for name, (cell_type, connections, directions) in gates.items():
         for pin, value in connections.items():
