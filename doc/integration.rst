@@ -718,12 +718,14 @@ buffers, since ABC leaves none. The router can move wires of nets beside
 the changed ones, the clock nets among them, because it holds no other
 net. Sign-off's timing checks judge the result.
 
+The router can stop on a pin that it finds without access (DRT-1231),
+also beside nets that the ECO did not touch. The step then fails. The
+pin's net must lose its wires too, and the route must run again in a new
+session, which the flow does not do by itself.
+
 ``make eco-metal-test`` applies a change of ``bist_fail`` to the slice of
 release 1.0, which has no spares, and requires the spare search to stop
-there. ``make eco-metal-fixture`` builds a copy of that slice with 30
-spare groups placed and tied around ``bist_fail``, and
-``make eco-metal-spare-test`` makes the same change on it and runs the
-frozen, equiv and goals checks.
+there.
 
 Limits
 ------

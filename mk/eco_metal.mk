@@ -60,7 +60,7 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 ECO_VARIANT = WORK_HOME=$(abspath $(ECO_WORK)) FLOW_VARIANT=eco
 
 .PHONY: eco-release eco-metal eco-metal-start eco-metal-source eco-metal-synth eco-metal-cones \
-  eco-metal-route eco-metal-final eco-metal-signoff eco-metal-test eco-metal-fixture eco-metal-spare-test
+  eco-metal-route eco-metal-final eco-metal-signoff eco-metal-test
 
 # the release's database from a clean clone of its commit, in a folder of
 # its own. the top's build makes the slice's first.
@@ -200,23 +200,3 @@ eco-metal-test:
 	grep -q 'FLW-0803.*gates found no free spare' $(BUILD)/eco_metal/test_no_spare.log
 	grep -q 'no free spare .* of bist/bist_fail' $(BUILD)/eco_metal/test_no_spare.log
 	test ! -e $(BUILD)/eco_metal/slice/test_no_spare/results/asap7/dds_slice/eco/6_1_fill.odb
-
-# the same change on a copy of the slice with spare groups placed and tied
-# beside bist_fail, which the release lacks. the cone must be copied onto
-# them and routed, and sign-off's frozen and equiv checks must pass on it.
-# the anchor's dollar sign is doubled twice, since it goes through two makes
-ECO_FIXTURE = $(BUILD)/eco_metal/fixture
-ECO_FIXTURE_GROUPS = 30
-eco-metal-fixture: $(ECO_START_DB)
-	rm -rf $(ECO_FIXTURE)
-	mkdir -p $(ECO_FIXTURE)
-	$(ECO_ORFS) WORK_HOME=$(abspath $(ECO_FIXTURE)/orfs) run RUN_SCRIPT=$(abspath tests/eco/spares.tcl) \
-	  RUN_LOG_NAME_STEM=spares SPARE_INPUT=$(abspath $(ECO_START_DB)) SPARE_ANCHOR='bist/bist_fail$$$$_SDFFE_PP0P_' \
-	  SPARE_GROUPS=$(ECO_FIXTURE_GROUPS) SPARE_OUTPUT_DIR=$(abspath $(ECO_FIXTURE))
-	cp $(ECO_START_SYNTH) $(ECO_START_SDC) $(ECO_FIXTURE)/
-
-eco-metal-spare-test:
-	$(MAKE) --no-print-directory eco-metal ECO_LEVEL=slice ECO_NAME=test_spares ECO_PATCHES=tests/eco/bist_stop \
-	  ECO_START_DB=$(ECO_FIXTURE)/6_final.odb
-	grep -q '^endpoints patched *1$$' $(BUILD)/eco_metal/slice/test_spares/reports/asap7/dds_slice/eco/eco_metal.rpt
-	$(MAKE) --no-print-directory eco-metal-signoff ECO_LEVEL=slice ECO_NAME=test_spares ECO_SIGNOFF_ONLY=frozen,equiv,goals

@@ -344,28 +344,8 @@ if {[dict size $changed_nets] > 0} {
   if {$unguided > 0} {
     utl::error FLW 809 "eco metal: $unguided changed nets got no guides"
   }
-  # the router can find a pin beside the changed nets without access
-  # (DRT-1231). that pin's net then loses its wires too, and the route
-  # runs again, up to three times.
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    file delete $drc_report
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin] || $attempt == 3} {
-      utl::error FLW 808 "eco metal: the router stopped with $message"
-    }
-    set split [string last / $pin]
-    set net [[[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    utl::warn FLW 807 "eco metal: no access to $pin, so [$net getName] is routed again"
-    dict set changed_nets [$net getName] 1
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   if {![file exists $drc_report]} {
     utl::error FLW 806 "eco metal: the router wrote no report $drc_report"
   }

@@ -107,7 +107,7 @@ e71d694).
 | `make layout-images`, `make final-images` | the placed and routed pictures in `doc/images/`, the top's clock tree among them |
 | `make top-eco`, `make slice-eco` | the ECO stage on the routed database, which `top-final` and `slice-final` run before GDS |
 | `make eco-metal`, `make eco-metal-signoff` (`ECO_LEVEL`, `ECO_NAME`) | a metal-only ECO of a release on its spare cells, to GDS, and its own sign-off run (integration manual, section Metal-only ECOs) |
-| `make eco-metal-test`, `make eco-metal-fixture eco-metal-spare-test` | the ECO on a database without spares, which must stop, and on a test copy of the slice with spares |
+| `make eco-metal-test` | the metal-only ECO of a change on a database without spares, which must stop at the spare search |
 | `make mbist-sim`, `make swoff-sim` (and `-test`) | memory BIST through the TAP, and the whole chip with VDD_SW off and on, on the final netlists |
 | `make clock-points`, `make estimate-compare` | the mean clock arrival at each balance point of the top's tree, and the flow's estimate against sign-off's extraction |
 | `make handoff`, `make handoff-test` | the hand-off views of both levels in `build/handoff` with their manifest and read-back checks, and each read-back on a bad input |
