@@ -696,10 +696,14 @@ afresh, so a rerun repeats it.
    * - ``ECO_SLICE_VIEWS``, ``ECO_SLICE_GDS``, ``ECO_SLICE_REPORT``
      - the release build's, and ``build/signoff/dds_slice/report.json``
      - the slice that the top's ECO is synthesized, finished and judged with
+   * - ``ECO_SIGNOFF_ONLY``, ``ECO_SIGNOFF_RECORD``
+     - empty
+     - checks for ``signoff run --only``, and ``1`` to record the run's figures in ``runs/signoff.csv``
 
 A spare is in reach within 60 um of the register at the slice and 100 um
-at the top, twice the spacing of the groups, so that a cone can draw on
-the neighbouring groups. Every gate is given its spare before the
+at the top (Manhattan, between instance centres). That is twice the
+distance within which every logic cell has a spare of each kind, so that
+a cone can draw on the neighbouring groups. Every gate is given its spare before the
 database is edited. If a kind has no free spare in reach, the step names
 the kind and the register and stops without writing the database.
 
@@ -713,10 +717,10 @@ itself, and an ECO with no change writes the start database unchanged.
 
 A metal-only ECO cannot add or remove a register, change a port or change
 a clock pin's cone, and the cone step stops on each. The spare flops
-(``sdfh``, ``dffhqn``, ``dffasrhqn``) are therefore not used, nor are the
-buffers, since ABC leaves none. The router can move wires of nets beside
-the changed ones, the clock nets among them, because it holds no other
-net. Sign-off's timing checks judge the result.
+(``sdfh``, ``dffhqn``, ``dffasrhqn``) are therefore not used. The router
+can move wires of nets beside the changed ones, the clock nets among
+them, because it holds no other net. Sign-off's timing checks judge the
+result.
 
 The router can stop on a pin that it finds without access (DRT-1231),
 also beside nets that the ECO did not touch. The step then fails. The

@@ -670,6 +670,50 @@ area of the level, without macros or slices.
      -
      -
      - README status table
+   * - eco-metal-1
+     - 3875be0 on closing-3's database, steps timed again on 9f0ce39
+     - slice
+     - metal-only ECO with no patch: database identical to the start; ECO sign-off SIGNOFF PASS with --record (frozen: 0 cells added, removed, resized or moved, 0 nets rerouted)
+     - +111.0
+     - 0
+     - +7.2 at FF
+     -
+     - 0
+     - 3,836
+     - eco_metal
+   * - eco-metal-2
+     - 3875be0 on closing-3's database, steps timed again on 9f0ce39
+     - top
+     - metal-only ECO with no patch: database identical to the start; ECO sign-off FAIL on the record alone (no row yet), every other check passes (frozen: 0 cells added, removed, resized or moved, 0 nets rerouted)
+     - +26.2
+     - 0
+     - +4.2 at FF
+     -
+     - 0
+     - 2,051
+     - eco_metal
+   * - eco-metal-3
+     - 85ff6ce
+     - slice
+     - ``make eco-metal-test``: the bist_fail change stops on missing spares (FLW-0803), database not written
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_metal
+   * - eco-metal-4
+     - test script between 9f0ce39 and b3a7ba4
+     - slice
+     - 30 spare groups added to a copy of closing-3's slice for a test of the cone copy: the route stopped on DRT-1231 and, retried in the same session, ended with 123 violations; test dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_metal
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -204,7 +204,12 @@ set used [dict create]
 dict for {gate spare} $assigned {
   lassign $spare inst group
   set net [new_net]
-  [$inst findITerm Y] connect $net
+  set output [$inst findITerm Y]
+  if {[$output getNet] ne "NULL"} {
+    dict set changed_nets [[$output getNet] getName] 1
+    $output disconnect
+  }
+  $output connect $net
   dict set sources $gate $net
   dict incr used [dict get $gate_kinds $gate]
 }
