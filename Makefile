@@ -115,6 +115,8 @@ lint:
 	verilator $(LINT_FLAGS) --top-module dds_top $(TOP_RTL) $(LINT_MODELS)
 	$(SIGNOFF) validate signoff/dds_slice.toml
 	$(SIGNOFF) validate signoff/dds_top.toml
+	$(SIGNOFF) validate signoff/dds_slice_eco.toml
+	$(SIGNOFF) validate signoff/dds_top_eco.toml
 
 model:
 	$(PYTHON) -m pytest -q tests/model

@@ -98,7 +98,12 @@ copied into the build folder. The figures are the release's (setup
 +26.2 ps and hold +4.2 ps, 235.15 mW). While this run went on, the step
 timing on 9f0ce39 wrote the top's ECO database again with the same bytes
 and its GDS again with other dates, so the report names the hash of the
-later GDS, while DRC and LVS may have read the earlier one. TOP_RECORD
+later GDS, while DRC and LVS may have read the earlier one. A run of the
+checks that give recorded figures (bench, size, placement, routing,
+power, slack, constrained, exceptions) with ``ECO_SIGNOFF_RECORD=1`` then
+wrote the 16 figures of ``dds_top_eco`` in 6 min 42 s (SIGNOFF PARTIAL, 8
+passed). At both levels the recorded figures equal the release's rows in
+``runs/signoff.csv``. A full run of the top after it was not made.
 
 A first try gave the frozen check the start ``6_final.odb`` itself, and
 sign-off stopped::
@@ -167,5 +172,6 @@ changed port and a changed clock cone stop the cone step, and none of
 these stops was seen on a bad input. The refusal of a patch outside
 ``rtl/`` and ``tb/`` was not seen either. The ECO step's own failures on
 router violations, on DRT-1231 and on a changed net without guides were
-not seen, since its router never ran. The ECO cannot yet be signed off at
-the top with the record check, which has no ``dds_top_eco`` row.
+not seen, since its router never ran. No full sign-off run of the top
+followed the recording of its figures, so SIGNOFF PASS at the top is not
+shown.

@@ -684,7 +684,7 @@ area of the level, without macros or slices.
    * - eco-metal-2
      - 3875be0 on closing-3's database, steps timed again on 9f0ce39
      - top
-     - metal-only ECO with no patch: database identical to the start; ECO sign-off FAIL on the record alone (no row yet), every other check passes (frozen: 0 cells added, removed, resized or moved, 0 nets rerouted)
+     - metal-only ECO with no patch: database identical to the start; ECO sign-off FAIL on the record alone (no row yet), every other check passes (frozen: 0 cells added, removed, resized or moved, 0 nets rerouted); figures then recorded by a partial run
      - +26.2
      - 0
      - +4.2 at FF

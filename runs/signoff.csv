@@ -47,3 +47,19 @@ dds_top,setup_slack_ns,0.026222
 dds_top,synth_cells,10784
 dds_top,timed_endpoints,24844
 dds_top,wire_length_um,182156
+dds_top_eco,bench_peak_end_ns,62273
+dds_top_eco,bench_peak_start_ns,57918
+dds_top_eco,bench_sample_interval_cycles,24
+dds_top_eco,cell_area_um2,2050.9
+dds_top_eco,core_area_um2,131989
+dds_top_eco,die_area_um2,133564
+dds_top_eco,excepted_endpoints,1256
+dds_top_eco,exceptions,22
+dds_top_eco,hold_slack_ns,0.004154
+dds_top_eco,max_delays_ns,34.8889
+dds_top_eco,period_ns,0.88889
+dds_top_eco,power_mw,235.15
+dds_top_eco,setup_slack_ns,0.026222
+dds_top_eco,synth_cells,10784
+dds_top_eco,timed_endpoints,24844
+dds_top_eco,wire_length_um,182156
