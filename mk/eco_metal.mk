@@ -106,7 +106,7 @@ eco-metal-source:
 	    echo "eco-metal: $$patch changes $(ECO_FOREIGN_RTL), which is not part of the $(ECO_LEVEL)"; exit 1; \
 	  fi; \
 	  echo "eco-metal: applying $$patch"; \
-	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_WORK)/src -i $(abspath .)/$$patch; \
+	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_WORK)/src -i "$$(realpath $$patch)"; \
 	done; \
 	echo "eco-metal: $$(echo $$patches | wc -w) patches applied from $(ECO_PATCHES)"
 	jq --arg root $(ECO_WORK)/src/ '.files |= map($$root + .) | .bench.files |= map($$root + .)' \

@@ -141,6 +141,27 @@ structure as changed, so that the same patch gave 51 changed endpoints
 and 1,088 gates to copy, and the copy would have needed more spares than
 any group spacing provides.
 
+Other refusals
+--------------
+
+Three patches kept outside the repository were tried once by hand on
+commit 636c761, each in its own ``ECO_NAME``. A patch of
+``constraints/dds_slice.sdc`` and a slice patch of ``rtl/top/dds_top.sv``
+were refused before anything was copied::
+
+    eco-metal: /tmp/eco_bad/outside/sdc.patch touches a file outside rtl/ and tb/
+    eco-metal: /tmp/eco_bad/foreign/top.patch changes rtl/top/, which is not part of the slice
+
+A patch that registers ``mismatch`` once more before ``bist_fail``
+stopped the cone step::
+
+    eco cones: bist/mismatch_held$_DFF_P_:CLK is new
+    eco cones: bist/mismatch_held$_DFF_P_:D is new
+    eco cones: 2 changes that spare gates can't make, see build/eco_metal/slice/bad_newreg/cones/compare.txt
+
+The patch path was then made absolute before ``patch`` reads it, since
+a patch folder named by an absolute ``ECO_PATCHES`` was not found.
+
 Spares on a test copy (run eco-metal-4)
 ---------------------------------------
 
@@ -168,9 +189,8 @@ The start databases were copies of closing-3's, not databases that make
 rebuilt from a clean clone of d46a252 (``make eco-release``), which was
 not run. No ECO ran on a database of release 1.1, whose spares are the
 only ones that the flow is meant for. An added or removed register, a
-changed port and a changed clock cone stop the cone step, and none of
-these stops was seen on a bad input. The refusal of a patch outside
-``rtl/`` and ``tb/`` was not seen either. The ECO step's own failures on
+changed port and a changed clock cone stop the cone step, and of these
+only the added register was seen. The ECO step's own failures on
 router violations, on DRT-1231 and on a changed net without guides were
 not seen, since its router never ran. No full sign-off run of the top
 followed the recording of its figures, so SIGNOFF PASS at the top is not
