@@ -144,8 +144,8 @@ any group spacing provides.
 Other refusals
 --------------
 
-Three patches kept outside the repository were tried once by hand on
-commit 636c761, each in its own ``ECO_NAME``. A patch of
+Three patches kept outside the repository were tried once by hand, each
+in its own ``ECO_NAME``, with the make rules of commit 781319e. A patch of
 ``constraints/dds_slice.sdc`` and a slice patch of ``rtl/top/dds_top.sv``
 were refused before anything was copied::
 
@@ -159,8 +159,9 @@ stopped the cone step::
     eco cones: bist/mismatch_held$_DFF_P_:D is new
     eco cones: 2 changes that spare gates can't make, see build/eco_metal/slice/bad_newreg/cones/compare.txt
 
-The patch path was then made absolute before ``patch`` reads it, since
-a patch folder named by an absolute ``ECO_PATCHES`` was not found.
+Before 781319e the rule joined the project's path to each patch's path,
+which breaks for a folder outside the repository. That case was not run
+with the older rule.
 
 Spares on a test copy (run eco-metal-4)
 ---------------------------------------
