@@ -15,11 +15,9 @@ odb = "$eco/results/asap7/dds_top/eco/6_final.odb"
 gds = "$eco/results/asap7/dds_top/eco/6_final.gds"
 
 # a metal-only change rewires spares that the start already holds, so no
-# cell is added, removed, resized or moved, and the clock tree, pins and
-# outline stay
-# the start is the release database's DEF, which its final report wrote
-# beside it, since sign-off refuses a start that is the final layout
-# itself, and an ECO with no change writes the start's own bytes
+# cell is added, removed, resized or moved. the start is the release
+# database's DEF, because sign-off refuses a start that is the final
+# layout itself, and an ECO with no change writes the start's own bytes.
 [frozen]
 start = "$eco/start/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
