@@ -187,8 +187,11 @@ Not checked
 -----------
 
 The start databases were copies of closing-3's, not databases that make
-rebuilt from a clean clone of d46a252 (``make eco-release``), which was
-not run. No ECO ran on a database of release 1.1, whose spares are the
+rebuilt from a clean clone of d46a252. ``make eco-release`` cloned d46a252
+into ``build/release/d46a252`` and built the slice through global route,
+but was stopped after 26 minutes in the second pass of detailed route
+(8,243 violations after the first), beside other jobs on the machine, so
+its database was neither finished nor compared with closing-3's. No ECO ran on a database of release 1.1, whose spares are the
 only ones that the flow is meant for. An added or removed register, a
 changed port and a changed clock cone stop the cone step, and of these
 only the added register was seen. The ECO step's own failures on
