@@ -115,6 +115,8 @@ lint:
 	verilator $(LINT_FLAGS) --top-module dds_top $(TOP_RTL) $(LINT_MODELS)
 	$(SIGNOFF) validate signoff/dds_slice.toml
 	$(SIGNOFF) validate signoff/dds_top.toml
+	$(SIGNOFF) validate signoff/dds_slice_eco.toml
+	$(SIGNOFF) validate signoff/dds_top_eco.toml
 
 model:
 	$(PYTHON) -m pytest -q tests/model
@@ -386,6 +388,8 @@ top-netlist:
 	cp $(TOP_NETLIST_RESULTS)/1_synth.odb $(TOP_RESULTS)/6_final.odb
 
 include mk/eco.mk
+
+include mk/eco_metal.mk
 
 # constraints and taps before routing
 # the top is judged on its placed database when it has one, else on its
