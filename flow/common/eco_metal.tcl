@@ -48,7 +48,7 @@ set net_count 0
 # a spare is free while every input is on its group's tie net and its
 # output drives nothing
 set spare_pattern {^spare_([a-z0-9_]+)_(inv|buf|nand2|nor2|aoi21|oai21|mux|sdfh|dffhqn|dffasrhqn|tie)_([0-9]+)$}
-set tie_pattern {^spare_[a-z0-9_]+_tie_[0-9]+$}
+set tie_pattern {^spare_[a-z0-9_]+_low_[0-9]+$}
 set tie_nets [dict create]
 set spares [dict create]
 set spare_count 0
