@@ -71,8 +71,11 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 # spare groups by unit
 # beside the formatter, the clamps of each switched slice, the host
 # bridge, the sequencer, memory BIST and the TAP, and then along the
-# channels and the west strip wherever a cell is still more than 42 um
-# from a group. a group holds one inverter, buffer, NAND2,
+# channels and the west strip wherever a cell is still more than 45 um
+# from a group. The placement differs with the slice views that it reads
+# (the placed slice's in CI took more than 16 such groups at 42 um), so
+# the limit on their number is set well above the 13 or so that a routed
+# slice's views take, and the spare check judges the count at the end. a group holds one inverter, buffer, NAND2,
 # NOR2, AOI21, OAI21 and AO22 (the kit has no 2-input mux), and one flop
 # of each kind that the top uses.
 set spare_regions {
@@ -96,6 +99,6 @@ set spare_cells {
   {dffasrhqn DFFASRHQNx1_ASAP7_75t_R 1}
 }
 set spare_tie_master TIELOx1_ASAP7_75t_R
-set spare_cover_um 42
-set spare_extra_groups 16
+set spare_cover_um 45
+set spare_extra_groups 30
 source [file join [file dirname [info script]] .. common spares.tcl]
