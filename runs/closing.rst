@@ -630,3 +630,29 @@ late, and a model without that clock's inverted latest path::
 The slice's own views are not read back against its registers. The
 writer's stops on a register without an arrival, on two model paths of
 one kind and on an unknown start edge were not seen to fail.
+
+Runs closing-4 and closing-5
+----------------------------
+
+Release 1.1 adds spare cells at both levels and a fourth clock tree
+attempt (``top_clock_tree.rst``). Its first closing run, closing-4
+(commit 496580d, 16:34 UTC, top flow files pulled to 555d783 before the
+top started), stopped at the slice's sign-off. Each spare tie net had the
+name of its tie cell, and the sign-off command could not read the netlist
+that it wrote from the layout::
+
+    ERROR rtl  yosys exited with 1: .../layout/final.v:127395: ERROR: Cannot add cell `\spare_banks_0_tie_0' because a signal with the same name was already created
+    FAIL  parasitics  fail SS: 37 of 27985 loaded nets have no or partial parasitics (unrouted or open?): spare_lane1_table_0_tie_0, ...
+
+The tie nets are now named ``spare_<group>_low_<n>``. With the 37 nets of
+closing-4's slice renamed in place, the checks that had stopped passed
+except IR, which the SLVT buffers at the SRAM clock pins had pushed over
+the slice's share::
+
+    FAIL  ir  fail drop/VDD: 0.523 % (at most 0.5), 3.66 mV at lanes[0].table_mem/sram_clock_buffer2776 (19.71, 42.39)
+
+The same layout with those eight buffers back in LVT read 0.495% on
+``VDD`` and 0.460% on ``VSS``, and with every clock buffer in LVT 0.493%,
+so only the buffers at the SRAM pins stay LVT (commit 3c41185). The second
+start, closing-5 (commit 9d689af, 17:27 UTC), was stopped by hand in the
+slice's detailed route once that was known.

@@ -181,7 +181,7 @@ switch $check {
     set unclocked_sdc $work/unclocked.sdc
     set channel [open $unclocked_sdc w]
     puts $channel "source [file join $root constraints dds_top.sdc]"
-    puts $channel {set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports test_clk]] -filter "direction == input"]]}
+    puts $channel {set_disable_timing [get_cells -of_objects [get_pins -of_objects [get_nets test_clk] -filter "direction == input"]]}
     close $channel
     # core_clk redefined 188.89 ps shorter than the specification's period
     set short_sdc $work/short_period.sdc
