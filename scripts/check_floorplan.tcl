@@ -122,6 +122,7 @@ puts "floorplan check of $level: [$block getName] in $::env(FLOORPLAN_DB)"
 set macros {}
 set cells {}
 set scan_flops {}
+set spare_flops {}
 set cell_area 0.0
 set macro_area 0.0
 set unplaced {}
@@ -137,7 +138,9 @@ foreach inst [$block getInsts] {
   } else {
     lappend cells $inst
     set cell_area [expr { $cell_area + $area }]
-    if { [string match SDF* [$master getName]] } {
+    if { [string match SDF* [$master getName]] && [string match spare_* [$inst getName]] } {
+      lappend spare_flops $inst
+    } elseif { [string match SDF* [$master getName]] } {
       lappend scan_flops $inst
     }
   }
@@ -682,6 +685,20 @@ if { $level eq "top" && $scan_flops eq {} } {
   }
   check { $off eq {} } "scan enable reaches every scan flop[expr { $off eq {} ? {} : ", not [examples $off]" }]"
 }
+
+# spare scan flops stand outside the chains until a metal fix uses them,
+# with every input tied, which the spare check holds
+set stitched {}
+foreach inst $spare_flops {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_low_* [$net getName]] } {
+      lappend stitched [$inst getName]
+      break
+    }
+  }
+}
+check { $stitched eq {} } "[llength $spare_flops] spare scan flops outside the chains[expr { $stitched eq {} ? {} : ", but [examples $stitched] on logic nets" }]"
 
 puts "floorplan check of $level: $checked items, $failures failures"
 exit [expr { $failures > 0 ? 1 : 0 }]

@@ -32,7 +32,8 @@ switch $::env(MUTATION) {
     set open {}
     foreach inst [$block getInsts] {
       set shift_in [$inst findITerm SI]
-      if { [string match SDF* [[$inst getMaster] getName]] && [$shift_in getNet] ne "NULL" } {
+      if { [string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+           && [$shift_in getNet] ne "NULL" } {
         set open $shift_in
         break
       }
@@ -41,6 +42,27 @@ switch $::env(MUTATION) {
       error "no stitched scan flop"
     }
     $open disconnect
+  }
+  stitched_spare {
+    # a spare scan flop's scan input moved onto a logic net
+    set spare {}
+    set logic {}
+    foreach inst [$block getInsts] {
+      set shift_in [$inst findITerm SI]
+      if { $shift_in eq "NULL" || [$shift_in getNet] eq "NULL" } {
+        continue
+      }
+      if { [string match spare_* [$inst getName]] } {
+        set spare $shift_in
+      } elseif { $logic eq {} } {
+        set logic [$shift_in getNet]
+      }
+    }
+    if { $spare eq {} || $logic eq {} } {
+      error "no spare scan flop, or no stitched scan flop"
+    }
+    [$spare getNet] setDoNotTouch 0
+    $spare connect $logic
   }
   default {
     error "unknown mutation $::env(MUTATION)"

@@ -56,6 +56,7 @@ foreach {mutation line} {
   rotated_slice "FAIL u_slice5 orientation R0, planned MX"
   moved_pin "FAIL pins off their planned edge or layer: 1, link1_valid *"
   broken_chain "FAIL chain * broken: *"
+  stitched_spare "FAIL * spare scan flops outside the chains, but * on logic nets"
 } {
   set db [file join $work $mutation.odb]
   set ::env(MUTATION) $mutation
