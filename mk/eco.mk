@@ -4,46 +4,50 @@
 # fill result. It reports every sign-off mode before and after, a session
 # a mode, because each mode reads the constraints again.
 ECO_SCRIPT = flow/common/eco.tcl
+TOP_ECO_SCRIPT = flow/dds_top/eco.tcl
 ECO_CORES = 4
 ECO_MODES = func mbist scan_shift
 # The top's slew margin is 35 percent, because its global-route estimates
 # fall short of the extracted slew on the channel nets by more than the
 # flow's 20 (place2243/Y at 337 ps was left at 30). Hold buffers are capped
-# at 1 percent of the level's cells.
+# at 1 percent of the level's cells. The top also repairs setup (its own
+# script), since its routed database in closing-6 missed setup at SS by
+# 1.0 ps on one configuration bus register.
 SLICE_ECO_SETTINGS = ECO_REPAIRS="design hold" ECO_SLEW_MARGIN=0 ECO_CAP_MARGIN=0 \
   ECO_HOLD_MARGIN=5 ECO_MAX_BUFFER_PERCENT=1 ECO_DISPLACEMENT="10 3"
-TOP_ECO_SETTINGS = ECO_REPAIRS="design hold" ECO_SLEW_MARGIN=35 ECO_CAP_MARGIN=20 \
-  ECO_HOLD_MARGIN=5 ECO_MAX_BUFFER_PERCENT=1 ECO_DISPLACEMENT="10 3"
+TOP_ECO_SETTINGS = ECO_REPAIRS="design setup hold" ECO_SLEW_MARGIN=35 ECO_CAP_MARGIN=20 \
+  ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 ECO_MAX_BUFFER_PERCENT=1 ECO_DISPLACEMENT="10 3"
 
 .PHONY: slice-eco top-eco
 
-ECO_RUN = NUM_CORES=$(ECO_CORES) run RUN_SCRIPT=$(abspath $(ECO_SCRIPT))
+ECO_RUN = NUM_CORES=$(ECO_CORES) run
 define eco_reports
 	for mode in $(ECO_MODES); do \
-	  $(1) $(ECO_RUN) ECO_INPUT=$(2) ECO_OUTPUT=$(3) RUN_LOG_NAME_STEM=$(basename $(3))_$(4)_$$mode \
-	    ECO_STEP=report ECO_REPORT_STAGE=$(4) ECO_REPORT_MODE=$$mode; \
+	  $(1) $(ECO_RUN) RUN_SCRIPT=$(abspath $(5)) ECO_INPUT=$(2) ECO_OUTPUT=$(3) \
+	    RUN_LOG_NAME_STEM=$(basename $(3))_$(4)_$$mode ECO_STEP=report ECO_REPORT_STAGE=$(4) ECO_REPORT_MODE=$$mode; \
 	done
 endef
 define eco_round
-	$(call eco_reports,$(1),$(2),$(3),before)
-	$(1) $(ECO_RUN) ECO_INPUT=$(2) ECO_OUTPUT=$(3) RUN_LOG_NAME_STEM=$(basename $(3)) ECO_STEP=repair $(4)
-	$(call eco_reports,$(1),$(2),$(3),after)
+	$(call eco_reports,$(1),$(2),$(3),before,$(5))
+	$(1) $(ECO_RUN) RUN_SCRIPT=$(abspath $(5)) ECO_INPUT=$(2) ECO_OUTPUT=$(3) RUN_LOG_NAME_STEM=$(basename $(3)) \
+	  ECO_STEP=repair $(4)
+	$(call eco_reports,$(1),$(2),$(3),after,$(5))
 endef
 
 $(SLICE_STAMPS)/eco: $(SLICE_STAMPS)/route FORCE
 	$(call stamp,$< $(ECO_SCRIPT),$(SLICE_ECO_SETTINGS) $(ECO_MODES))
 
 $(TOP_STAMPS)/eco: $(TOP_STAMPS)/route FORCE
-	$(call stamp,$< $(ECO_SCRIPT),$(TOP_ECO_SETTINGS) $(ECO_MODES))
+	$(call stamp,$< $(TOP_ECO_SCRIPT) $(ECO_SCRIPT),$(TOP_ECO_SETTINGS) $(ECO_MODES))
 
 $(SLICE_RESULTS)/5_4_eco.odb: $(SLICE_STAMPS)/eco | $(SLICE_RESULTS)/5_route.odb
 	rm -f $(SLICE_RESULTS)/5_4_eco* $(SLICE_REPORTS)/5_4_eco*
-	$(call eco_round,$(SLICE_ORFS),5_route.odb,5_4_eco.odb,$(SLICE_ECO_SETTINGS))
+	$(call eco_round,$(SLICE_ORFS),5_route.odb,5_4_eco.odb,$(SLICE_ECO_SETTINGS),$(ECO_SCRIPT))
 	@sed -n '/^before/,/^max slew/p;/^the ECO/,$$p' $(SLICE_REPORTS)/5_4_eco.rpt
 
 $(TOP_RESULTS)/5_4_eco.odb: $(TOP_STAMPS)/eco | $(TOP_RESULTS)/5_route.odb
 	rm -f $(TOP_RESULTS)/5_4_eco* $(TOP_REPORTS)/5_4_eco*
-	$(call eco_round,$(TOP_ORFS),5_route.odb,5_4_eco.odb,$(TOP_ECO_SETTINGS))
+	$(call eco_round,$(TOP_ORFS),5_route.odb,5_4_eco.odb,$(TOP_ECO_SETTINGS),$(TOP_ECO_SCRIPT))
 	@sed -n '/^before/,/^max slew/p;/^the ECO/,$$p' $(TOP_REPORTS)/5_4_eco.rpt
 
 slice-eco: $(SLICE_RESULTS)/5_4_eco.odb
