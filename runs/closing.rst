@@ -656,3 +656,41 @@ The same layout with those eight buffers back in LVT read 0.495% on
 so only the buffers at the SRAM pins stay LVT (commit 3c41185). The second
 start, closing-5 (commit 9d689af, 17:27 UTC), was stopped by hand in the
 slice's detailed route once that was known.
+
+Run closing-6
+-------------
+
+The third start of release 1.1, closing-6, began at 17:39 UTC on a fresh
+clone at commit 3c41185 with an empty build folder. Two commits were
+pulled into it while the slice was built, each before the top stage that
+reads it: 3327f98, which lets the top's spare cover take up to 30 groups
+(CI's placement on the placed slice's views had stopped the flow at 16),
+before the top's placement, and 249c0dc, which repairs setup at the top's
+ECO stage, before that stage. The slice's inputs did not change, and its
+stamps held.
+
+The slice passed sign-off with all 30 checks, the design's two faults
+among them::
+
+    SIGNOFF PASS dds_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The top's routed database missed setup at SS by 1.0 ps on one register of
+the configuration bus, and hold at FF by 6.8 ps on five scan and data
+inputs of the host executor and the formatter::
+
+    u_cfg_bus.cfg_req_valid[3]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L) 1111.19 1112.22   -1.02 (VIOLATED)
+    u_host_executor.issue_wdata[17]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_L)  250.60  243.83   -6.78 (VIOLATED)
+
+The ECO stage repaired hold alone, so the run was stopped there, and the
+top's ECO stage now repairs setup ahead of hold on the same extracted
+parasitics. After the fix ``make signoff`` was started again in the same
+clone, which ran the slice's sign-off a second time (the same result) and
+the top from its ECO stage on::
+
+    [INFO FLW-1010] eco: setup WNS -1.0 ps at SS, repaired ahead of hold
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0032] Inserted 5 hold buffers.
+    [INFO FLW-0971] eco after the repair, flow mode: hold WNS 24.4 ps (slow), 6.0 ps (fast), setup WNS 6.8 ps (slow), 0 slew and 0 capacitance violations
+    [INFO FLW-0974] eco: 5 cells added, 0 removed, 1 resized, 0 moved, 144 nets routed again
+
+The ECO's detailed route ended with no violation after 24 minutes.
