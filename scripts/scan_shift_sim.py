@@ -72,10 +72,14 @@ def read_chains(report, expected, netlist_cells):
                 fail(f"{report}: {name} of chain {chain} is not a scan flop of the netlist")
             if name in listed:
                 fail(f"{report}: {name} is listed twice")
+            if name.startswith("spare_"):
+                fail(f"{report}: {name} of chain {chain} is a spare flop, which no chain may hold")
             listed.add(name)
-    scan_flops = sum(1 for master in netlist_cells.values() if master.startswith("SDF"))
+    # the spare flops stand outside the chains until a metal fix uses them
+    scan_flops = sum(1 for name, master in netlist_cells.items()
+                     if master.startswith("SDF") and not name.startswith("spare_"))
     if scan_flops != len(listed):
-        fail(f"{report} lists {len(listed)} flops, the netlist has {scan_flops} scan flops")
+        fail(f"{report} lists {len(listed)} flops, the netlist has {scan_flops} scan flops besides its spares")
     return {chain: len(names) for chain, names in chains.items()}
 
 
