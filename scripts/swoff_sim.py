@@ -25,7 +25,7 @@ BENCH_LINE = re.compile(r"(always-on state bit) (\d+)")
 # state pin of each sequential master of the netlists, and whether the
 # kit model has the scan flop's internals that the random deposit forces
 STATE_PINS = {"SDFHx1": ("QN", True), "DFFHQNx1": ("QN", False), "DFFASRHQNx1": ("QN", False),
-              "ICGx1": ("int_fwire_IQ", False)}
+              "ICGx1": ("int_fwire_IQ", False), "ICGx2": ("int_fwire_IQ", False)}
 
 # scenario
 SOUNDING_TONE = 9
