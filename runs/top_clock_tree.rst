@@ -268,3 +268,78 @@ trimmed, since trimming every buffer took a minute a point.
 Each change is judged on the balance points at both corners after the
 tree and at global route, before detailed routing. The closing run
 closing-4 carries all of them.
+
+Result of the fourth attempt (closing-6)
+----------------------------------------
+
+The slice's tree came out as predicted. Its registers see the clock 135.1
+to 148.8 ps after the slice pin at SS (156.1 to 174.5 ps in closing-3),
+and every SRAM clock pin 133.6 to 154.5 ps (143.3 to 188.6 ps), so the
+latest clock pin of the slice is a read clock 5.7 ps after the latest
+register. The flat insertion at SS fell from 357.6 to 342.8 ps and meets
+its limit.
+
+The balance at both corners did not help the slices against the top's
+port registers, and made it worse at SS. The anchor was the region
+upper4 (330.3 ps SS, 240.7 ps FF on the placement estimate), behind the
+same trunk wire as slice 3. In the second pass the root region, already
+18.2 ps over its SS target and so past the 16 ps allowance, still took a
+buffer that lowered its FF distance from 34.5 to 26.2 ps and put it
+30.5 ps after the target at SS, because the penalty for a point past the
+allowance did not grow with the excess. The top's port registers, most
+of them in the root region and the west strip, then lie after the slices
+on the upper channel at SS. At FF the trunk wire keeps its delay while
+the slices' SLVT tree speeds up less than an LVT tree would (132.9 ps at
+SS against 92.7 ps at FF, 156.8 and 100.6 ps in closing-3), and slices 0,
+2 and 3 arrive late.
+
+.. list-table:: clock check, flat, closing-3 against closing-6 (ps)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - closing-3
+     - closing-6
+   * - insertion at SS (latest clock pin)
+     - 355.6
+     - 357.6
+     - 342.8
+   * - skew at SS
+     - 88.9
+     - 67.0
+     - 62.3
+   * - slices against the top's port registers at SS, worst
+     - 20
+     - 13.1 (slice 0)
+     - 24.2 (slice 5), also 22.8 (slice 6) and 20.3 (slice 7)
+   * - insertion at FF
+     - 355.6
+     - 238.3
+     - 235.8
+   * - skew at FF
+     - 88.9
+     - 48.3
+     - 53.5
+   * - slices against the top's port registers at FF, worst
+     - 20
+     - 27.2 (slice 3)
+     - 28.2 (slice 3), also 23.8 (slice 0) and 23.3 (slice 2)
+
+The check's own lines::
+
+    flat_func_slow: FAIL flat slow: mean arrival of u_slice5 registers less that of the top's port registers, absolute 24.2 ps is over the limit of 20.0 ps
+    flat_func_fast: FAIL flat fast: mean arrival of u_slice3 registers less that of the top's port registers, absolute 28.2 ps is over the limit of 20.0 ps
+
+The balance also cost setup margin at the top: the path from the control
+bus's frame-start register into slice 5 has +6.9 ps at SS, against
++26.2 ps for the worst path of closing-3, and the routed database missed
+by 1.0 ps before the ECO stage repaired it.
+
+The SRAM change meets the insertion target and is kept. The balance at
+both corners and the SLVT slice tree are in release 1.1, whose databases
+were built with them, but they do not improve the slices' balance against
+the top's port registers, and the next attempt should take them out or
+correct them: a penalty that grows with the excess over the SS allowance,
+targets set on the global-route estimate rather than the placement
+estimate, and the kit's wide wire on the trunk, which would shrink the
+FF gap itself. The miss stays in ``signoff/pending``.

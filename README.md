@@ -10,29 +10,44 @@ slices on the switched supply. There are 48 SRAMs.
 
 ![routed top level](doc/images/dds_top_final.png)
 
-Release 1.0 is the design of commit d46a252, built by one `make signoff`
-on a clean clone with an empty build folder (run closing-3,
-`runs/closing.rst`). On its databases `signoff run --release` gave
-**SIGNOFF PASS for both `dds_slice` and `dds_top`** (run release-2, commit
-11ac434), and `make handoff` on the release runs' exports wrote every
-hand-off view, each with the verdict PASS in its manifest, and passed all
-35 read-backs (run handoff-5, commit e71d694, whose UPF lists the clamp
-cells that repair resized).
-In the closing run itself the slice passed and the top failed only on a
-pending row of the clamp slew that no longer failed anything; the row was
-removed before the release runs.
+Release 1.1 is the design of commit 249c0dc: release 1.0 with spare
+cells at both levels, its design faults listed in sign-off, every clock's
+Liberty clock tree paths taken from the registers, and a fourth attempt
+at the clock tree targets. It was built by one `make signoff` on a clean
+clone with an empty build folder (run closing-6, `runs/closing.rst`),
+which was started again in the same clone at the top's ECO stage after
+that stage learned to repair setup. In that run `dds_slice` gave
+**SIGNOFF PASS**, and `dds_top` passed all 30 of its checks but the
+record of figures, which the spares and the new tree had moved (setup
+slack from 26.2 to 6.9 ps). With the figures recorded, `signoff run
+--release` gave **SIGNOFF PASS for both `dds_slice` and `dds_top`** (run release-3), and `make handoff` on the
+release runs' exports @@HANDOFF@@ (run handoff-7). Release 1.0 (commit
+d46a252, runs closing-3, release-2 and handoff-5) stays buildable from its
+commit. The notes of both releases are in `doc/releases.rst`.
 
-One target of the implementation plan still misses after three trunks,
-so the closing run does not pass every own check, and by the closing
-criteria the design is **not signed off**, although the sign-off command
-passes both levels:
+One target of the implementation plan still misses after four attempts,
+so by the closing criteria the design is **not signed off**, although the
+sign-off command passes both levels. The fourth attempt brought the flat
+insertion at SS within its limit (342.8 ps against 355.6, 357.6 in
+release 1.0), but left slices further from the top's port registers: at
+SS slices 5, 6 and 7 lie 20.3 to 24.2 ps before them, and at FF slices 0,
+2 and 3 lie 23.3 to 28.2 ps after them, against 20 (own clock check, in
+`signoff/pending` with its cause, `runs/top_clock_tree.rst`). In the same
+run the own scan shift and switched-off simulations first stopped on
+tables of their scripts that did not know the spare flops and the ICGx2
+read gates; with the tables fixed both passed on the run's netlists.
 
-- the clock tree targets of the plan (own clock check, in
-  `signoff/pending` with its cause; three trunks have been tried): at SS
-  the latest clock pin sees `core_clk` at 357.6 ps against 355.6, and at
-  FF slice 3's registers see it 27.2 ps after the top's port registers,
-  against 20. Closing-2 had 352.2 ps and 21.6 ps; moving the clamps
-  changed the top's placement and its tree.
+Both levels carry spare cells for metal-only fixes, which serve no
+function until a fix connects them: 37 groups of 13 cells in the slice
+(481 spares, 1.72% of its standard cells) and 21 groups of 11 at the top
+(231 spares, 1.80%), named `spare_<group>_<kind>_<index>`. They
+stand by region of the data flow and along the channels, within 30 um of
+every slice cell and 50 um of every top cell, and are framed in magenta in
+the layout pictures (implementation plan, section Spare cells; integration
+manual, sections Spare cells and Metal-only ECOs). The metal-only ECO flow
+(`make eco-metal`) ran on release 1.1 with no change: at the slice its own
+sign-off gave SIGNOFF PASS with the base layers, placement and clock tree
+unchanged, and at the top its frozen check passed (run eco-metal-5).
 
 ![top clock tree](doc/images/dds_top_clock_tree.png)
 
@@ -42,44 +57,46 @@ chains balanced to the slices' measured insertion (`runs/top_clock_tree.rst`).
 
 ## Status
 
-The current release is 1.0, and its notes, with those of 1.1 in
-preparation, are in `doc/releases.rst`.
+The current release is 1.1, and the notes of every release are in
+`doc/releases.rst`.
 
-Every figure is from run closing-3 (commit d46a252) unless the row names
+Every figure is from run closing-6 (commit 249c0dc) unless the row names
 another. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
 | sample interval (`bench_sample_interval_cycles`) | at most 24 | 24 |
 | benches on RTL, synthesized and final netlists | pass | pass at both levels (bench, gatesim) |
-| mutants, coverage | as the sign-off command sets them | pass at both levels |
-| slice setup WNS, every mode | not negative | +111.0 ps SS, +268.0 ps FF, TNS 0 |
-| slice hold WNS, every mode | not negative | +26.6 ps SS, +7.2 ps FF |
-| top setup WNS, every mode | not negative | +26.2 ps SS, +247.1 ps FF, TNS 0 |
-| top hold WNS, every mode | not negative | +20.7 ps SS, +4.2 ps FF |
-| flat setup and hold, every mode and corner | not negative | setup +26.2 ps SS, hold +22.0 ps SS and +3.3 ps FF |
-| slice views against flat timing | at most 5 ps better | +3.3 ps at worst |
-| slice output register to formatter register | two cycles | two register stages on all 256 bits, every hop positive |
-| port registers against the mean clock arrival (top) | 44.4 ps | 16.2 ps (`core_clk`) |
-| data slew (top) | 320 ps | 255.2 ps at SS (346.2 at the clamps in closing-2) |
-| clock-pin slew at TT | 60 ps | 24.6 ps slice, 41.4 ps top |
-| hold buffers at the top, tree and global route | fewer than the stock tree's 1,450 | 201 (189 in closing-2) |
-| clock tree targets at SS (`doc/plan.rst`) | see the plan | **flat insertion 357.6 ps (355.6), open**; skew 67.0 ps (88.9), every slice within 13.1 ps of the top's port registers (20) |
-| clock tree targets at FF | see the plan | **slice 3 at 27.2 ps from the top's port registers (20), open**; insertion 238.3 ps, skew 48.3 ps, the other slices within 17.3 ps |
-| SLVT share | at most 35% | slice 32.65%, top 23.54%, chip 32.16% |
-| static IR, slice, at the workload's peak | 0.5% | 0.49% `VDD`, 0.46% `VSS` |
-| static IR, top, at the peak, bumps as sources | 1.9% | 1.05% `VDD`, 1.64% `VDD_SW`, 1.13% `VSS` |
-| static IR on `VDD` with `VDD_SW` off | 1.9% | 1.05% (7.33 mV) |
+| mutants, coverage, the design's own faults | as the sign-off command sets them | pass at both levels, 4 of 4 faults caught |
+| slice setup WNS, every mode | not negative | +105.5 ps SS, +253.2 ps FF, TNS 0 |
+| slice hold WNS, every mode | not negative | +26.4 ps SS, +4.8 ps FF |
+| top setup WNS, every mode | not negative | +6.9 ps SS, +244.2 ps FF, TNS 0 (+26.2 ps SS in release 1.0) |
+| top hold WNS, every mode | not negative | +24.2 ps SS, +5.1 ps FF |
+| flat setup and hold, every mode and corner | not negative | setup +5.2 ps SS, hold +24.2 ps SS and +4.1 ps FF (359 spare flop clock pins unclocked by design) |
+| slice views against flat timing | at most 5 ps better | +2.1 ps at worst |
+| slice output register to formatter register | two cycles | two register stages on all 256 bits, every hop positive, hop 2 hold +9.0 ps at FF |
+| port registers against the mean clock arrival (top) | 44.4 ps | 26.6 ps at SS (`core_clk`), 12.1 ps at FF |
+| data slew | 320 ps | 313.5 ps top, 316.4 ps slice, at SS |
+| clock-pin slew at TT | 60 ps | 23.1 ps slice, 32.7 ps top |
+| hold buffers at the top, tree, global route and ECO | fewer than the stock tree's 1,450 | 161 + 20 + 5 = 186 |
+| clock tree targets at SS (`doc/plan.rst`) | see the plan | flat insertion 342.8 ps (355.6), skew 62.3 ps (88.9); **slices 5, 6 and 7 at 24.2, 22.8 and 20.3 ps from the top's port registers (20), open** |
+| clock tree targets at FF | see the plan | **slices 3, 0 and 2 at 28.2, 23.8 and 23.3 ps from the top's port registers (20), open**; insertion 235.8 ps, skew 53.5 ps |
+| spare cells, share of each level's standard cells | 1.5% to 2% | slice 481 (1.72%), top 231 (1.80%) |
+| nearest spare of each kind from any logic cell | 30 um slice, 50 um top | 22.7 um slice, 48.9 um top (`make spare-check`) |
+| SLVT share | at most 35% | slice 32.76%, top 23.67%, chip 32.27% |
+| static IR, slice, at the workload's peak | 0.5% | 0.495% `VDD`, 0.460% `VSS` |
+| static IR, top, at the peak, bumps as sources | 1.9% | 1.06% `VDD`, 1.66% `VDD_SW`, 1.15% `VSS` |
+| static IR on `VDD` with `VDD_SW` off | 1.9% | 1.06% (7.44 mV) |
 | DRC (kit deck, judged rules) and router violations | 0 | 0 and 0 at both levels |
 | LVS (metal traced to the cells' pins) | clean | clean at both levels |
 | global route overflow | 0 | 0 at both levels |
 | outline (`die_area_um2`) | 11,800 and 133,700 um2 | 11,780.9 and 133,563.8 um2 |
-| scan shift through all 19 chains of the final netlists | pass | pass |
+| scan shift through all 19 chains of the final netlists | pass | pass, 19 chains (run again after the chain list learned the spare flops) |
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
-| whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known |
-| hand-off views read back | every read-back passes | 35 of 35 (run handoff-5) |
-| power at the workload's peak (TT) | | 28.47 mW a slice, 235.1 mW the block |
+| whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | @@SWOFF@@ |
+| hand-off views read back | every read-back passes | @@READBACK@@ |
+| power at the workload's peak (TT) | | 28.90 mW a slice, 238.6 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
 in the plan's RTL freeze section, holds the slices' scan outputs low
@@ -157,19 +174,24 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-- The clock tree targets of the plan: at SS the latest clock pin sees
-  `core_clk` at 357.6 ps (limit 355.6), and at FF slice 3's registers see
-  it 27.2 ps after the top's port registers (limit 20). The trunk is
-  balanced at SS, and at FF its delay chains speed up while the long trunk
-  wires keep their delay (`runs/top_clock_tree.rst`). Three trunks have
-  been tried.
-- In release 1.0 the top's Liberty views give `core_clk` clock tree paths
-  over every register of the block, the slices' registers through each
-  slice view's own insertion, and keep the model writer's paths of
-  `fabric_clk` and `test_clk`, which were not compared with the registers.
-  The hand-off now writes every clock's paths from the registers and reads
-  them back at each corner (run handoff-6, integration manual, section
-  Clocks).
+- The clock tree targets of the plan (four attempts): in closing-6 the
+  flat insertion at SS meets its limit, but slices 5 to 7 lie up to
+  24.2 ps before the top's port registers at SS and slices 0, 2 and 3 up
+  to 28.2 ps after them at FF (limit 20). The trunk's long wires keep
+  their delay at FF while the delay chains speed up, and the balance at
+  both corners is made on a placement estimate that overstates those
+  wires. Its SS allowance also let the root region take a buffer that put
+  it 30 ps after its target, because the penalty for a point already over
+  the allowance did not grow with the excess (`runs/top_clock_tree.rst`).
+  The kit's wide wire on the trunk has not been tried.
+- The balance at both corners cost the top setup margin: +6.9 ps at SS in
+  release 1.1 against +26.2 ps in release 1.0, on a path from the control
+  bus into slice 5.
+- The spare check treats every `spare_` cell as unused, so a metal fix
+  that connects spares must rename them or the check must learn them. The
+  metal-only ECO flow has run only on no change: copying cones onto
+  spares and routing the changed nets have not been exercised on a
+  database with spares (`runs/eco_metal.rst`).
 - The ECO stage can stop with DRT-1231 where it places new cells beside a
   crowded pin (`runs/eco.rst`). In closing-2 it routed its 68 new buffers
   without a violation; in closing-3 it found nothing to repair.
