@@ -10,10 +10,12 @@ power grid in the Kootenay-DDS implementation plan.
 
 Coordinates are in um from the lower-left corner of the block's bounding
 box, times are in ps unless another unit is named, and figures marked with
-a run were read from that run's reports. Run closing-3 is the closing
-``make signoff`` of both levels, handoff-5 the hand-off of release 1.0
-made from its databases, and handoff-6 the same hand-off with every
-clock's Liberty clock tree paths written from the registers.
+a run were read from that run's reports. Run closing-6 is the closing
+``make signoff`` of release 1.1 and handoff-7 its hand-off. Run closing-3
+is the closing ``make signoff`` of release 1.0, handoff-5 its hand-off and
+handoff-6 the same hand-off with every clock's Liberty clock tree paths
+written from the registers. A figure that names closing-3 or handoff-6 is
+release 1.0's and was not measured again for release 1.1.
 
 Outline
 -------
@@ -239,10 +241,10 @@ window (a move on all channels at full amplitude and maximum chirp), at
 the typical corner's 0.7 V, with every bump fed as an ideal source. The
 drop must stay within 1.9% in the block's grid, as the implementation
 plan's section Power derives it. Inside a slice the drop over the same
-window is 0.49% (3.45 mV) on ``VDD`` and 0.46% on ``VSS`` against its
-share of 0.5%, at 28.47 mW a slice, measured in run closing-3.
+window is 0.495% (3.46 mV) on ``VDD`` and 0.460% on ``VSS`` against its
+share of 0.5%, at 28.90 mW a slice, measured in run closing-6.
 
-.. list-table:: supplies at the workload's peak, measured in run closing-3
+.. list-table:: supplies at the workload's peak, power and currents measured in run closing-3, drops in run closing-6
    :header-rows: 1
 
    * - net
@@ -256,24 +258,24 @@ share of 0.5%, at 28.47 mW a slice, measured in run closing-3.
      - 121.3 mW
      - 173 mA
      - 11.6 mA
-     - 7.33 mV (1.05%) at slice 3
+     - 7.44 mV (1.06%) at slice 3
    * - ``VDD_SW``
      - 10
      - 113.9 mW
      - 163 mA
      - 16.3 mA
-     - 11.47 mV (1.64%) at slice 4
+     - 11.64 mV (1.66%) at slice 4
    * - ``VSS``
      - 25
      - 235.1 mW
      - 336 mA
      - 13.4 mA
-     - 7.93 mV (1.13%) at slice 1
+     - 8.05 mV (1.15%) at slice 1
 
 ``VDD`` carries slices 0 to 3 and the top's own cells (7.4 mW), and
 ``VDD_SW`` slices 4 to 7. With ``VDD_SW`` off, slices 0 to 3 at their
-peak and the top's cells, ``VDD`` drops 7.33 mV (1.05%) at slice 3,
-measured in run closing-3. The hand-off holds maps of all four cases.
+peak and the top's cells, ``VDD`` drops 7.44 mV (1.06%) at slice 3,
+measured in run closing-6. The hand-off holds maps of all four cases.
 
 Clocks
 ------

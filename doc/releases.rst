@@ -95,18 +95,106 @@ handoff-5 unchanged, within 0.00002 ps.
 The integration manual's section Limits lists what else the hand-off does
 not yet give.
 
-Release 1.1, in preparation
----------------------------
+Release 1.1
+-----------
 
-Release 1.1 is not yet built, and no figure is given for it. It is
-planned to contain:
+Release 1.1 is the design of commit 249c0dc. It holds release 1.0's RTL
+and adds, in the layout and the flow:
 
-- spare cells at both levels, placed in groups after global placement
-  within 30 um of every logic cell in ``dds_slice`` and 50 um in
-  ``dds_top``, and a metal-only ECO flow that connects them;
-- a further attempt at the clock tree targets of the implementation plan;
-- the design's own faults listed in the sign-off configurations, so that
-  the sign-off faults check judges them (not applicable in release 1.0);
-- the top's Liberty clock tree paths of ``fabric_clk`` and ``test_clk``
-  written from every register on them, and checked against the registers
-  at every corner.
+- spare cells at both levels for metal-only fixes, placed in groups after
+  global placement, 37 groups (481 cells) in ``dds_slice`` and 21 groups
+  (231 cells) in ``dds_top`` (implementation plan, section Spare cells);
+- a metal-only ECO flow that copies a change's cones onto the spares,
+  with its own sign-off configuration at each level (integration manual,
+  section Metal-only ECOs);
+- a fourth attempt at the clock tree targets: the state SRAMs' read
+  clocks through one ICGx2 and one buffer, the slice's clock buffers in
+  SLVT but at the SRAM pins, and the top's points balanced at SS and FF at
+  once (``runs/top_clock_tree.rst``);
+- setup repair at the top's ECO stage;
+- the design's own faults listed in both sign-off configurations;
+- the top's Liberty clock tree paths of every clock taken from its
+  registers and read back at every corner.
+
+.. list-table:: runs of release 1.1
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what was run
+     - result
+   * - closing-6
+     - 3c41185, with 3327f98 and 249c0dc pulled before the top's placement and ECO stage
+     - ``make signoff`` on a fresh clone with an empty build folder, started again in the same clone at the top's ECO stage
+     - slice SIGNOFF PASS; top 30 checks passed, record failed (figures moved from release 1.0); own checks pass but the clock check (pending), with the scan shift and switched-off simulations passing on a rerun once their scripts knew the spare flops and the ICGx2 read gates
+   * - release-3
+     - e201333
+     - the figures recorded with ``--record`` on closing-6's databases, then ``signoff run --release`` at both levels
+     - SIGNOFF PASS for ``dds_slice`` (30 passed) and ``dds_top`` (31 passed)
+   * - handoff-7
+     - a4d1e63
+     - ``make handoff`` on the exports of release-3, clean checkout
+     - all 49 views with the verdict PASS in the manifest and 37 of 38 read-backs pass; the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, most likely because OpenSTA passes no clock edge through the SRAM write clock gates whose scan enable scan_shift holds at 1, which leaves sign-off's worst path, into an SRAM data input, untimed (not confirmed by a run)
+   * - eco-metal-5
+     - ad71a66
+     - the metal-only ECO flow with no change on closing-6's databases
+     - slice: ECO sign-off SIGNOFF PASS, frozen 7 of 7 with no cell added, removed, resized or moved and no net rerouted; top: frozen check 7 of 7
+
+.. list-table:: sign-off figures of closing-6 (ps)
+   :header-rows: 1
+
+   * - level
+     - setup WNS SS
+     - setup WNS FF
+     - hold WNS SS
+     - hold WNS FF
+   * - ``dds_slice``, func and mbist
+     - +105.5
+     - +253.2
+     - +26.4
+     - +4.8
+   * - ``dds_top``, func, func_swoff and mbist
+     - +6.9
+     - +244.2
+     - +24.2
+     - +5.1
+
+Setup TNS is 0 at both levels. The static IR drop at the workload's peak
+is 0.495% on ``VDD`` and 0.460% on ``VSS`` in the slice (limit 0.5%), and
+1.06% on ``VDD``, 1.66% on ``VDD_SW`` and 1.15% on ``VSS`` at the top
+(limit 1.9%). The block draws 238.6 mW over the peak window at TT, and a
+slice 28.90 mW. Both levels have no DRC or router violation, are LVS
+clean and end global route without overflow.
+
+Changed from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's setup slack at SS fell from +26.2 to +6.9 ps, on the path from
+the frame-start register of the control bus to slice 5, because the
+balance at both corners leaves the top's registers later than the slices
+at SS. The slice's setup slack fell from +111.0 to +105.5 ps and its hold
+slack at FF from +7.2 to +4.8 ps. Power rose by 0.4 mW a slice and 3.4 mW
+for the block, from the SLVT clock buffers.
+
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree targets of the implementation plan are still missed after
+four attempts, so by the closing criteria release 1.1 is not signed off,
+although the sign-off command passes both levels. In closing-6 the flat
+insertion at SS is 342.8 ps and meets its limit of 355.6 ps, but slices 5
+to 7 lie up to 24.2 ps before the top's port registers at SS and slices 0,
+2 and 3 up to 28.2 ps after them at FF (limit 20). The causes are in
+``runs/top_clock_tree.rst`` and the miss stands in ``signoff/pending``.
+
+The hand-off's timing read-back of the slice's scan_shift mode at FF
+fails: it reads hold +7.3 ps where sign-off reads +4.8 ps on a path into
+a state SRAM's data input. OpenSTA passes no clock edge through a clock
+gate whose scan enable is held at 1, as scan_shift holds the SRAM write
+clock gates, which most likely leaves that path untimed; no run has
+confirmed it. The balance at both corners cost the top 19.3 ps of setup margin
+at SS.
+The metal-only ECO flow has run only with no change, so the cone copy
+onto spares and the reroute of changed nets have not been exercised on a
+database with spares. The spare check treats every spare cell as unused,
+so a fix that connects spares must rename them or teach the check.

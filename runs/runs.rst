@@ -748,6 +748,128 @@ area of the level, without macros or slices.
      -
      - eco_metal
 
+   * - closing-4
+     - 496580d, top flow files at 555d783
+     - slice
+     - make signoff on a clean clone with the spare cells: slice sign-off could not read its netlist (each spare tie net named as its tie cell); stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - closing-5
+     - 9d689af
+     - slice
+     - make signoff on a clean clone with the tie nets renamed; stopped by hand in detailed route once closing-4's slice read 0.523% IR on VDD with SLVT buffers at the SRAM pins
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - closing-6
+     - 3c41185, with 3327f98 and 249c0dc pulled before the top's placement and ECO
+     - slice
+     - make signoff on a clean clone: SIGNOFF PASS, 30 checks, the two faults caught
+     - +105.5
+     - 0
+     - +4.8 at FF
+     - 0
+     - 0
+     - 3,886
+     - closing
+   * - closing-6
+     - 3c41185, with 3327f98 and 249c0dc pulled before the top's placement and ECO
+     - top
+     - 30 checks pass, record failed (setup slack moved from 26.2 to 6.9 ps); the ECO repaired setup -1.0 ps and hold -6.8 ps at FF (5 hold buffers, 1 cell to another Vt)
+     - +6.9
+     - 0
+     - +5.1 at FF
+     - 0
+     - 0
+     - 2,075
+     - closing
+   * - ci-12
+     - 3c41185
+     - both
+     - CI script on a clean clone beside closing-6: failed at the top placement, where the spare cover needed more than the 16 groups allowed at 42 um on the placed slice's views (FLW-1006)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - ci-13
+     - 3327f98
+     - both
+     - CI script on a clean clone beside closing-6: failed in the floorplan check on the 37 spare scan flops of the slice as flops missing from the chains
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - ci-14
+     - 92e5ead
+     - both
+     - CI script on a clean clone with only HOME and PATH set, beside closing-6: pass in 22 min 5 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - ci-15
+     - e201333
+     - both
+     - CI script on a clean clone with only HOME and PATH set, at nice 10 beside release-3: pass in 30 min 22 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - README status table
+   * - release-3
+     - e201333
+     - both
+     - checks that give recorded figures run with --record on closing-6's databases, then signoff run --release: SIGNOFF PASS at both levels (slice 30, top 31 checks)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-7
+     - a4d1e63
+     - both
+     - make handoff on the exports of release-3, clean checkout: all 49 views with the verdict PASS in the manifest and 37 of 38 read-backs pass; the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, most likely because OpenSTA passes no clock edge through the SRAM write clock gates whose scan enable scan_shift holds at 1, which leaves sign-off's worst path, into an SRAM data input, untimed (not confirmed by a run)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - eco-metal-5
+     - ad71a66
+     - both
+     - metal-only ECO with no change on closing-6's databases: slice ECO sign-off SIGNOFF PASS (frozen 7 of 7, nothing added, removed, resized, moved or rerouted); top frozen check 7 of 7
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
 timing is sign-off's, with extracted parasitics and propagated clocks.

@@ -21,7 +21,7 @@ that stage learned to repair setup. In that run `dds_slice` gave
 record of figures, which the spares and the new tree had moved (setup
 slack from 26.2 to 6.9 ps). With the figures recorded, `signoff run
 --release` gave **SIGNOFF PASS for both `dds_slice` and `dds_top`** (run release-3), and `make handoff` on the
-release runs' exports @@HANDOFF@@ (run handoff-7). Release 1.0 (commit
+release runs' exports wrote all 49 views, each with the verdict PASS in its manifest, and passed 37 of its 38 read-backs (the one miss is under Open items) (run handoff-7). Release 1.0 (commit
 d46a252, runs closing-3, release-2 and handoff-5) stays buildable from its
 commit. The notes of both releases are in `doc/releases.rst`.
 
@@ -95,7 +95,7 @@ another. Figures that rest on the SRAMs' typical-only views are estimates.
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
 | whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | @@SWOFF@@ |
-| hand-off views read back | every read-back passes | @@READBACK@@ |
+| hand-off views read back | every read-back passes | 37 of 38 (run handoff-7); **the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, open** |
 | power at the workload's peak (TT) | | 28.90 mW a slice, 238.6 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
@@ -187,6 +187,14 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 - The balance at both corners cost the top setup margin: +6.9 ps at SS in
   release 1.1 against +26.2 ps in release 1.0, on a path from the control
   bus into slice 5.
+- The hand-off's timing read-back of the slice's scan_shift mode at FF
+  fails (run handoff-7): it reads hold +7.3 ps where sign-off reads
+  +4.8 ps. Sign-off's worst path runs into a state SRAM's data input,
+  whose write clock passes a clock gate that scan_shift holds enabled
+  through its scan enable, and OpenSTA passes no edge through such a
+  gate, so the read-back most likely leaves that path untimed; no run has
+  confirmed it. In release 1.0 the slice's worst hold in scan_shift at FF
+  was +7.2 ps, as in func, and the read-back agreed.
 - The spare check treats every `spare_` cell as unused, so a metal fix
   that connects spares must rename them or the check must learn them. The
   metal-only ECO flow has run only on no change: copying cones onto
