@@ -731,7 +731,7 @@ signoff-top"):
    * - scan shift
      - fail in the run: the chain list check counted the top's 21 spare scan flops as flops missing from the chains; with the spares counted apart (commit ad71a66) it passed on the run's netlists, 19 chains
    * - switched-off simulation
-     - fail in the run: the script knew no state pin of ICGx2, the read gates' master since release 1.1; with it added (commit a4d1e63) it passed on the run's netlists, @@SWOFFROW@@
+     - fail in the run: the script knew no state pin of ICGx2, the read gates' master since release 1.1; with it added (commit a4d1e63) it passed on the run's netlists, with unknown and with random power-up (channels 0 to 3 bit-exact over 340 sample periods, 177 host transfers as specified, 6 refused, no always-on bit unknown once known)
 
 The bad-input tests of the scan shift and switched-off simulations were
 not run again after those table changes. The floorplan check learned the

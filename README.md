@@ -94,7 +94,7 @@ another. Figures that rest on the SRAMs' typical-only views are estimates.
 | scan shift through all 19 chains of the final netlists | pass | pass, 19 chains (run again after the chain list learned the spare flops) |
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
-| whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | @@SWOFF@@ |
+| whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known (run again after the script learned ICGx2) |
 | hand-off views read back | every read-back passes | 37 of 38 (run handoff-7); **the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, open** |
 | power at the workload's peak (TT) | | 28.90 mW a slice, 238.6 mW the block |
 
