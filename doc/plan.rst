@@ -270,9 +270,13 @@ of their own, and are then tapped from the register tree two levels above
 its leaves. A gate with one SRAM clock pin drives it through a BUFx12 beside
 the pin. The read gate of a state SRAM pair is an ICGx2 and drives
 both read clocks through one BUFx16f halfway between them, so that the
-read clocks arrive within the registers' range and not after it. After routing the
-slice's registers see the clock 165.5 ps after its pin at SS (101.3 ps at
-FF), with 18.3 ps of skew.
+read clocks arrive within the registers' range and not after it. The
+tree's buffers and the SRAM clock taps are SLVT, and the buffers at the
+SRAM clock pins LVT, because in SLVT the one beside a table SRAM raised
+the slice's drop beyond its share. After routing (run closing-6) the
+slice's registers see the clock 142.3 ps after its pin at SS on the mean
+(93.7 ps at FF), and its latest clock pin, a state SRAM's read clock,
+154.5 ps, with 20.9 ps of skew.
 
 At the top, ``core_clk`` enters at the junction of the lower and the right
 channel, beside the notch. The tree is the project's own. A trunk of
