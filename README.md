@@ -108,8 +108,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-22 minutes on 15 cores with only HOME and PATH set (run ci-11, commit
-e71d694).
+22 minutes on 15 cores with only HOME and PATH set (run ci-14, commit
+92e5ead; ci-15 on e201333 took 30 minutes beside the release runs).
 
 | target | what it does |
 |---|---|
