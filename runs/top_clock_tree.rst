@@ -343,3 +343,11 @@ correct them: a penalty that grows with the excess over the SS allowance,
 targets set on the global-route estimate rather than the placement
 estimate, and the kit's wide wire on the trunk, which would shrink the
 FF gap itself. The miss stays in ``signoff/pending``.
+
+Clock power at the workload's peak (TT), from the sign-off power reports
+of release-2 and release-3: the clock tree's cells (tree buffers, SRAM
+clock gates and buffers, trunk, taps and delay chains, with the switching
+of the nets that they drive, and without the flops' own clock pins) draw
+3.29 mW in a slice (2.85 mW in release 1.0) and 3.49 mW in the top's own
+tree (3.54 mW), 29.8 mW for the block (26.3 mW). The SLVT tree costs
+0.44 mW a slice.
