@@ -322,6 +322,14 @@ handoff-test:
 	  $(HANDOFF_TOP)/dds_top.v,$(HANDOFF_TEST)/cases/dds_top_SS.spef,$(HANDOFF_TOP)/dds_top_func_SS.sdc, \
 	  $(HANDOFF_TOP_RUN)/report.json),^FAIL .* has no parasitics and drives)
 
+# an SRAM clock gate of the slice held shut in scan_shift by its ENA at 1,
+# which the read-back cannot open as it opens the gates that SE holds
+	$(HANDOFF_SPOIL) append $(HANDOFF_SLICE)/dds_slice_scan_shift_FF.sdc $(HANDOFF_TEST)/cases/dds_slice_scan_shift_FF.sdc \
+	  --line 'set_case_analysis 1 [get_pins {lanes[0].table_mem/gate/gate/ENA}]'
+	$(call handoff_expect,timing_gate_ena_held,$(call HANDOFF_TIMING_CHECK,dds_slice,scan_shift,FF,$(call handoff_slice_libs,fast:FF), \
+	  $(HANDOFF_SLICE)/dds_slice.v,$(HANDOFF_SLICE)/dds_slice_FF.spef,$(HANDOFF_TEST)/cases/dds_slice_scan_shift_FF.sdc, \
+	  $(HANDOFF_SLICE_RUN)/report.json),^FAIL clock gate .*ENA is held at 1)
+
 # slice 3 put into the switched domain, and a command that no reader here knows
 	$(HANDOFF_SPOIL) add-element $(HANDOFF_TOP)/dds_top.upf $(HANDOFF_TEST)/cases/slice3_switched.upf \
 	  --domain PD_SW --element u_slice3

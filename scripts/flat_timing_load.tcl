@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] held_clock_gates.tcl]
+
 set flat_failures {}
 
 proc flat_fail {message} {
@@ -199,6 +201,10 @@ set ::env(SDC_MODE) $flat_mode
 set ::clock_tree_built 1
 flat_quiet "read_sdc $sdc" read_sdc $sdc
 set_propagated_clock [all_clocks]
+if {[catch {open_held_clock_gates} opened]} {
+  flat_stop $opened
+}
+puts "clock gates held open by a constant SE, timed with SE at 0: $opened"
 if {$flat_level eq "flat"} {
   # The SRAM views are typical only, so their arcs carry 10 percent, as in
   # the slice's own constraints, which the flat run does not read.

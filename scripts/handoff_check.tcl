@@ -1,4 +1,5 @@
 package require json
+source [file join [file dirname [info script]] held_clock_gates.tcl]
 
 set failures 0
 
@@ -344,6 +345,10 @@ switch $check {
     puts "parasitics: $unloaded drivers without a load and $missing loaded drivers left unannotated"
 
     quiet "read_sdc" read_sdc [readable HANDOFF_SDC]
+    if {[catch {open_held_clock_gates} opened]} {
+      stop $opened
+    }
+    puts "clock gates held open by a constant SE, timed with SE at 0: $opened"
     set sta_recovery_removal_checks_enabled 1
     set sta_gated_clock_checks_enabled 1
     set setup [sta::worst_slack_cmd max]
