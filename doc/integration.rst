@@ -741,10 +741,23 @@ time the block with its netlist, and at the chip the budgets above apply.
      - every clock tree path of each clock port equals the latency that report_clock_latency gives over the registers on that clock, the slices through their views, within 0.05 ps, and neither has a path that the other lacks
    * - timing
      - Liberty, netlist, parasitics and SDC of each mode and corner into OpenSTA
-     - link and annotation are clean but for drivers without a load, and the worst setup and hold slacks equal those of the sign-off run within 0.05 ps
+     - link and annotation are clean but for drivers without a load, and the worst setup and hold slacks equal those of the sign-off run within 0.05 ps, with every clock gate that the SDC holds open by ``SE`` timed with ``SE`` at 0 (below)
    * - power intent
      - the UPF with both netlists and the slice's abstract, by the project's own reader
      - every supply pin lies on its domain's supplies, and every switched output reaches only a clamp cell, whose enable comes from ``clamp_open``
+
+OpenSTA passes no rising clock edge through an integrated clock gate
+whose ``SE`` or ``ENA`` input is held at 1, so the registers and SRAM clock
+pins behind it keep their clock but are timed by no path. In the slice's
+``scan_shift`` SDCs ``scan_en`` holds ``SE`` at 1 on all eight SRAM clock
+gates, and OpenSTA then reads the slice's hold at FF as +7.3 ps where the
+sign-off command, which times the open gates, reads +4.8 ps (hand-off run
+of release 1.1 before the change). The timing read-back and the flat
+timing checks therefore set case analysis 0 on the ``SE`` pin of every
+gate that the SDC holds open so, which times the gate's clock arc as the
+open gate's, and fail on a gate whose ``ENA`` is held at 1. An integrator
+who times the ``scan_shift`` SDCs in OpenSTA needs the same step; the SDCs
+themselves are left as the design is constrained.
 
 OpenROAD's read_upf (26Q2) stops at ``upf_version`` as an unknown command
 and implements neither supply nets, supply sets nor power states, so the
@@ -757,7 +770,8 @@ source with another checksum, the top's view written from a slice
 view without its latest clock tree path or from a model without the
 inverted latest path of ``test_clk``, and the top's view without the
 latest path of ``fabric_clk`` or with an inverted ``test_clk`` path 10 ps
-late) and requires each to fail for that reason.
+late, and the slice's ``scan_shift`` SDC with one SRAM clock gate's
+``ENA`` held at 1) and requires each to fail for that reason.
 
 Metal-only ECOs
 ---------------

@@ -351,3 +351,93 @@ of the nets that they drive, and without the flops' own clock pins) draw
 3.29 mW in a slice (2.85 mW in release 1.0) and 3.49 mW in the top's own
 tree (3.54 mW), 29.8 mW for the block (26.3 mW). The SLVT tree costs
 0.44 mW a slice.
+
+Reading the fourth attempt: estimates against the extraction
+-------------------------------------------------------------
+
+The balance points of closing-6 were read three times at each corner: on
+the placement estimate at the end of the balance (the tree stage's log,
+FLW-0774), on the global-route estimate of the routed-to-guides database
+(``scripts/clock_tree_points.tcl`` on ``5_1_grt.odb`` with no parasitics,
+which estimates from the global route), and on sign-off's extraction of
+the final database (``make clock-points``). Mean arrival in ps, SS / FF:
+
+.. list-table:: balance points of closing-6 on three parasitic models (ps)
+   :header-rows: 1
+
+   * - point
+     - placement estimate
+     - global-route estimate
+     - extraction
+     - extraction less placement estimate
+   * - root
+     - 358.0 / 212.2
+     - 373.0 / 221.6
+     - 349.7 / 206.6
+     - -8.3 / -5.6
+   * - right
+     - 345.5 / 215.0
+     - 356.5 / 222.7
+     - 336.3 / 207.3
+     - -9.2 / -7.7
+   * - upper0 to upper3
+     - 332.4 to 341.8 / 212.2 to 228.2
+     - 346.6 to 357.0 / 222.3 to 236.6
+     - 311.7 to 324.4 / 196.8 to 215.5
+     - -17.4 to -20.8 / -11.7 to -16.4
+   * - upper4
+     - 327.5 / 238.4
+     - 350.0 / 258.7
+     - 305.0 / 223.6
+     - -22.5 / -14.8
+   * - slices 3, 5, 6, 7
+     - 324.7 to 337.3 / 230.7 to 244.5
+     - 337.8 to 347.0 / 235.2 to 259.4
+     - 311.0 to 318.7 / 216.3 to 235.0
+     - -13.7 to -20.5 / -9.5 to -16.3
+   * - lower1 to lower4, left
+     - 328.2 to 345.1 / 212.1 to 221.6
+     - 339.6 to 360.3 / 221.3 to 232.0
+     - 333.0 to 352.3 / 218.6 to 228.3
+     - +4.8 to +7.2 / +6.5 to +8.8
+   * - west
+     - 328.7 / 224.7
+     - 338.5 / 232.6
+     - 336.8 / 236.1
+     - +8.1 / +11.4
+   * - slices 0, 1, 2, 4
+     - 335.7 to 341.7 / 223.7 to 229.9
+     - 342.9 to 350.3 / 230.0 to 236.0
+     - 341.3 to 348.1 / 230.7 to 237.5
+     - +5.6 to +6.4 / +6.9 to +7.6
+
+The balance made every point equal within 30 ps on the placement
+estimate, and the extraction moved the points that hang on the root
+buffer's vertical arm (the root and right regions, the upper channel and
+slices 3, 5, 6 and 7) 8 to 23 ps earlier at SS, and those along the lower
+channel and the west strip 5 to 8 ps later. The global-route estimate is
+no better: it puts the upper arm 23 to 45 ps after the extraction. Stage
+by stage on the trunk to upper4 (SS, arrival at each trunk buffer's
+input), the root buffer's net to the upper0 buffer takes 39.7 ps on the
+global-route estimate and 28.4 ps extracted (slew 123.6 against 94.2 ps),
+and the upper3 buffer's net to the upper4 buffer 36.6 against 27.5 ps,
+while the 121 um net along the lower channel to the lower2 buffer takes
+39.5 against 42.6 ps. The estimates' error is therefore of the size of
+the 20 ps target and differs from branch to branch, so no balance made
+on either estimate can be trusted to the target.
+
+Even on the extraction, delay chains alone cannot meet the target at both
+corners. Against the top's port registers (flat, closing-6), slice 3's
+registers arrive 19.0 ps earlier at SS and 28.2 ps later at FF. A chain
+buffer adds about 0.6 ps at FF for each ps at SS, the same at every point,
+so a chain of t ps (SS) in front of the port registers gives slice 3
+differences of -19.0 - t and 28.2 - 0.6 t, which cannot both lie within
+20 ps (the second needs t of at least 13.7 ps, which puts the first at
+-32.7 ps); a chain in front of slice 3 makes its FF difference larger.
+Slice 3's path keeps 0.75 of its SS latency at FF (227.6 / 303.4 ps),
+the port registers' 0.62 (199.4 / 322.4 ps), because slice 3's path holds
+the most trunk wire. What would meet the target is a path to the port
+registers with the same share of wire as slice 3's, or less wire in
+slice 3's path (the kit's wide wire on the trunk, or shorter buffered
+segments), balanced on the extraction of the routed database, as an ECO
+stage, rather than on an estimate. Neither is in release 1.1.
