@@ -357,7 +357,7 @@ Reading the fourth attempt: estimates against the extraction
 
 The balance points of closing-6 were read three times at each corner: on
 the placement estimate at the end of the balance (the tree stage's log,
-FLW-0774), on the global-route estimate of the routed-to-guides database
+FLW-0774), on the global-route estimate of the globally routed database
 (``scripts/clock_tree_points.tcl`` on ``5_1_grt.odb`` with no parasitics,
 which estimates from the global route), and on sign-off's extraction of
 the final database (``make clock-points``). Mean arrival in ps, SS / FF:
@@ -411,8 +411,9 @@ the final database (``make clock-points``). Mean arrival in ps, SS / FF:
      - 341.3 to 348.1 / 230.7 to 237.5
      - +5.6 to +6.4 / +6.9 to +7.6
 
-The balance made every point equal within 30 ps on the placement
-estimate, and the extraction moved the points that hang on the root
+The balance left every point between 324.7 and 358.0 ps at SS on the
+placement estimate (the root region the highest, the fault above), and
+the extraction moved the points that hang on the root
 buffer's vertical arm (the root and right regions, the upper channel and
 slices 3, 5, 6 and 7) 8 to 23 ps earlier at SS, and those along the lower
 channel and the west strip 5 to 8 ps later. The global-route estimate is
