@@ -11,7 +11,7 @@ power grid in the Kootenay-DDS implementation plan.
 Coordinates are in um from the lower-left corner of the block's bounding
 box, times are in ps unless another unit is named, and figures marked with
 a run were read from that run's reports. Run closing-6 is the closing
-``make signoff`` of release 1.1 and handoff-7 its hand-off. Run closing-3
+``make signoff`` of release 1.1 and handoff-8 its hand-off. Run closing-3
 is the closing ``make signoff`` of release 1.0, handoff-5 its hand-off and
 handoff-6 the same hand-off with every clock's Liberty clock tree paths
 written from the registers. A figure that names closing-3 or handoff-6 is
@@ -244,7 +244,7 @@ plan's section Power derives it. Inside a slice the drop over the same
 window is 0.495% (3.46 mV) on ``VDD`` and 0.460% on ``VSS`` against its
 share of 0.5%, at 28.90 mW a slice, measured in run closing-6.
 
-.. list-table:: supplies at the workload's peak, power and currents measured in run closing-3, drops in run closing-6
+.. list-table:: supplies at the workload's peak, power, currents and drops measured in run closing-6
    :header-rows: 1
 
    * - net
@@ -255,24 +255,24 @@ share of 0.5%, at 28.90 mW a slice, measured in run closing-6.
      - worst static drop
    * - ``VDD``
      - 15
-     - 121.3 mW
-     - 173 mA
-     - 11.6 mA
+     - 123.0 mW
+     - 176 mA
+     - 11.7 mA
      - 7.44 mV (1.06%) at slice 3
    * - ``VDD_SW``
      - 10
-     - 113.9 mW
-     - 163 mA
-     - 16.3 mA
+     - 115.6 mW
+     - 165 mA
+     - 16.5 mA
      - 11.64 mV (1.66%) at slice 4
    * - ``VSS``
      - 25
-     - 235.1 mW
-     - 336 mA
-     - 13.4 mA
+     - 238.6 mW
+     - 341 mA
+     - 13.6 mA
      - 8.05 mV (1.15%) at slice 1
 
-``VDD`` carries slices 0 to 3 and the top's own cells (7.4 mW), and
+``VDD`` carries slices 0 to 3 and the top's own cells (7.35 mW), and
 ``VDD_SW`` slices 4 to 7. With ``VDD_SW`` off, slices 0 to 3 at their
 peak and the top's cells, ``VDD`` drops 7.44 mV (1.06%) at slice 3,
 measured in run closing-6. The hand-off holds maps of all four cases.
@@ -293,7 +293,7 @@ clock tree path of the slice's view, which carries the slice's 5% derate.
 the driving cell, so for these two clocks it lies above the latest path in
 the view.
 
-.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-3, views of run handoff-6
+.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-6, views of run handoff-8
    :header-rows: 1
 
    * - clock
@@ -303,57 +303,57 @@ the view.
      - latest in the view
    * - ``core_clk``
      - SS
-     - 321.2
-     - 258.8
-     - 355.4
+     - 316.2
+     - 259.0
+     - 340.6
    * -
      - TT
-     - 246.8
-     - 207.0
-     - 275.6
+     - 243.4
+     - 206.5
+     - 269.3
    * -
      - FF
-     - 205.9
-     - 176.5
-     - 234.2
+     - 203.5
+     - 174.3
+     - 235.0
    * - ``fabric_clk``
      - SS
-     - 105.5
-     - 75.3
-     - 92.4
+     - 107.0
+     - 79.1
+     - 94.5
    * -
      - TT
-     - 78.0
-     - 56.9
-     - 73.0
+     - 78.9
+     - 60.4
+     - 74.2
    * -
      - FF
-     - 63.5
-     - 46.8
-     - 62.4
+     - 63.9
+     - 50.0
+     - 63.3
    * - ``test_clk``
      - SS
-     - 111.0
-     - 74.6
-     - 80.1
+     - 111.7
+     - 78.9
+     - 83.4
    * -
      - TT
-     - 81.2
-     - 60.7
-     - 65.4
+     - 83.0
+     - 64.6
+     - 68.3
    * -
      - FF
-     - 65.5
-     - 52.2
-     - 56.3
+     - 67.6
+     - 55.8
+     - 58.9
 
 The mean arrival is the figure to balance the chip against, and the
 views' earliest and latest paths bound the spread over the block's
-registers: for ``core_clk`` at SS they lie 62.4 ps below and 34.2 ps above
+registers: for ``core_clk`` at SS they lie 57.2 ps below and 24.4 ps above
 the mean.
 
 ``test_clk`` also reaches the register that drives ``test_tdo`` on its
-falling edge, 98.2 to 103.1 ps after the port at SS. The views give this
+falling edge, 101.4 to 106.3 ps after the port at SS. The views give this
 register as the negative-unate clock tree paths of ``test_clk``.
 
 Port budgets
@@ -882,17 +882,18 @@ there.
 Limits
 ------
 
-Run handoff-5, ``make handoff`` on the exports of the release runs
-release-2, which gave SIGNOFF PASS at both levels on the databases of
-run closing-3, wrote every view and passed all 35 read-backs. Its manifest
-gives each view the verdict PASS and names commit e71d694, whose flow and
-RTL are those of the closing run (d46a252); the commits between change
-the records, the pending list, the hand-off's UPF cell list and no part
-of the flow. Run handoff-6 repeated it on the same exports with the clock
-tree paths of every clock written from the registers and read back. Its
-manifest gives each of the 49 views the verdict PASS and names commit
-ebb80e2, all 38 read-backs passed, and its clock tree paths differ from
-those of handoff-5 by at most 0.00002 ps.
+Run handoff-8, ``make handoff`` on the exports of the release runs
+release-3, which gave SIGNOFF PASS at both levels on the databases of
+run closing-6, wrote every view and passed all 38 read-backs. Its manifest
+gives each of the 49 views the verdict PASS and names commit 940de42,
+whose flow and RTL are those of the closing run (249c0dc); the commits
+between change own checks' scripts, the hand-off's read-back and records,
+and no part of the flow. Run handoff-7, on the same exports at commit
+a4d1e63, had passed 37 of 38: the slice's ``scan_shift`` hold at FF read
++7.3 ps against sign-off's +4.8 ps, until the read-back timed the clock
+gates that ``scan_en`` holds open (section Hand-off views). Release 1.0's
+hand-off was run handoff-6 on the release runs release-2 of closing-3
+(commit ebb80e2, 49 views, 38 read-backs passed).
 
 .. list-table:: what the hand-off does not yet give
    :header-rows: 1
@@ -900,7 +901,7 @@ those of handoff-5 by at most 0.00002 ps.
    * - item
      - state
    * - clock tree
-     - at SS the latest clock pin sees ``core_clk`` at 357.6 ps (355.6 in the implementation plan), and at FF slice 3's registers see it 27.2 ps after the top's port registers (20); in the pending list
+     - the latest clock pin sees ``core_clk`` at 342.8 ps at SS (355.6 in the implementation plan, met), but slices 5, 6 and 7 see it up to 24.2 ps before the top's port registers at SS and slices 3, 0 and 2 up to 28.2 ps after them at FF (20 at both corners; run closing-6); in the pending list
    * - Liberty views
      - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins
    * - SRAMs
