@@ -135,6 +135,10 @@ and adds, in the layout and the flow:
      - a4d1e63
      - ``make handoff`` on the exports of release-3, clean checkout
      - all 49 views with the verdict PASS in the manifest and 37 of 38 read-backs pass; the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, most likely because OpenSTA passes no clock edge through the SRAM write clock gates whose scan enable scan_shift holds at 1, which leaves sign-off's worst path, into an SRAM data input, untimed (not confirmed by a run)
+   * - handoff-8
+     - 940de42
+     - ``make handoff`` on the exports of release-3, clean checkout, with the read-back timing the clock gates that scan_shift holds open by SE
+     - all 49 views with the verdict PASS in the manifest and 38 of 38 read-backs pass; the slice's scan_shift hold at FF reads 4.8 ps, as sign-off does
    * - eco-metal-5
      - ad71a66
      - the metal-only ECO flow with no change on closing-6's databases
@@ -187,13 +191,14 @@ to 7 lie up to 24.2 ps before the top's port registers at SS and slices 0,
 2 and 3 up to 28.2 ps after them at FF (limit 20). The causes are in
 ``runs/top_clock_tree.rst`` and the miss stands in ``signoff/pending``.
 
-The hand-off's timing read-back of the slice's scan_shift mode at FF
-fails: it reads hold +7.3 ps where sign-off reads +4.8 ps on a path into
-a state SRAM's data input. OpenSTA passes no clock edge through a clock
-gate whose scan enable is held at 1, as scan_shift holds the SRAM write
-clock gates, which most likely leaves that path untimed; no run has
-confirmed it. The balance at both corners cost the top 19.3 ps of setup margin
-at SS.
+The balance at both corners cost the top 19.3 ps of setup margin at SS.
+The hand-off's timing read-back of the slice's scan_shift mode at FF, which
+failed in handoff-7 (+7.3 ps against sign-off's +4.8 ps), passes in
+handoff-8: OpenSTA passes no clock edge through a clock gate whose SE is
+held at 1, as scan_shift holds the SRAM clock gates, and with SE set to 0
+on those eight gates in the read-back session its hold reads +4.8 ps on
+the path into a state SRAM's data input. The flat timing checks take the
+same step.
 The metal-only ECO flow has run only with no change, so the cone copy
 onto spares and the reroute of changed nets have not been exercised on a
 database with spares. The spare check treats every spare cell as unused,
