@@ -763,3 +763,44 @@ the ECO's own sign-off gave SIGNOFF PASS with 30 checks, its frozen check
 layers unchanged). At the top the frozen check alone was run and passed
 7 of 7. No change was applied, so the cone copy and the reroute of
 changed nets were not exercised.
+
+Run handoff-8
+-------------
+
+Run handoff-7 had passed 37 of its 38 read-backs, the miss being the
+slice's ``scan_shift`` hold at FF (+7.3 ps in OpenSTA against sign-off's
++4.8 ps). On the same files, OpenSTA kept ``core_clk`` on every register
+clock pin but the 37 spare flops', yet reported no path into any pin
+behind the eight SRAM clock gates, whose ``SE`` the mode holds at 1. With
+case analysis 0 set on those eight ``SE`` pins in the session, the worst
+hold path became sign-off's, into a state SRAM's data input::
+
+    lanes[1].state_mem/regfile_a/wdata_in[47] (fakeregfile_64x64)  152.93  157.69    4.76 (MET)
+
+The read-back and the flat timing checks now set that case on every clock
+gate whose ``SE`` the SDC holds at 1, and stop on a gate whose ``ENA`` is
+held at 1 (``scripts/held_clock_gates.tcl``, commit 940de42). Run
+handoff-8, ``make handoff`` on release-3's exports in a clean clone at
+940de42, wrote all 49 views with the verdict PASS and that commit in the
+manifest, and passed 38 of 38 read-backs::
+
+    scan_shift FF hold: 4.8 ps, sign-off 4.8 ps
+    handoff read-back: PASS
+
+``make handoff-test`` then failed each of its 16 read-backs on its bad
+input, the new case being the slice's ``scan_shift`` SDC with one SRAM
+clock gate's ``ENA`` held at 1::
+
+    ok   timing_gate_ena_held
+    handoff-test: every read-back failed on its bad input
+
+The flat timing check, run again at SS and FF in ``scan_shift`` on
+closing-6's exports with the 64 gates of the eight slices opened, gave
+the same figures as before (setup +2,065.6 ps, hold +4.1 ps at FF on the
+host executor's scan input), and ``flat-timing-test`` failed 13 of 13
+cases as required. The bad-input tests of the scan shift and switched-off
+simulations, not run after closing-6's table changes, were run on
+closing-6's netlists and failed as required: chain 17 cut at its middle
+flop fails alone (18 chains ok), and clamp bit 35 of slice 5 left open
+fails on channel 5 and on the formatter's channel register with unknown
+power-up.

@@ -869,6 +869,39 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - ci-16
+     - a9889a4
+     - both
+     - CI on a clean clone with only HOME and PATH set: pass in 23 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-8
+     - 940de42
+     - both
+     - make handoff on the exports of release-3, clean checkout, with the read-back timing the clock gates that scan_shift holds open by SE: all 49 views with the verdict PASS in the manifest and 38 of 38 read-backs pass (the slice's scan_shift hold at FF 4.8 ps, as sign-off); make handoff-test 16 of 16 cases fail as required, the new one a clock gate held shut by ENA
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - test-7
+     - 940de42 and a9889a4
+     - both
+     - bad-input tests on closing-6's exports and netlists: scan-sim-test (chain 17 cut, 18 other chains ok), swoff-sim-test (clamp bit 35 of slice 5 open) and flat-timing-test (13 of 13) each fail as required
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
