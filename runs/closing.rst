@@ -794,10 +794,10 @@ clock gate's ``ENA`` held at 1::
     ok   timing_gate_ena_held
     handoff-test: every read-back failed on its bad input
 
-The flat timing check, run again at SS and FF in ``scan_shift`` on
-closing-6's exports with the 64 gates of the eight slices opened, gave
-the same figures as before (setup +2,065.6 ps, hold +4.1 ps at FF on the
-host executor's scan input), and ``flat-timing-test`` failed 13 of 13
+The flat timing check, run again at FF in ``scan_shift`` on closing-6's
+exports with the 64 gates of the eight slices opened, gave the same
+figures as before (setup +2,065.6 ps, hold +4.1 ps on the host
+executor's scan input), and ``flat-timing-test`` failed 13 of 13
 cases as required. The bad-input tests of the scan shift and switched-off
 simulations, not run after closing-6's table changes, were run on
 closing-6's netlists and failed as required: chain 17 cut at its middle
