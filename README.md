@@ -21,7 +21,7 @@ that stage learned to repair setup. In that run `dds_slice` gave
 record of figures, which the spares and the new tree had moved (setup
 slack from 26.2 to 6.9 ps). With the figures recorded, `signoff run
 --release` gave **SIGNOFF PASS for both `dds_slice` and `dds_top`** (run release-3), and `make handoff` on the
-release runs' exports wrote all 49 views, each with the verdict PASS in its manifest, and passed 37 of its 38 read-backs (the one miss is under Open items) (run handoff-7). Release 1.0 (commit
+release runs' exports wrote all 49 views, each with the verdict PASS in its manifest, and passed all 38 read-backs (run handoff-8). Release 1.0 (commit
 d46a252, runs closing-3, release-2 and handoff-5) stays buildable from its
 commit. The notes of both releases are in `doc/releases.rst`.
 
@@ -95,7 +95,7 @@ another. Figures that rest on the SRAMs' typical-only views are estimates.
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
 | whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known (run again after the script learned ICGx2) |
-| hand-off views read back | every read-back passes | 37 of 38 (run handoff-7); **the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, open** |
+| hand-off views read back | every read-back passes | 38 of 38, 49 views with the verdict PASS (run handoff-8; handoff-7 missed the slice's scan_shift hold at FF until the read-back timed the clock gates held open by `SE`) |
 | power at the workload's peak (TT) | | 28.90 mW a slice, 238.6 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
@@ -177,24 +177,27 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 - The clock tree targets of the plan (four attempts): in closing-6 the
   flat insertion at SS meets its limit, but slices 5 to 7 lie up to
   24.2 ps before the top's port registers at SS and slices 0, 2 and 3 up
-  to 28.2 ps after them at FF (limit 20). The trunk's long wires keep
-  their delay at FF while the delay chains speed up, and the balance at
-  both corners is made on a placement estimate that overstates those
-  wires. Its SS allowance also let the root region take a buffer that put
-  it 30 ps after its target, because the penalty for a point already over
-  the allowance did not grow with the excess (`runs/top_clock_tree.rst`).
-  The kit's wide wire on the trunk has not been tried.
+  to 28.2 ps after them at FF (limit 20). On the extraction slice 3 is
+  19.0 ps early at SS and 28.2 ps late at FF, a difference that no delay
+  chain can bring within 20 ps at both corners, since a chain adds about
+  0.6 ps at FF for each ps at SS: slice 3's path keeps 0.75 of its SS
+  latency at FF and the port registers' 0.62, because slice 3's holds the
+  most trunk wire. The placement and global-route estimates, on which the
+  balance is made, put the trunk's upper arm 8 to 45 ps later than the
+  extraction, and the balance's SS allowance let the root region lie
+  30 ps after its target (`runs/top_clock_tree.rst`). Less wire in the
+  far slices' paths (the kit's wide wire on the trunk, not tried) and a
+  balance on the extraction of the routed database are what remain.
 - The balance at both corners cost the top setup margin: +6.9 ps at SS in
   release 1.1 against +26.2 ps in release 1.0, on a path from the control
-  bus into slice 5.
-- The hand-off's timing read-back of the slice's scan_shift mode at FF
-  fails (run handoff-7): it reads hold +7.3 ps where sign-off reads
-  +4.8 ps. Sign-off's worst path runs into a state SRAM's data input,
-  whose write clock passes a clock gate that scan_shift holds enabled
-  through its scan enable, and OpenSTA passes no edge through such a
-  gate, so the read-back most likely leaves that path untimed; no run has
-  confirmed it. In release 1.0 the slice's worst hold in scan_shift at FF
-  was +7.2 ps, as in func, and the read-back agreed.
+  bus into slice 5. Neither it nor the SLVT slice tree improved the clock
+  check at both corners; they are in release 1.1 because its databases
+  were built with them.
+- OpenSTA passes no clock edge through a clock gate whose `SE` is held
+  at 1, as the slice's `scan_shift` SDCs hold the eight SRAM clock gates:
+  the hand-off read-back and the flat checks set `SE` to 0 on those gates
+  in their sessions (integration manual, section Hand-off views), and an
+  integrator timing those SDCs in OpenSTA needs the same step.
 - The spare check treats every `spare_` cell as unused, so a metal fix
   that connects spares must rename them or the check must learn them. The
   metal-only ECO flow has run only on no change: copying cones onto
