@@ -1,16 +1,6 @@
-# Integrated clock gates held open by a constant.
-#
-# OpenSTA passes no rising clock edge through an ICG cell whose SE or ENA
-# input is held at 1 by case analysis, so the registers and SRAM clock
-# pins behind it keep their clock but are timed by no path, while the
-# sign-off command times them through the open gate. In scan_shift the
-# scan enable holds SE at 1 on every SRAM clock gate of the slice, and the
-# SRAM write and read paths then drop out of OpenSTA's hold figures.
-#
-# open_held_clock_gates sets case analysis 0 on the SE pin of every such
-# gate whose ENA is not held, which times the gate's clock arc as the open
-# gate's. A gate whose ENA is held at 1 cannot be opened so, and is an
-# error. Returns the number of gates opened.
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at
+# 1, so the pins behind it go untimed where sign-off times them. SE is set
+# to 0 on each such gate instead, and a gate with ENA held at 1 is an error.
 proc open_held_clock_gates {} {
   set opened 0
   foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
