@@ -804,3 +804,52 @@ closing-6's netlists and failed as required: chain 17 cut at its middle
 flop fails alone (18 chains ok), and clamp bit 35 of slice 5 left open
 fails on channel 5 and on the formatter's channel register with unknown
 power-up.
+
+Run closing-7
+-------------
+
+Closing-6 was not one clean run: it was started again at the top's ECO
+stage, its top failed the record, and two own checks first failed on their
+scripts. Closing-7 repeated release 1.1 by one ``make signoff`` on a fresh
+clone at commit 32c8915 with an empty build folder, begun at 21:38 UTC
+with the thread counts of the Makefile (8 for the flow and sign-off).
+Commit db4e676, which changes own checks' scripts, the hand-off's
+read-back and records and no stage input, was pulled at 22:30 during the
+top's tree stage, so that the own checks ran with the clock gates held open
+by ``SE`` timed. The stage stamps hash the same flow files as in closing-6.
+
+The slice reached GDS at 22:06 and passed sign-off at 22:17, the top
+reached GDS at 23:24 (31 minutes in the ECO stage, which again repaired
+1.0 ps of setup at SS, one VT swap and five hold buffers) and passed
+sign-off at 23:59, and the own checks ended at 01:05::
+
+    SIGNOFF PASS dds_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, antenna, rebuilt
+    own check clock-check: FAIL, pending
+    own checks: 10 run, failed: clock-check
+    make signoff: every part passed
+
+Every figure of both sign-off reports equals closing-6's, the simulation
+time alone aside, and so do the slice's Liberty views and the top's
+netlist. The record check passed at both levels on the figures taken
+from closing-6, and ``scripts/record_figures.py`` on closing-7's reports
+leaves ``runs/signoff.csv`` unchanged. The own checks gave closing-6's
+figures as well: flat timing 24 of 24 (setup +5.2 ps SS, hold +24.2 ps SS
+and +4.1 ps FF, the 64 SRAM clock gates of the slices timed open in
+``scan_shift``), sample path 4 of 4, SLVT 32.27% for the chip, spare
+check 2 of 2, IR on ``VDD`` with ``VDD_SW`` off 1.063%, reset 84 probes,
+memory BIST 00 and d7, scan shift 19 chains, and the switched-off run with
+unknown and with random power-up (channels 0 to 3 bit-exact over 340
+sample periods). The clock check failed as in closing-6 and stands in the
+pending list.
+
+``signoff run --release`` on closing-7's databases (run release-4, each
+level into ``build/signoff_release``) gave::
+
+    SIGNOFF PASS dds_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Run handoff-9, ``make handoff`` on release-4's exports in a clean clone at
+db4e676, wrote all 49 views with the verdict PASS and that commit in the
+manifest, and passed all 38 read-backs. Its Liberty views of the top
+equal handoff-8's byte for byte.

@@ -902,6 +902,39 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - closing-7
+     - 32c8915, db4e676 pulled during the top's tree stage
+     - both
+     - make signoff on a fresh clone with an empty build folder, 21:38 to 01:05 UTC: SIGNOFF PASS at both levels (slice 30, top 31 checks, record passing), every own check passing but the clock check (pending), make signoff: every part passed; every sign-off figure equal to closing-6's
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - release-4
+     - db4e676
+     - both
+     - signoff run --release on closing-7's databases: SIGNOFF PASS for dds_slice (30) and dds_top (31)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-9
+     - db4e676
+     - both
+     - make handoff on release-4's exports, clean checkout: 49 views with the verdict PASS in the manifest, 38 of 38 read-backs pass, the top's Liberty views equal to handoff-8's
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
