@@ -116,6 +116,11 @@ and adds, in the layout and the flow:
 - the top's Liberty clock tree paths of every clock taken from its
   registers and read back at every corner.
 
+Its databases were built twice from the same flow files, by closing-6 and
+again by closing-7, the clean ``make signoff`` of the release, with equal
+sign-off figures. Release-4 and handoff-9 sign off and hand off
+closing-7's databases.
+
 .. list-table:: runs of release 1.1
    :header-rows: 1
 
@@ -135,6 +140,18 @@ and adds, in the layout and the flow:
      - a4d1e63
      - ``make handoff`` on the exports of release-3, clean checkout
      - all 49 views with the verdict PASS in the manifest and 37 of 38 read-backs pass; the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, most likely because OpenSTA passes no clock edge through the SRAM write clock gates whose scan enable scan_shift holds at 1, which leaves sign-off's worst path, into an SRAM data input, untimed (not confirmed by a run)
+   * - closing-7
+     - 32c8915, with db4e676 (own checks' scripts and records) pulled during the top's tree stage
+     - ``make signoff`` on a fresh clone with an empty build folder, in one go
+     - SIGNOFF PASS for both levels (slice 30, top 31 checks); every own check passes but the clock check (pending); every sign-off figure equals closing-6's
+   * - release-4
+     - db4e676
+     - ``signoff run --release`` at both levels on closing-7's databases
+     - SIGNOFF PASS for ``dds_slice`` (30 passed) and ``dds_top`` (31 passed)
+   * - handoff-9
+     - db4e676
+     - ``make handoff`` on the exports of release-4, clean checkout
+     - all 49 views with the verdict PASS in the manifest and 38 of 38 read-backs pass
    * - handoff-8
      - 940de42
      - ``make handoff`` on the exports of release-3, clean checkout, with the read-back timing the clock gates that scan_shift holds open by SE
@@ -144,7 +161,7 @@ and adds, in the layout and the flow:
      - the metal-only ECO flow with no change on closing-6's databases
      - slice: ECO sign-off SIGNOFF PASS, frozen 7 of 7 with no cell added, removed, resized or moved and no net rerouted; top: frozen check 7 of 7
 
-.. list-table:: sign-off figures of closing-6 (ps)
+.. list-table:: sign-off figures of closing-6 and closing-7 (ps)
    :header-rows: 1
 
    * - level
