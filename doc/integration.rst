@@ -10,8 +10,10 @@ power grid in the Kootenay-DDS implementation plan.
 
 Coordinates are in um from the lower-left corner of the block's bounding
 box, times are in ps unless another unit is named, and figures marked with
-a run were read from that run's reports. Run closing-6 is the closing
-``make signoff`` of release 1.1 and handoff-8 its hand-off. Run closing-3
+a run were read from that run's reports. Run closing-7 is the closing
+``make signoff`` of release 1.1 and handoff-9 its hand-off. Closing-6
+built the same databases first, with equal sign-off figures, and figures
+that name it hold for closing-7 too. Run closing-3
 is the closing ``make signoff`` of release 1.0, handoff-5 its hand-off and
 handoff-6 the same hand-off with every clock's Liberty clock tree paths
 written from the registers. A figure that names closing-3 or handoff-6 is
@@ -242,9 +244,9 @@ the typical corner's 0.7 V, with every bump fed as an ideal source. The
 drop must stay within 1.9% in the block's grid, as the implementation
 plan's section Power derives it. Inside a slice the drop over the same
 window is 0.495% (3.46 mV) on ``VDD`` and 0.460% on ``VSS`` against its
-share of 0.5%, at 28.90 mW a slice, measured in run closing-6.
+share of 0.5%, at 28.90 mW a slice, measured in run closing-7.
 
-.. list-table:: supplies at the workload's peak, power, currents and drops measured in run closing-6
+.. list-table:: supplies at the workload's peak, power, currents and drops measured in run closing-7
    :header-rows: 1
 
    * - net
@@ -275,7 +277,7 @@ share of 0.5%, at 28.90 mW a slice, measured in run closing-6.
 ``VDD`` carries slices 0 to 3 and the top's own cells (7.35 mW), and
 ``VDD_SW`` slices 4 to 7. With ``VDD_SW`` off, slices 0 to 3 at their
 peak and the top's cells, ``VDD`` drops 7.44 mV (1.06%) at slice 3,
-measured in run closing-6. The hand-off holds maps of all four cases.
+measured in run closing-7. The hand-off holds maps of all four cases.
 
 Clocks
 ------
@@ -293,7 +295,7 @@ clock tree path of the slice's view, which carries the slice's 5% derate.
 the driving cell, so for these two clocks it lies above the latest path in
 the view.
 
-.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-6, views of run handoff-8
+.. list-table:: insertion delay (ps) of the rising edge, mean arrival measured in run closing-7, views of run handoff-9
    :header-rows: 1
 
    * - clock
@@ -882,13 +884,15 @@ there.
 Limits
 ------
 
-Run handoff-8, ``make handoff`` on the exports of the release runs
-release-3, which gave SIGNOFF PASS at both levels on the databases of
-run closing-6, wrote every view and passed all 38 read-backs. Its manifest
-gives each of the 49 views the verdict PASS and names commit 940de42,
+Run handoff-9, ``make handoff`` on the exports of the release runs
+release-4, which gave SIGNOFF PASS at both levels on the databases of
+run closing-7, wrote every view and passed all 38 read-backs. Its manifest
+gives each of the 49 views the verdict PASS and names commit db4e676,
 whose flow and RTL are those of the closing run (249c0dc); the commits
 between change own checks' scripts, the hand-off's read-back and records,
-and no part of the flow. Run handoff-7, on the same exports at commit
+and no part of the flow. Run handoff-8 gave the same on closing-6's
+release runs, and its top Liberty views equal handoff-9's byte for
+byte. Run handoff-7, on closing-6's exports at commit
 a4d1e63, had passed 37 of 38: the slice's ``scan_shift`` hold at FF read
 +7.3 ps against sign-off's +4.8 ps, until the read-back timed the clock
 gates that ``scan_en`` holds open (section Hand-off views). Release 1.0's
@@ -901,7 +905,7 @@ hand-off was run handoff-6 on the release runs release-2 of closing-3
    * - item
      - state
    * - clock tree
-     - the latest clock pin sees ``core_clk`` at 342.8 ps at SS (355.6 in the implementation plan, met), but slices 5, 6 and 7 see it up to 24.2 ps before the top's port registers at SS and slices 3, 0 and 2 up to 28.2 ps after them at FF (20 at both corners; run closing-6); in the pending list
+     - the latest clock pin sees ``core_clk`` at 342.8 ps at SS (355.6 in the implementation plan, met), but slices 5, 6 and 7 see it up to 24.2 ps before the top's port registers at SS and slices 3, 0 and 2 up to 28.2 ps after them at FF (20 at both corners; run closing-7); in the pending list
    * - Liberty views
      - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins
    * - SRAMs

@@ -13,17 +13,17 @@ slices on the switched supply. There are 48 SRAMs.
 Release 1.1 is the design of commit 249c0dc: release 1.0 with spare
 cells at both levels, its design faults listed in sign-off, every clock's
 Liberty clock tree paths taken from the registers, and a fourth attempt
-at the clock tree targets. It was built by one `make signoff` on a clean
-clone with an empty build folder (run closing-6, `runs/closing.rst`),
-which was started again in the same clone at the top's ECO stage after
-that stage learned to repair setup. In that run `dds_slice` gave
-**SIGNOFF PASS**, and `dds_top` passed all 30 of its checks but the
-record of figures, which the spares and the new tree had moved (setup
-slack from 26.2 to 6.9 ps). With the figures recorded, `signoff run
---release` gave **SIGNOFF PASS for both `dds_slice` and `dds_top`** (run release-3), and `make handoff` on the
-release runs' exports wrote all 49 views, each with the verdict PASS in its manifest, and passed all 38 read-backs (run handoff-8). Release 1.0 (commit
-d46a252, runs closing-3, release-2 and handoff-5) stays buildable from its
-commit. The notes of both releases are in `doc/releases.rst`.
+at the clock tree targets. One `make signoff` on a clean clone with an
+empty build folder built and judged it (run closing-7, `runs/closing.rst`):
+**SIGNOFF PASS for both `dds_slice` and `dds_top`**, and every own check
+passed but the clock check, which stands in the pending list. `signoff
+run --release` on its databases gave **SIGNOFF PASS** at both levels (run
+release-4), and `make handoff` on the release runs' exports wrote all 49
+views, each with the verdict PASS in its manifest, and passed all 38
+read-backs (run handoff-9). Closing-6, the first build of the same
+databases, had been started again at the top's ECO stage. Release 1.0
+(commit d46a252, runs closing-3, release-2 and handoff-5) stays buildable
+from its commit. The notes of both releases are in `doc/releases.rst`.
 
 One target of the implementation plan still misses after four attempts,
 so by the closing criteria the design is **not signed off**, although the
@@ -32,10 +32,7 @@ insertion at SS within its limit (342.8 ps against 355.6, 357.6 in
 release 1.0), but left slices further from the top's port registers: at
 SS slices 5, 6 and 7 lie 20.3 to 24.2 ps before them, and at FF slices 0,
 2 and 3 lie 23.3 to 28.2 ps after them, against 20 (own clock check, in
-`signoff/pending` with its cause, `runs/top_clock_tree.rst`). In the same
-run the own scan shift and switched-off simulations first stopped on
-tables of their scripts that did not know the spare flops and the ICGx2
-read gates; with the tables fixed both passed on the run's netlists.
+`signoff/pending` with its cause, `runs/top_clock_tree.rst`).
 
 Both levels carry spare cells for metal-only fixes, which serve no
 function until a fix connects them: 37 groups of 13 cells in the slice
@@ -60,8 +57,9 @@ chains balanced to the slices' measured insertion (`runs/top_clock_tree.rst`).
 The current release is 1.1, and the notes of every release are in
 `doc/releases.rst`.
 
-Every figure is from run closing-6 (commit 249c0dc) unless the row names
-another. Figures that rest on the SRAMs' typical-only views are estimates.
+Every figure is from run closing-7 (flow and RTL of commit 249c0dc), whose
+sign-off figures equal those of closing-6, unless the row names another.
+Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured |
 |---|---|---|
@@ -91,11 +89,11 @@ another. Figures that rest on the SRAMs' typical-only views are estimates.
 | LVS (metal traced to the cells' pins) | clean | clean at both levels |
 | global route overflow | 0 | 0 at both levels |
 | outline (`die_area_um2`) | 11,800 and 133,700 um2 | 11,780.9 and 133,563.8 um2 |
-| scan shift through all 19 chains of the final netlists | pass | pass, 19 chains (run again after the chain list learned the spare flops) |
+| scan shift through all 19 chains of the final netlists | pass | pass, 19 chains |
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
-| whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known (run again after the script learned ICGx2) |
-| hand-off views read back | every read-back passes | 38 of 38, 49 views with the verdict PASS (run handoff-8; handoff-7 missed the slice's scan_shift hold at FF until the read-back timed the clock gates held open by `SE`) |
+| whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known |
+| hand-off views read back | every read-back passes | 38 of 38, 49 views with the verdict PASS (run handoff-9) |
 | power at the workload's peak (TT) | | 28.90 mW a slice, 238.6 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
@@ -108,8 +106,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-22 minutes on 15 cores with only HOME and PATH set (run ci-14, commit
-92e5ead; ci-15 on e201333 took 30 minutes beside the release runs).
+23 minutes on 15 cores with only HOME and PATH set (run ci-16, commit
+a9889a4, beside the closing run).
 
 | target | what it does |
 |---|---|
@@ -174,7 +172,7 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-- The clock tree targets of the plan (four attempts): in closing-6 the
+- The clock tree targets of the plan (four attempts): in closing-7 the
   flat insertion at SS meets its limit, but slices 5 to 7 lie up to
   24.2 ps before the top's port registers at SS and slices 0, 2 and 3 up
   to 28.2 ps after them at FF (limit 20). On the extraction slice 3 is
