@@ -139,7 +139,7 @@ closing-7's databases.
    * - handoff-7
      - a4d1e63
      - ``make handoff`` on the exports of release-3, clean checkout
-     - all 49 views with the verdict PASS in the manifest and 37 of 38 read-backs pass; the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, most likely because OpenSTA passes no clock edge through the SRAM write clock gates whose scan enable scan_shift holds at 1, which leaves sign-off's worst path, into an SRAM data input, untimed (not confirmed by a run)
+     - all 49 views with the verdict PASS in the manifest and 37 of 38 read-backs pass; the slice's scan_shift hold at FF reads 7.3 ps against sign-off's 4.8 ps, most likely because OpenSTA passes no clock edge through the SRAM write clock gates whose scan enable scan_shift holds at 1, which leaves sign-off's worst path, into an SRAM data input, untimed (not confirmed by a run then; confirmed in handoff-8)
    * - closing-7
      - 32c8915, with db4e676 (own checks' scripts and records) pulled during the top's tree stage
      - ``make signoff`` on a fresh clone with an empty build folder, in one go
