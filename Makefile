@@ -9,6 +9,11 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# SIGNOFF_RECORD=--record, for the clean run after a change that moves the
+# sign-off figures, writes them to runs/signoff.csv in place of comparing
+# them (the record check is then not applicable); the file is committed
+# from that run, and a later run, the release run among them, compares it
+SIGNOFF_RECORD ?=
 
 # build folders
 BUILD = build
@@ -577,10 +582,10 @@ signoff:
 	@echo "make signoff: every part passed"
 
 signoff-slice: $(SLICE_RESULTS)/6_final.gds $(SLICE_ABSTRACT)
-	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/dds_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 signoff-top: $(TOP_RESULTS)/6_final.gds top-bumps
-	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/dds_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 own-checks:
 	@mkdir -p $(BUILD)/own_checks

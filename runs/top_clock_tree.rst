@@ -442,3 +442,30 @@ registers with the same share of wire as slice 3's, or less wire in
 slice 3's path (the kit's wide wire on the trunk, or shorter buffered
 segments), balanced on the extraction of the routed database, as an ECO
 stage, rather than on an estimate. Neither is in release 1.1.
+
+Release 1.1 without the changes that did not help (closing-8)
+--------------------------------------------------------------
+
+Of the fourth attempt's three changes only the SRAM read gates improved
+the clock check at both corners; the balance at both corners and the
+SLVT slice tree made the slices' balance against the top's port
+registers worse at SS (24.2 against 13.1 ps) and at FF (28.2 against
+27.2 ps), cost 19.3 ps of the top's setup margin and 0.44 mW of clock
+power a slice. Both are taken out: the slice's clock buffers stay LVT as
+in release 1.0, and the top's points are balanced at SS alone, to the
+latest point, by the hook of release 1.0. The ICGx2 read gates with one
+buffer at the SRAM clock pins stay.
+
+Predicted, before the run, from closing-3 (the same tree and balance)
+and from the placement estimate of the read gate change (the slice's
+latest register stays the latest clock pin, its read clocks 198.7 and
+191.9 ps against 211.2 ps): the flat insertion at SS falls from
+closing-3's 357.6 ps to about its latest register, 343.5 ps, within the
+limit of 355.6; the slices lie within about 13 ps of the top's port
+registers at SS, which meets the target again; at FF slice 3 arrives
+about 27 ps after them, as in closing-3, which stays a miss; the top's
+setup at SS returns to about +26 ps; clock power falls back to about
+2.85 mW a slice. The clock check's pending row then holds one miss, at
+FF, in place of two. Run closing-8 carries the change, judged on the
+balance points of the top's tree stage and at global route before the
+run goes on.
