@@ -838,8 +838,8 @@ afresh, so a rerun repeats it.
      - ``none``
      - the change, whose patches are ``eco/NAME/*.patch``, and the folder ``build/eco_metal/LEVEL/NAME``
    * - ``ECO_RELEASE``
-     - ``d46a252``
-     - the release commit from which the start database is built
+     - ``25a9204``
+     - the release commit from which the start database is built, with the release's own thread counts (release 1.1)
    * - ``ECO_START_DB``
      - the release build's ``6_final.odb``
      - a start database already built

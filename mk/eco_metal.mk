@@ -7,7 +7,7 @@
 ECO_LEVEL ?= slice
 ECO_NAME ?= none
 ECO_PATCHES ?= eco/$(ECO_NAME)
-ECO_RELEASE ?= d46a252
+ECO_RELEASE ?= 25a9204
 ECO_THREADS = 4
 
 ifeq ($(ECO_LEVEL),slice)
@@ -69,9 +69,10 @@ $(ECO_RELEASE_DIR)/Makefile:
 	git clone --quiet --no-checkout $(CURDIR) $(ECO_RELEASE_DIR)
 	git -C $(ECO_RELEASE_DIR) checkout --quiet --detach $(ECO_RELEASE)
 
+# with the release's own thread counts, since the router's result
+# depends on them
 $(ECO_RELEASE_RESULTS)/6_final.odb: | $(ECO_RELEASE_DIR)/Makefile
-	$(MAKE) --no-print-directory -C $(ECO_RELEASE_DIR) $(ECO_LEVEL)-final \
-	  SLICE_CORES=$(ECO_THREADS) TOP_CORES=$(ECO_THREADS)
+	$(MAKE) --no-print-directory -C $(ECO_RELEASE_DIR) $(ECO_LEVEL)-final
 
 eco-release: $(ECO_RELEASE_RESULTS)/6_final.odb
 

@@ -935,6 +935,50 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - ci-18
+     - 25a9204
+     - both
+     - CI on a clean clone with only HOME and PATH set, beside closing-8: pass in 35 min 42 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - closing-8
+     - 25a9204
+     - slice
+     - make signoff SIGNOFF_RECORD=--record on a clean clone, LVT slice tree with ICGx2 read gates: SIGNOFF PASS (28 passed, lock and record not applicable)
+     - +104.7
+     - 0
+     - +6.6 at FF
+     - 0
+     - 0
+     - 3,885
+     - closing
+   * - closing-8
+     - 25a9204
+     - top
+     - the same run, tree balanced at SS alone: SIGNOFF PASS (29 passed, lock and record not applicable); clock check SS pass, FF slice 3 45.5 ps after the port registers
+     - +45.6
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0
+     - 2,053
+     - closing
+   * - eco-metal-6
+     - 25a9204
+     - slice
+     - metal-only ECO with no change on closing-8's slice: 481 spares, database byte for byte the start; ECO sign-off SIGNOFF PASS (29 passed, frozen 7 of 7, record 18 of 18)
+     - +104.7
+     - 0
+     -
+     -
+     - 0
+     -
+     - eco_metal
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

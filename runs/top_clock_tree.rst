@@ -469,3 +469,81 @@ setup at SS returns to about +26 ps; clock power falls back to about
 FF, in place of two. Run closing-8 carries the change, judged on the
 balance points of the top's tree stage and at global route before the
 run goes on.
+
+Result of closing-8
+~~~~~~~~~~~~~~~~~~~
+
+Closing-8, one ``make signoff`` on a clean clone of 25a9204, passed
+sign-off at both levels. The clock check on its extraction (own clock
+check, flat, ``core_clk`` in ``func``) against closing-7, which carried
+the balance at both corners and the SLVT slice tree:
+
+.. list-table:: clock check, flat, closing-7 against closing-8 (ps)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - closing-7
+     - closing-8
+   * - insertion at SS (latest clock pin)
+     - 355.6
+     - 342.8
+     - 342.4
+   * - skew at SS
+     - 88.9
+     - 62.3
+     - 48.0
+   * - slices against the top's port registers at SS, worst
+     - 20
+     - 24.2 (slice 5)
+     - 16.7 (slice 3), the rest within 5.5
+   * - insertion at FF
+     - 355.6
+     - 235.8
+     - 248.1
+   * - skew at FF
+     - 88.9
+     - 53.5
+     - 68.1
+   * - slices against the top's port registers at FF, worst
+     - 20
+     - 28.2 (slice 3)
+     - 45.5 (slice 3), also 22.4 (slice 6)
+
+The prediction held at SS and failed at FF. At SS every slice now lies
+within 16.7 ps of the top's port registers and the insertion meets its
+limit, so the SS half of the check passes. At FF slice 3 arrives 45.5 ps
+after the port registers, not about 27 ps as in closing-3, and slice 6
+22.4 ps. The check's own line::
+
+    flat_func_fast: FAIL flat fast: mean arrival of u_slice3 registers less that of the top's port registers, absolute 45.5 ps is over the limit of 20.0 ps
+
+The slice's registers see the clock 156.0 to 172.0 ps after its pin at SS
+(mean 163.9, against 142.3 with the SLVT tree) and 93.8 to 106.6 ps at FF
+(mean 100.3, against 93.7), its SRAM clock pins 142.8 to 162.3 ps at SS.
+The LVT tree keeps 0.61 of its SS insertion at FF, the SLVT tree 0.66.
+Balanced at SS alone, every point but slice 3, the latest before the
+balance, takes chain buffers for the whole of its distance from slice 3
+at SS (the root region, which holds most of the port registers, seven),
+and at FF those buffers fall to about 0.6 of their delay while slice 3's
+trunk wire keeps its delay. The balance points on the extraction
+(``make clock-points`` on closing-8) lie between 325.3 and 345.7 ps at SS
+and between 201.8 and 248.3 ps at FF, slice 3 the latest at FF; its pin
+sees the clock at 185.2 ps at SS and 148.8 ps at FF (0.80), the root
+region's registers at 343.1 and 207.9 ps (0.61). Why closing-3, with the
+same balance and an LVT tree, left slice 3 only 27.2 ps late at FF was
+not analysed.
+
+So the balance at both corners and the SLVT slice tree traded the two
+corners: against closing-8 they took slice 3 at FF from 45.5 to 28.2 ps
+and put slices 5 to 7 from within 16.7 to 24.2 ps at SS. Neither version
+improves the clock check at both corners. Everywhere else closing-8 is
+the better one: the top's setup at SS is +45.6 ps (closing-7 +6.9), the
+block's clock power is 26.2 mW at the workload's peak (29.8), and the
+block draws 235.0 mW (238.6). The top took more hold buffers, 212 at the
+tree and 39 at global route (closing-7 161 and 20, and 5 at its ECO
+stage). Release 1.1 is built without the two changes (``doc/releases.rst``),
+and the FF miss stays in ``signoff/pending``. What remains is what the
+reading of the fourth attempt names: less wire in slice 3's path or as
+much in the port registers' path, balanced on the extraction of the
+routed database.
