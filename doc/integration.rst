@@ -838,8 +838,8 @@ afresh, so a rerun repeats it.
      - ``none``
      - the change, whose patches are ``eco/NAME/*.patch``, and the folder ``build/eco_metal/LEVEL/NAME``
    * - ``ECO_RELEASE``
-     - ``25a9204``
-     - the release commit from which the start database is built, with the release's own thread counts (release 1.1)
+     - ``32c8915``
+     - the release commit from which the start database is built, with the release's own thread counts (release 1.1: the commit that run closing-7 built, whose flow and RTL are 249c0dc's)
    * - ``ECO_START_DB``
      - the release build's ``6_final.odb``
      - a start database already built

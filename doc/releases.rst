@@ -209,6 +209,13 @@ to 7 lie up to 24.2 ps before the top's port registers at SS and slices 0,
 ``runs/top_clock_tree.rst`` and the miss stands in ``signoff/pending``.
 
 The balance at both corners cost the top 19.3 ps of setup margin at SS.
+A build without it and without the SLVT slice tree (run closing-8 at
+commit 25a9204, with release-5 and handoff-10 on its databases) met every
+SS target of the clock check and gave the top +45.6 ps of setup at SS,
+but put slice 3 45.5 ps after the top's port registers at FF and failed
+the spare check at the top (24 groups, 2.07% of its cells, and three
+cells up to 69.2 um from a spare), so it was not released
+(``runs/closing.rst``, ``runs/top_clock_tree.rst``).
 The hand-off's timing read-back of the slice's scan_shift mode at FF, which
 failed in handoff-7 (+7.3 ps against sign-off's +4.8 ps), passes in
 handoff-8: OpenSTA passes no clock edge through a clock gate whose SE is

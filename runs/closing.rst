@@ -853,3 +853,70 @@ Run handoff-9, ``make handoff`` on release-4's exports in a clean clone at
 db4e676, wrote all 49 views with the verdict PASS and that commit in the
 manifest, and passed all 38 read-backs. Its Liberty views of the top
 equal handoff-8's byte for byte.
+
+Run closing-8
+-------------
+
+Closing-8 built release 1.1's RTL without the fourth tree attempt's
+balance at both corners and SLVT slice tree (``top_clock_tree.rst``), by
+one ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone at commit
+25a9204 with an empty build folder, begun at 01:33 UTC with the thread
+counts of the Makefile (8 for the flow and sign-off). The change moves the
+sign-off figures, so the run wrote them to ``runs/signoff.csv`` in place of
+comparing them (b8becd6). The clone stood where no locked limits lie
+beside it, so the lock check had nothing to compare. CI (ci-18) ran
+beside it for the first 36 minutes.
+
+The slice reached GDS at 02:14 and passed sign-off at 02:32, the top
+reached GDS at 03:28 (its ECO stage found nothing to repair) and passed
+sign-off at 04:08, and the own checks but the switched-off simulation ended at 05:25::
+
+    SIGNOFF PASS dds_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS dds_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
+    own checks: failed: clock-check spare-check
+
+The clock check failed at FF alone (slice 3 45.5 ps after the top's port
+registers), and the spare check failed at the top::
+
+    FAIL dds_top: spare share 2.07% (264 of 12756 standard cells) is over 2.0%
+    FAIL dds_top: 3 logic cells are over 50 um from the nearest inv spare, worst 67.55 um at wire1986 (nearest spare_cover_8_inv_0)
+
+The other own checks passed: flat timing 24 of 24 (setup +43.4 ps SS,
+hold +22.8 ps SS and +4.2 ps FF, the views at most 2.5 ps above flat),
+sample path 4 of 4 (hop 2 hold +14.1 ps at FF), SLVT 31.66% for the chip,
+IR on ``VDD`` with ``VDD_SW`` off 1.046%, reset 84 probes, memory BIST 00
+and d7, scan shift 19 chains, and the switched-off run. Sign-off's figures:
+
+.. list-table:: closing-8 against closing-7 (ps, mW)
+   :header-rows: 1
+
+   * - figure
+     - closing-7
+     - closing-8
+   * - slice setup WNS SS / FF
+     - +105.5 / +253.2
+     - +104.7 / +255.0
+   * - slice hold WNS SS / FF
+     - +26.4 / +4.8
+     - +22.8 / +6.6
+   * - top setup WNS SS / FF
+     - +6.9 / +244.2
+     - +45.6 / +226.3
+   * - top hold WNS SS / FF
+     - +24.2 / +5.1
+     - +19.5 / +4.2
+   * - slice IR on ``VDD``, top IR on ``VDD_SW``
+     - 0.495%, 1.66%
+     - 0.493%, 1.64%
+   * - power a slice, block, at the workload's peak (TT)
+     - 28.90, 238.6
+     - 28.45, 235.0
+
+``signoff run --release`` on closing-8's databases (run release-5, from a
+checkout at b8becd6 beside the locked limits) gave SIGNOFF PASS at both
+levels (slice 30, top 31 passed), and ``make handoff`` on its exports (run
+handoff-10, clean checkout at c4be5af) wrote 49 views with the verdict
+PASS and passed 38 of 38 read-backs. Since the spare check failed,
+closing-8 is not release 1.1: release 1.1 stays closing-7's build of
+249c0dc, with release-4 and handoff-9, and ``runs/signoff.csv`` keeps
+closing-7's figures. The flow files went back to 249c0dc's.

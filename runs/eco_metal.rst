@@ -115,6 +115,46 @@ The ECO with no change writes the start's own bytes, so the configuration
 now names the release's ``6_final.def``, which its final report wrote
 from the same database.
 
+No change on a database with spares (runs eco-metal-6 and eco-metal-7)
+----------------------------------------------------------------------
+
+``make eco-metal ECO_NAME=none`` ran on closing-8's final databases, which
+``make`` built from a clean clone of 25a9204 with the spare flow of
+release 1.1 (``closing.rst``; closing-8 is not the release), named by
+``ECO_START_DB`` (with ``ECO_SLICE_VIEWS`` and ``ECO_SLICE_GDS`` from the
+same build at the top). These databases carry spare groups, so the spare
+search counts them before it finds nothing to patch::
+
+    [INFO FLW-0800] eco metal: 481 spare cells, 37 tie nets, 0 endpoints to patch
+    [INFO FLW-0805] eco metal: 0 spares used, 0 dead gates cut, 0 nets removed, 0 nets to route
+    [INFO FLW-0800] eco metal: 264 spare cells, 24 tie nets, 0 endpoints to patch
+    [INFO FLW-0805] eco metal: 0 spares used, 0 dead gates cut, 0 nets removed, 0 nets to route
+
+The slice's ECO wrote a ``6_final.odb`` byte for byte the start (SHA-256
+``608a4684``) in 4 minutes, and ``make eco-metal-signoff`` gave::
+
+    PASS  frozen       7 of 7 items passed, 106 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dds_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The top's ECO sign-off passed every check, the frozen one among them (7 of
+7), but the record: the rows of ``dds_top_eco`` are release 1.0's, and
+closing-8's top differs from them in setup slack (+45.6 against
++26.2 ps, allowed 17.8) and wire length (167,720 against 182,160 um)::
+
+    SIGNOFF FAIL dds_top_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
+
+A full run with ``--record`` was then made in that checkout (run eco-metal-7 in the run table). The rows were not
+committed, since closing-8 is not the release. Release 1.1's top (setup
++6.9 ps at SS) would fail the same record against release 1.0's row, so
+the first ECO on release 1.1 must record the rows of ``dds_top_eco`` from
+its start database before its sign-off can pass.
+
+Each ran with 4 threads beside the closing run's own checks, from a
+checkout where no locked limits lie beside it, so the lock check had
+nothing to compare. Run eco-metal-5 had done the same on closing-6's
+databases, release 1.1's.
+
 Missing spares (run eco-metal-3)
 --------------------------------
 
@@ -191,8 +231,7 @@ rebuilt from a clean clone of d46a252. ``make eco-release`` cloned d46a252
 into ``build/release/d46a252`` and built the slice through global route,
 but was stopped after 26 minutes in the second pass of detailed route
 (8,243 violations after the first), beside other jobs on the machine, so
-its database was neither finished nor compared with closing-3's. No ECO ran on a database of release 1.1, whose spares are the
-only ones that the flow is meant for. An added or removed register, a
+its database was neither finished nor compared with closing-3's. On release 1.1's databases (eco-metal-5) and on closing-8's the ECO ran with no change only. An added or removed register, a
 changed port and a changed clock cone stop the cone step, and of these
 only the added register was seen. The ECO step's own failures on
 router violations, on DRT-1231 and on a changed net without guides were

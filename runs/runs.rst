@@ -960,7 +960,7 @@ area of the level, without macros or slices.
    * - closing-8
      - 25a9204
      - top
-     - the same run, tree balanced at SS alone: SIGNOFF PASS (29 passed, lock and record not applicable); clock check SS pass, FF slice 3 45.5 ps after the port registers
+     - the same run, tree balanced at SS alone: SIGNOFF PASS (29 passed, lock and record not applicable); own checks pass but the clock check (SS pass, FF slice 3 45.5 ps after the port registers) and the spare check (top share 2.07%, 3 cells up to 69.2 um from a spare); not taken as release 1.1
      - +45.6
      - 0
      - +4.2 at FF
@@ -971,7 +971,7 @@ area of the level, without macros or slices.
    * - eco-metal-6
      - 25a9204
      - slice
-     - metal-only ECO with no change on closing-8's slice: 481 spares, database byte for byte the start; ECO sign-off SIGNOFF PASS (29 passed, frozen 7 of 7, record 18 of 18)
+     - metal-only ECO with no change on closing-8's slice (not the release's): 481 spares, database byte for byte the start; ECO sign-off SIGNOFF PASS (29 passed, frozen 7 of 7, record 18 of 18)
      - +104.7
      - 0
      -
@@ -979,6 +979,39 @@ area of the level, without macros or slices.
      - 0
      -
      - eco_metal
+   * - eco-metal-7
+     - 25a9204
+     - top
+     - metal-only ECO with no change on closing-8's top: 264 spares, nothing patched; ECO sign-off 29 passed, record failed on the rows of release 1.0 (setup 45.6 against 26.2 ps, wire length), then a full run with --record
+     - +45.6
+     - 0
+     - +4.2 at FF
+     -
+     - 0
+     -
+     - eco_metal
+   * - release-5
+     - b8becd6
+     - both
+     - signoff run --release on closing-8's databases from a checkout beside the locked limits: SIGNOFF PASS, slice 30 and top 31 passed (lock and record among them)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-10
+     - c4be5af
+     - both
+     - make handoff on release-5's exports, clean checkout: 49 views with the verdict PASS in the manifest, 38 of 38 read-backs pass; closing-8 not taken as release 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -3,18 +3,18 @@ dds_slice,bench_cycles,10636
 dds_slice,bench_peak_end_ns,9446
 dds_slice,bench_peak_start_ns,5205
 dds_slice,bench_sample_interval_cycles,24
-dds_slice,cell_area_um2,3884.68
+dds_slice,cell_area_um2,3886.36
 dds_slice,core_area_um2,11547.7
 dds_slice,die_area_um2,11780.9
 dds_slice,excepted_endpoints,0
 dds_slice,exceptions,4
-dds_slice,hold_slack_ns,0.006635
+dds_slice,hold_slack_ns,0.004758
 dds_slice,period_ns,0.88889
-dds_slice,power_mw,28.4528
-dds_slice,setup_slack_ns,0.104717
+dds_slice,power_mw,28.904
+dds_slice,setup_slack_ns,0.105446
 dds_slice,synth_cells,28534
 dds_slice,timed_endpoints,21248
-dds_slice,wire_length_um,122228
+dds_slice,wire_length_um,122233
 dds_slice_eco,bench_cycles,10636
 dds_slice_eco,bench_peak_end_ns,9446
 dds_slice_eco,bench_peak_start_ns,5205
@@ -34,19 +34,19 @@ dds_slice_eco,wire_length_um,122044
 dds_top,bench_peak_end_ns,62273
 dds_top,bench_peak_start_ns,57918
 dds_top,bench_sample_interval_cycles,24
-dds_top,cell_area_um2,2053.08
+dds_top,cell_area_um2,2074.5
 dds_top,core_area_um2,131989
 dds_top,die_area_um2,133564
 dds_top,excepted_endpoints,1256
 dds_top,exceptions,22
-dds_top,hold_slack_ns,0.004164
+dds_top,hold_slack_ns,0.005079
 dds_top,max_delays_ns,34.8889
 dds_top,period_ns,0.88889
-dds_top,power_mw,234.978
-dds_top,setup_slack_ns,0.045621
+dds_top,power_mw,238.586
+dds_top,setup_slack_ns,0.006949
 dds_top,synth_cells,10784
 dds_top,timed_endpoints,24844
-dds_top,wire_length_um,167716
+dds_top,wire_length_um,177226
 dds_top_eco,bench_peak_end_ns,62273
 dds_top_eco,bench_peak_start_ns,57918
 dds_top_eco,bench_sample_interval_cycles,24

@@ -443,8 +443,8 @@ slice 3's path (the kit's wide wire on the trunk, or shorter buffered
 segments), balanced on the extraction of the routed database, as an ECO
 stage, rather than on an estimate. Neither is in release 1.1.
 
-Release 1.1 without the changes that did not help (closing-8)
---------------------------------------------------------------
+A build without the balance at both corners and the SLVT slice tree (closing-8)
+-------------------------------------------------------------------------------
 
 Of the fourth attempt's three changes only the SRAM read gates improved
 the clock check at both corners; the balance at both corners and the
@@ -537,13 +537,29 @@ not analysed.
 So the balance at both corners and the SLVT slice tree traded the two
 corners: against closing-8 they took slice 3 at FF from 45.5 to 28.2 ps
 and put slices 5 to 7 from within 16.7 to 24.2 ps at SS. Neither version
-improves the clock check at both corners. Everywhere else closing-8 is
-the better one: the top's setup at SS is +45.6 ps (closing-7 +6.9), the
-block's clock power is 26.2 mW at the workload's peak (29.8), and the
-block draws 235.0 mW (238.6). The top took more hold buffers, 212 at the
-tree and 39 at global route (closing-7 161 and 20, and 5 at its ECO
-stage). Release 1.1 is built without the two changes (``doc/releases.rst``),
-and the FF miss stays in ``signoff/pending``. What remains is what the
-reading of the fourth attempt names: less wire in slice 3's path or as
-much in the port registers' path, balanced on the extraction of the
-routed database.
+improves the clock check at both corners. Elsewhere closing-8 was the
+better one in timing and power: the top's setup at SS is +45.6 ps
+(closing-7 +6.9), the block's clock power 26.2 mW at the workload's peak
+(29.8), and the block draws 235.0 mW (238.6). The top took more hold
+buffers, 212 at the tree and 39 at global route (closing-7 161 and 20,
+and 5 at its ECO stage).
+
+Closing-8 failed the spare check at the top, so it is not release 1.1,
+which stays the first build of these scripts (closing-7, with the balance
+at both corners and the SLVT slice tree). With the other tree the top's
+placement left more of the core over 42 um from the planned groups, and
+the flow added 24 spare groups in place of 21: 264 spares, 2.07% of the
+top's 12,756 standard cells against at most 2%. Three logic cells that
+repair put in after the spares, long-wire buffers among them
+(``wire1986`` the worst), stand up to 69.2 um from the nearest spare of a
+kind, against 50 um::
+
+    FAIL dds_top: spare share 2.07% (264 of 12756 standard cells) is over 2.0%
+    FAIL dds_top: 3 logic cells are over 50 um from the nearest inv spare, worst 67.55 um at wire1986 (nearest spare_cover_8_inv_0)
+
+The spare placement thus depends on the tree through the placement and
+the later repair, and neither the group count nor the cells placed after
+it are bounded in the flow. The FF miss stays in ``signoff/pending``. What
+remains for the tree is what the reading of the fourth attempt names:
+less wire in slice 3's path or as much in the port registers' path,
+balanced on the extraction of the routed database.

@@ -197,6 +197,55 @@ foreach branch $branches {
 }
 utl::info FLW 956 "clock tree: [llength $branches] SRAM clock gates tapped, $pin_buffers SRAM clock buffers"
 
+# SLVT clock buffers
+# The slice's insertion at SS is the largest part of the chip's, since the
+# top balances every point to slice 3, the farthest. Every buffer of the
+# tree and the SRAM clock taps therefore move to SLVT, which takes about a
+# sixth off each buffer's delay. They are about 1% of the slice's cells.
+# The buffers at the SRAM clock pins stay LVT, because in SLVT the one
+# beside a table SRAM raised the slice's drop on VDD from 0.495 to 0.523%
+# of the 0.5% that the slice may take.
+set swapped 0
+set queue [list [[$block findBTerm core_clk] getNet]]
+set seen {}
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {[dict exists $seen $name]} {
+      continue
+    }
+    dict set seen $name 1
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF\w+|ICG\w+)_ASAP7_75t_(L|R|SL)$} $master -> base flavour]} {
+      continue
+    }
+    foreach output [signal_iterms $inst OUTPUT] {
+      if {[$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+    if {[string match ICG* $base] || $flavour eq "SL" || [string match *sram_clock_buffer* $name]} {
+      continue
+    }
+    set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    if {$fast eq "NULL"} {
+      utl::error FLW 959 "clock tree: no SLVT master for $master"
+    }
+    $inst swapMaster $fast
+    incr swapped
+  }
+}
+if {$swapped == 0} {
+  utl::error FLW 960 "clock tree: no clock buffer to move to SLVT"
+}
+utl::info FLW 961 "clock tree: $swapped clock buffers moved to SLVT"
+
 # port budgets from the built tree
 # the flow erases SDC_FILE before this stage, so the constraints come in
 # under a name of their own. they are read again now that the latency

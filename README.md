@@ -185,7 +185,12 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
   extraction, and the balance's SS allowance let the root region lie
   30 ps after its target (`runs/top_clock_tree.rst`). Less wire in the
   far slices' paths (the kit's wide wire on the trunk, not tried) and a
-  balance on the extraction of the routed database are what remain.
+  balance on the extraction of the routed database are what remain. A
+  fifth build without the balance at both corners and the SLVT slice tree
+  (run closing-8, commit 25a9204) met every SS target and gave the top
+  +45.6 ps of setup at SS, but put slice 3 45.5 ps after the top's port
+  registers at FF, and failed the spare check (below), so it was not
+  taken as the release.
 - The balance at both corners cost the top setup margin: +6.9 ps at SS in
   release 1.1 against +26.2 ps in release 1.0, on a path from the control
   bus into slice 5. Neither it nor the SLVT slice tree improved the clock
@@ -201,6 +206,16 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
   metal-only ECO flow has run only on no change: copying cones onto
   spares and routing the changed nets have not been exercised on a
   database with spares (`runs/eco_metal.rst`).
+- The spare groups follow the placement: with closing-8's tree the flow
+  placed 24 groups at the top in place of 21 (2.07% of its standard
+  cells, against at most 2%), and three cells that repair added after the
+  spares stood up to 69.2 um from the nearest spare (limit 50). Neither
+  the group count nor the cells placed after the spares is bounded in the
+  flow; release 1.1's own build passes the check.
+- The ECO sign-off's recorded rows of the top (`dds_top_eco` in
+  `runs/signoff.csv`) are release 1.0's; release 1.1's top differs from
+  them by more than the record allows, so the first ECO on release 1.1
+  must record them from its start database (`runs/eco_metal.rst`).
 - The ECO stage can stop with DRT-1231 where it places new cells beside a
   crowded pin (`runs/eco.rst`). In closing-2 it routed its 68 new buffers
   without a violation; in closing-3 it found nothing to repair.
