@@ -869,11 +869,11 @@ beside it for the first 36 minutes.
 
 The slice reached GDS at 02:14 and passed sign-off at 02:32, the top
 reached GDS at 03:28 (its ECO stage found nothing to repair) and passed
-sign-off at 04:08, and the own checks but the switched-off simulation ended at 05:25::
+sign-off at 04:08, and the own checks ended at 05:47::
 
     SIGNOFF PASS dds_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS dds_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, record
-    own checks: failed: clock-check spare-check
+    own checks: 10 run, failed: clock-check spare-check swoff-sim
 
 The clock check failed at FF alone (slice 3 45.5 ps after the top's port
 registers), and the spare check failed at the top::
@@ -885,7 +885,11 @@ The other own checks passed: flat timing 24 of 24 (setup +43.4 ps SS,
 hold +22.8 ps SS and +4.2 ps FF, the views at most 2.5 ps above flat),
 sample path 4 of 4 (hop 2 hold +14.1 ps at FF), SLVT 31.66% for the chip,
 IR on ``VDD`` with ``VDD_SW`` off 1.046%, reset 84 probes, memory BIST 00
-and d7, scan shift 19 chains, and the switched-off run. Sign-off's figures:
+and d7, and scan shift 19 chains. The switched-off simulation passed with
+unknown power-up, and its run with random power-up stopped at the
+simulator's 30-minute time-out (``swoff sim: FAIL: vvp ran past 1800 s``),
+while release-5, eco-metal-7, handoff-10 and CI ran beside it on the
+machine; it was not run again. Sign-off's figures:
 
 .. list-table:: closing-8 against closing-7 (ps, mW)
    :header-rows: 1

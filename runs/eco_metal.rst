@@ -144,7 +144,7 @@ closing-8's top differs from them in setup slack (+45.6 against
 
     SIGNOFF FAIL dds_top_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
 
-A full run with ``--record`` was then made in that checkout (run eco-metal-7 in the run table). The rows were not
+A full run with ``--record`` was started in that checkout and had not ended when this record was written, so its verdict is not given here. The rows were not
 committed, since closing-8 is not the release. Release 1.1's top (setup
 +6.9 ps at SS) would fail the same record against release 1.0's row, so
 the first ECO on release 1.1 must record the rows of ``dds_top_eco`` from

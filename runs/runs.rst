@@ -960,7 +960,7 @@ area of the level, without macros or slices.
    * - closing-8
      - 25a9204
      - top
-     - the same run, tree balanced at SS alone: SIGNOFF PASS (29 passed, lock and record not applicable); own checks pass but the clock check (SS pass, FF slice 3 45.5 ps after the port registers) and the spare check (top share 2.07%, 3 cells up to 69.2 um from a spare); not taken as release 1.1
+     - the same run, tree balanced at SS alone: SIGNOFF PASS (29 passed, lock and record not applicable); own checks pass but the clock check (SS pass, FF slice 3 45.5 ps after the port registers), the spare check (top share 2.07%, 3 cells up to 69.2 um from a spare) and the switched-off run with random power-up (stopped at its 30-minute time-out beside other runs); not taken as release 1.1
      - +45.6
      - 0
      - +4.2 at FF
@@ -982,7 +982,7 @@ area of the level, without macros or slices.
    * - eco-metal-7
      - 25a9204
      - top
-     - metal-only ECO with no change on closing-8's top: 264 spares, nothing patched; ECO sign-off 29 passed, record failed on the rows of release 1.0 (setup 45.6 against 26.2 ps, wire length), then a full run with --record
+     - metal-only ECO with no change on closing-8's top: 264 spares, nothing patched; ECO sign-off 29 passed, record failed on the rows of release 1.0 (setup 45.6 against 26.2 ps, wire length); a full run with --record was started and not seen to end
      - +45.6
      - 0
      - +4.2 at FF
@@ -1005,6 +1005,17 @@ area of the level, without macros or slices.
      - c4be5af
      - both
      - make handoff on release-5's exports, clean checkout: 49 views with the verdict PASS in the manifest, 38 of 38 read-backs pass; closing-8 not taken as release 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - ci-19
+     - 7b8cb14
+     - both
+     - CI on a clean clone with only HOME and PATH set, beside eco-metal-7 and the end of closing-8: pass in 39 min 57 s
      -
      -
      -

@@ -106,8 +106,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-23 minutes on 15 cores with only HOME and PATH set (run ci-16, commit
-a9889a4, beside the closing run).
+40 minutes on 15 cores with only HOME and PATH set (run ci-19, commit
+7b8cb14, beside other runs; 23 minutes in ci-16).
 
 | target | what it does |
 |---|---|
