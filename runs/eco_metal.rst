@@ -144,7 +144,11 @@ closing-8's top differs from them in setup slack (+45.6 against
 
     SIGNOFF FAIL dds_top_eco (not signed off): 29 passed; failed: record; not applicable: lock, antenna, rebuilt, faults
 
-A full run with ``--record`` was started in that checkout and had not ended when this record was written, so its verdict is not given here. The rows were not
+A full run with ``--record`` in that checkout then gave::
+
+    SIGNOFF PASS dds_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The rows it wrote were not
 committed, since closing-8 is not the release. Release 1.1's top (setup
 +6.9 ps at SS) would fail the same record against release 1.0's row, so
 the first ECO on release 1.1 must record the rows of ``dds_top_eco`` from

@@ -982,7 +982,7 @@ area of the level, without macros or slices.
    * - eco-metal-7
      - 25a9204
      - top
-     - metal-only ECO with no change on closing-8's top: 264 spares, nothing patched; ECO sign-off 29 passed, record failed on the rows of release 1.0 (setup 45.6 against 26.2 ps, wire length); a full run with --record was started and not seen to end
+     - metal-only ECO with no change on closing-8's top: 264 spares, nothing patched; ECO sign-off 29 passed, record failed on the rows of release 1.0 (setup 45.6 against 26.2 ps, wire length); a full run with --record then SIGNOFF PASS (29 passed, record not applicable, rows not committed)
      - +45.6
      - 0
      - +4.2 at FF
