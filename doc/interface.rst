@@ -743,11 +743,21 @@ core, a rising ``request`` sets the BIST select, which switches all SRAM
 ports to the slices' BIST engines, and starts every accessible slice.
 ``done`` is set when every started slice has finished, and ``fail[s]`` when
 slice s found a fault. Only the slices that are accessible at the rising edge of ``request`` are
-started, and ``done`` and ``fail`` hold until the next request. A falling
+started, and ``done`` and ``fail`` hold until the next request. A started
+slice that is clamped or reset before it finishes counts as finished, and
+its ``fail`` bit is set, because its SRAMs were not tested. A falling
 ``request`` clears the select. A request still at 1 when the core leaves
 reset starts BIST again. The lanes
 keep running while BIST owns the SRAMs, so their samples are not defined
 then, and the tone states and tables must be loaded again afterwards.
+
+The TAP receives ``done`` through a synchronizer and keeps its own copy of
+the fail mask, taken when ``done`` arrives. ``done`` reaches the capture at
+most five ``test_clk`` cycles after the core sets it. From the Update-DR
+that raises ``request``, every capture shows ``done`` as 0 until the new
+run has ended, and a capture with ``done`` at 1 always carries the fail
+mask of the run that set it, also after a core reset has cleared the
+core's result.
 
 Each slice engine runs March C- on each of its SRAMs at speed, with a solid
 all-zeros and all-ones background, and sets ``bist_done`` at the end and

@@ -130,7 +130,7 @@ reason = "bridge FIFO words, read only behind the synchronized write pointer of 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist_ctrl.fail"]
-reason = "the fail mask is held in the core once done is set, and the TAP captures it only through the synchronized done flag"
+reason = "the core sets the fail mask in the cycle that sets done and holds it until done falls; the TAP copies it one test clock after the synchronized done rises and shows it only after three more samples of done confirm that the core held it across the copy"
 
 [[crossing]]
 scheme = "reset"

@@ -21,11 +21,12 @@ module dds_mbist_ctrl (
   logic       request_last;
   logic       rising;
   logic       falling;
-  logic [7:0] started;
+  logic       running;
   logic [3:0] settle;
   logic [7:0] done_stage;
   logic [7:0] fail_stage;
-  logic       finished;
+  logic [7:0] finished;
+  logic [7:0] failed;
 
   dds_sync u_request_sync (
     .clk(core_clk),
@@ -35,6 +36,7 @@ module dds_mbist_ctrl (
 
   assign rising = request & ~request_last;
   assign falling = ~request & request_last;
+  assign running = bist_sel & ~done;
 
   // one stage back from the slices
   always_ff @(posedge core_clk) begin
@@ -47,14 +49,36 @@ module dds_mbist_ctrl (
     end
   end
 
-  assign finished = ((done_stage | ~started) == 8'hFF);
+  // per-slice outcome of the run
+  // a started slice that is clamped or put in group reset before it reports
+  // can never report, so it counts as finished and failed
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      finished <= 8'd0;
+      failed <= 8'd0;
+    end else if (rising) begin
+      finished <= ~slice_accessible;
+      failed <= 8'd0;
+    end else if (running) begin
+      for (int s = 0; s < 8; s++) begin
+        if (!finished[s]) begin
+          if (settle == 4'd0 && done_stage[s]) begin
+            finished[s] <= 1'b1;
+            failed[s] <= fail_stage[s];
+          end else if (!slice_accessible[s]) begin
+            finished[s] <= 1'b1;
+            failed[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       request_last <= 1'b0;
       bist_sel <= 1'b0;
       bist_start <= 8'd0;
-      started <= 8'd0;
       settle <= 4'd0;
       done <= 1'b0;
       fail <= 8'd0;
@@ -63,7 +87,6 @@ module dds_mbist_ctrl (
       bist_start <= rising ? slice_accessible : 8'd0;
       if (rising) begin
         bist_sel <= 1'b1;
-        started <= slice_accessible;
         settle <= SETTLE_CYCLES;
         done <= 1'b0;
         fail <= 8'd0;
@@ -73,9 +96,9 @@ module dds_mbist_ctrl (
         end
         if (settle != 4'd0) begin
           settle <= settle - 4'd1;
-        end else if (bist_sel && !done && finished) begin
+        end else if (running && finished == 8'hFF) begin
           done <= 1'b1;
-          fail <= fail_stage & started;
+          fail <= failed;
         end
       end
     end

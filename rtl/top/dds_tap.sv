@@ -42,6 +42,14 @@ module dds_tap (
   logic        request_next;
   logic        tdo_next;
   logic        done_synced;
+  logic [2:0]  done_history;
+  logic        done_rose;
+  logic        done_valid;
+  logic [7:0]  fail_copy;
+  logic [7:0]  fail_copy_next;
+  logic        request_rises;
+  logic        request_pending;
+  logic        pending_next;
   logic [9:0]  mbist_capture;
 
   // controller
@@ -116,8 +124,46 @@ module dds_tap (
     .data_out(done_synced)
   );
 
-  // the fail mask is held in the core and read only once done has crossed
-  assign mbist_capture = {mbist_fail & {8{done_synced}}, done_synced, mbist_request};
+  // the core sets fail with done and holds it until done falls, so the mask
+  // is copied at the first test clock edge after done has crossed, and done
+  // shows only once three more samples confirm that the core held it across
+  // the copy (a core reset or a new request clears both at any time)
+  dds_tap_flop #(
+    .WIDTH(3)
+  ) u_done_history (
+    .clk(test_clk),
+    .trst_n(test_trst_n),
+    .d({done_history[1:0], done_synced}),
+    .q(done_history)
+  );
+
+  assign done_rose = done_synced & ~done_history[0];
+  assign fail_copy_next = done_rose ? mbist_fail : fail_copy;
+
+  dds_tap_flop #(
+    .WIDTH(8)
+  ) u_fail_copy (
+    .clk(test_clk),
+    .trst_n(test_trst_n),
+    .d(fail_copy_next),
+    .q(fail_copy)
+  );
+
+  // a done of the previous run takes a few test clocks to fall after a new
+  // request, so it is masked from the update that raises request until the
+  // synchronized done has been seen low
+  assign request_rises = (state == UPDATE_DR) && (instruction == INSTRUCTION_MBIST) && data_shift[0] && !mbist_request;
+  assign pending_next = request_rises | (request_pending & done_synced);
+
+  dds_tap_flop u_request_pending (
+    .clk(test_clk),
+    .trst_n(test_trst_n),
+    .d(pending_next),
+    .q(request_pending)
+  );
+
+  assign done_valid = done_synced & (&done_history) & ~request_pending;
+  assign mbist_capture = {fail_copy & {8{done_valid}}, done_valid, mbist_request};
 
   always_comb begin
     data_shift_next = data_shift;
