@@ -149,10 +149,11 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_cells *u_response
 # no hold relation on FIFO words read in the other domain
 set_false_path -hold -from [get_cells *u_response_fifo?entries*] -to [get_clocks fabric_clk]
 
-# the BIST fail mask, held in the core and captured by the TAP once done has been synchronized
-set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_cells *u_tap?u_data_shift*]
+# the BIST fail mask, held in the core while done is set and copied by the
+# TAP a test clock after done has been synchronized
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_cells *u_tap?u_fail_copy*]
 # no hold relation on the held fail mask
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_tap?u_data_shift*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells *u_tap?u_fail_copy*]
 
 # the fabric reset into the core half of the host bridge, through its reset
 # synchronizer. the pin already carries the AHB input budget of 1.8 ns, so
