@@ -452,9 +452,7 @@ below follow it.
 
 Because ``scan_mode`` opens the clamps, scan runs with ``VDD_SW`` on.
 Memory BIST starts only the slices that are accessible, so the SRAMs of
-slices 4 to 7 are tested only with ``VDD_SW`` on and ``POWER`` at 0. Some
-outputs of slices 5 to 7 pass buffers on ``VDD`` ahead of their clamps,
-which the section Limits lists.
+slices 4 to 7 are tested only with ``VDD_SW`` on and ``POWER`` at 0.
 
 Resets
 ------

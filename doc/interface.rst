@@ -258,9 +258,14 @@ that ends cycle c.
 The slice counts its own frame cycle from 0 to 95. The slice frame cycle is
 0 in the cycle that follows a cycle in which ``frame_start`` is high, and
 counts up from there. A slice that has not seen ``frame_start`` since its
-reset is idle: its lanes visit no tone and its samples are 0. The slice
-expects ``frame_start`` every 96 cycles, and an early one restarts the
-count at 0. The top drives
+reset is idle: its lanes visit no tone and its samples are 0. An idle
+slice still counts its frame cycle from its reset, and a ``move_cmd`` then
+makes a move frame on that count, which holds tone-state accesses as any
+move does. The top can send one to a slice just out of ``GROUP_RESET``.
+The slice expects ``frame_start`` every 96 cycles, and an early one restarts the
+count at 0. The combiner picks a sample's slot four cycles before it is
+presented, so a sample that was due within five cycles of an early
+``frame_start`` may still be presented. The top drives
 ``frame_start`` to every slice with the same latency, so that slice frame
 cycle 0 is top frame cycle 4, and slice frame F is the same frame as top
 frame F.
@@ -402,9 +407,13 @@ a cycle in which ``move_busy`` is low and the core is out of reset. A
 trigger accepted in top frame cycle c of frame F makes frame F+1 the move
 frame if c is at most 72 (the cutoff is 24 cycles before the boundary), and
 frame F+2 otherwise. The sequencer drives ``move_cmd`` of the slices named
-by the current step's mask so that it is high in slice frame cycle 80 of
-the frame before the move frame, with the same latency for every slice, and
-then advances its step index.
+by the mask that step ``SEQ_INDEX`` holds in the cycle after the trigger is
+sampled, so that it is high in slice frame cycle 80 of the frame before the
+move frame, with the same latency for every slice. Later writes to the step
+table or the index take effect at the next trigger. A trigger sampled
+before frame 0, cycle 0, while the core is still in reset and
+``move_busy`` is high, is neither accepted nor counted in
+``MOVE_IGNORED``.
 
 ``move_busy`` rises in the cycle after the accepted trigger is sampled and
 falls at the start of top frame cycle 16 of the frame after the move frame.
@@ -461,9 +470,11 @@ The AHB-Lite slave accepts 32-bit single transfers (``NONSEQ`` or ``SEQ``
 with ``ahb_hsize`` = 2 and an aligned address). ``ahb_hburst`` and
 ``ahb_hprot`` are ignored, and ``IDLE`` and ``BUSY`` get a zero-wait
 ``OKAY``. Every other transfer, and every address that the map below does
-not name, gets the two-cycle ``ERROR`` response with no side effect. A
-transfer holds ``ahb_hreadyout`` low until its answer returns from the core
-domain. Transfers are carried out one at a time, in order, so every request
+not name, gets the two-cycle ``ERROR`` response with no side effect. So
+does an offset in the top register range that the register table does not
+name. A transfer holds ``ahb_hreadyout`` low until its answer returns from
+the core domain. Outside its own data phases the slave drives
+``ahb_hreadyout`` high and ``ahb_hresp`` ``OKAY``. Transfers are carried out one at a time, in order, so every request
 sees the effects of all earlier ones.
 
 Address map
@@ -557,7 +568,9 @@ Top registers
 Unnamed bits read 0 and ignore writes, and a write to a read-only register
 is ignored and answered ``OKAY``. An accepted trigger takes the mask of step
 ``SEQ_INDEX``, then sets ``SEQ_INDEX`` to the next step, wrapping to 0 after
-``SEQ_LENGTH - 1`` or when the index is at or past ``SEQ_LENGTH``. A write
+``SEQ_LENGTH - 1`` or when the index is at or past ``SEQ_LENGTH``. The
+advance takes place in the cycle after the accepted trigger is sampled, so
+``SEQ_INDEX`` reads the next step from the cycle after that. A write
 to the step table or the index takes effect at the next accepted trigger,
 and a write to ``SEQ_INDEX`` in the cycle of an advance wins over it. A
 ``MOVE_IGNORED`` write in the cycle of an ignored trigger clears the count
@@ -631,8 +644,9 @@ runs the current or the next frame, the table access waits until it runs
 neither. An all-lanes table write gets ``ERROR`` if any lane is enabled and
 otherwise waits for every lane. An all-lanes write to a lane region that
 names a lane the slice does not have gets ``ERROR``. While ``bist_sel`` is
-high, every lane-region access gets ``ERROR``, and ``SLICE_CTRL`` and
-``SLICE_INFO`` stay accessible.
+high, every lane-region access gets ``ERROR``, also one that is still
+waiting for its lane or behind a move when ``bist_sel`` rises, and
+``SLICE_CTRL`` and ``SLICE_INFO`` stay accessible.
 
 A table write to half 0 is held in a register of the lane and a write to
 half 1 writes the whole entry, with the held half. Software writes half 0
@@ -664,7 +678,9 @@ within two visits unless a move holds them.
   queue, and carries it out from cycle 0 of the frame after the move frame.
   A host write therefore never mixes two moves or is overwritten by one.
 * Unless a move holds it, a tone-state access answers within 8 cycles, and
-  a register access or a refused one within 2.
+  a register access or a refused one within 2. A table access answers
+  within 8 cycles once its lanes run neither the current nor the next
+  frame.
 
 Resets
 ------
@@ -689,9 +705,10 @@ one reset unit.
      - 20 ns
      - the TAP controller and its registers, asynchronously
 
-The AHB slave is reset by ``fabric_rst_n`` directly, holds
-``ahb_hreadyout`` high while it is low, and takes a transfer in the first
-cycle after it rises. A fabric reset also resets the AHB master, so a
+The AHB slave is reset by ``fabric_rst_n`` directly. Its reset is
+synchronous, so it holds ``ahb_hreadyout`` high from the first
+``fabric_clk`` edge at which ``fabric_rst_n`` is low, and it takes a
+transfer in the first cycle after it rises. A fabric reset also resets the AHB master, so a
 transfer in progress then is abandoned without an answer. An outstanding
 AHB transfer at a core reset ends with ``ERROR``, except that one whose
 answer is already crossing back may still end ``OKAY`` with its own data

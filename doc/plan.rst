@@ -125,8 +125,9 @@ External delays count from the mean clock arrival at the port registers.
 
 The slice's ports are registered on both sides. Its inputs come from the
 last register of the distribution bus in the channel beside it and its
-outputs go to the clamp and the channel register, so each side of the slice
-edge gets half of the cycle less the clock uncertainty.
+outputs go to the clamp and the channel register. The slice's constraints
+give its inputs 40% of the cycle outside the slice, which leaves 60% inside,
+and its outputs half of the cycle on each side.
 
 Frame timing
 ------------
