@@ -531,10 +531,14 @@ interface specification's section Test access port and memory BIST.
      - the BIST select rises, every accessible slice starts, and slice accesses answer ``ERROR``
    * - 4
      - capture and shift the register, with ``request`` still 1, until ``done`` (bit 1) is 1
-     - a run takes fewer than 3,000 core cycles (2.7 us), and ``fail[7:0]`` (bits 9 to 2) names each slice that found a fault
+     - a run takes fewer than 3,000 core cycles (2.7 us), ``done`` reaches the register at most five test clock cycles after the core sets it, and ``fail[7:0]`` (bits 9 to 2) names each slice that found a fault
    * - 5
      - shift ``request`` at 0 and pass Update-DR
      - the select falls, and the tone states and tables must be loaded again
+
+A ``POWER`` write that clamps slices 4 to 7 or puts them in reset during a
+run leaves their SRAMs untested. Each of them then counts as finished with
+its ``fail`` bit set, so the run must be repeated with ``POWER`` at 0.
 
 Spare cells
 -----------
