@@ -283,7 +283,9 @@ slice-final: $(SLICE_RESULTS)/6_final.gds
 
 # top stages
 # the top's configuration and hooks are in flow/dds_top
-TOP_SYNTH_INPUTS = $(TOP_JSON) $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constraints/dds_top.sdc \
+# design.json reaches synthesis only as the file list, whose names and
+# order the stamp holds, so a change to the bench's runs leaves it alone
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(SRAM_LIBS) $(SLICE_ABSTRACT) constraints/dds_top.sdc \
   $(TOP_CONFIG) flow/common/asap7.mk
 TOP_FLOORPLAN_INPUTS = $(addprefix flow/dds_top/,grid.tcl slices.tcl pins.tcl taps.tcl pdn.tcl \
   switched_grid.tcl bumps.tcl scan_swap.tcl) flow/common/scan_swap.tcl
