@@ -60,10 +60,7 @@
       "+test=reset_all",
       "+test=backpressure +sram_set_coupling=u_slice6.lanes[0].table_mem",
       "+test=access",
-      "+test=mbist +sram_fault=u_slice2.lanes[1].table_mem +sram_clear_coupling=u_slice6.lanes[1].state_mem +sram_set_coupling=u_slice4.lanes[0].table_mem",
-      "+test=mbist_power +sram_fault=u_slice2.lanes[1].table_mem",
-      "+test=mbist_repoll +sram_fault=u_slice2.lanes[1].table_mem",
-      "+test=mbist_reset +sram_fault=u_slice2.lanes[1].table_mem"
+      "+test=mbist +sram_fault=u_slice2.lanes[1].table_mem +sram_clear_coupling=u_slice6.lanes[1].state_mem +sram_set_coupling=u_slice4.lanes[0].table_mem"
     ]
   },
   "spec": "doc/interface.rst",

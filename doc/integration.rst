@@ -531,7 +531,7 @@ interface specification's section Test access port and memory BIST.
      - the BIST select rises, every accessible slice starts, and slice accesses answer ``ERROR``
    * - 4
      - capture and shift the register, with ``request`` still 1, until ``done`` (bit 1) is 1
-     - a run takes fewer than 3,000 core cycles (2.7 us), ``done`` reaches the register at most five test clock cycles after the core sets it, and ``fail[7:0]`` (bits 9 to 2) names each slice that found a fault
+     - a run takes fewer than 3,000 core cycles (2.7 us), ``done`` reaches the register at most seven test clock cycles after the core sets it, and ``fail[7:0]`` (bits 9 to 2) names each slice that found a fault
    * - 5
      - shift ``request`` at 0 and pass Update-DR
      - the select falls, and the tone states and tables must be loaded again

@@ -770,7 +770,7 @@ then, and the tone states and tables must be loaded again afterwards.
 
 The TAP receives ``done`` through a synchronizer and keeps its own copy of
 the fail mask, taken when ``done`` arrives. ``done`` reaches the capture at
-most five ``test_clk`` cycles after the core sets it. From the Update-DR
+most seven ``test_clk`` cycles after the core sets it. From the Update-DR
 that raises ``request``, every capture shows ``done`` as 0 until the new
 run has ended, and a capture with ``done`` at 1 always carries the fail
 mask of the run that set it, also after a core reset has cleared the

@@ -50,6 +50,13 @@ module dds_top_tb;
   localparam logic [3:0] IR_MBIST = 4'h8;
   localparam logic [3:0] IR_BYPASS = 4'hF;
 
+  // March C- makes ten accesses per word, so even with a read and a write in
+  // every cycle no BIST run over the 256 table entries ends within 1,280 cycles
+  localparam int BIST_MIN_CYCLES = 1280;
+  localparam int BIST_MAX_CYCLES = 3000;
+  localparam int TAP_DONE_CLOCKS = 7;
+  localparam real TEST_PERIOD = 20.0;
+
   // run options
   int unsigned seed;
   real         watchdog_ns = 2.0e6;
@@ -3076,6 +3083,301 @@ module dds_top_tb;
     bench.final_register_checks(1'b0);
   endtask
 
+  // memory BIST against POWER writes, new requests and core resets
+
+  function automatic realtime bist_earliest(input realtime started_at);
+    return started_at + BIST_MIN_CYCLES * bench.core_period;
+  endfunction
+
+  function automatic realtime bist_deadline(input realtime started_at);
+    return started_at + BIST_MAX_CYCLES * bench.core_period + TAP_DONE_CLOCKS * TEST_PERIOD;
+  endfunction
+
+  function automatic string mbist_fields(input logic [9:0] captured);
+    return $sformatf("%h (fail %h, done %b, request %b)", captured, captured[9:2], captured[1], captured[0]);
+  endfunction
+
+  // from here the samples are undefined and the tone states and tables lost
+  task automatic bist_owned(input realtime from);
+    for (int s = 0; s < SLICES; s++) begin
+      if (bench.unchecked_from[s] > from)
+        bench.unchecked_from[s] = from;
+      bench.invalidate_case(s);
+      bench.forget_slice(s);
+    end
+    bench.bist_owns = 1'b1;
+  endtask
+
+  task automatic wait_bist_select(input logic expected, input string what);
+    logic [31:0] value;
+    int          attempts;
+    attempts = 0;
+    value = {19'h0, ~expected, 12'h0};
+    while (value[12] !== expected) begin
+      bench.read_okay(REG_STATUS, value, what);
+      attempts++;
+      if (attempts > 100)
+        fail($sformatf("%s: STATUS.BIST_SEL never became %b", what, expected));
+    end
+  endtask
+
+  task automatic scan_expect(input logic [63:0] value, input logic linked, input logic [9:0] expected, input string what);
+    logic [63:0] captured;
+    if (linked)
+      u_tap.scan_dr_linked(value, 10, captured);
+    else
+      u_tap.scan_dr(value, 10, captured);
+    if (captured[9:0] !== expected)
+      fail($sformatf("%s: MBIST captured %s, expected %s", what, mbist_fields(captured[9:0]), mbist_fields(expected)));
+  endtask
+
+  // Polls with request held at 1 until a capture shows done, which must not
+  // come before the run could have ended nor after its bound.
+  task automatic bist_poll(input string what, input realtime started_at, input string origin, input logic linked,
+                           input logic [7:0] expected_fail);
+    logic [63:0] captured;
+    int          polls;
+    polls = 0;
+    captured = '0;
+    while (captured[1] !== 1'b1) begin
+      if (linked)
+        u_tap.scan_dr_linked(64'h1, 10, captured);
+      else
+        u_tap.scan_dr(64'h1, 10, captured);
+      polls++;
+      if (captured[0] !== 1'b1)
+        fail($sformatf("%s: poll %0d captured %s while request is held at 1", what, polls, mbist_fields(captured[9:0])));
+      if (captured[1] === 1'b1 && u_tap.capture_time < bist_earliest(started_at))
+        fail($sformatf("%s: poll %0d, %0.0f ns after %s, captured %s, done before the run could have ended",
+                       what, polls, u_tap.capture_time - started_at, origin, mbist_fields(captured[9:0])));
+      if (captured[1] !== 1'b1 && u_tap.capture_time > bist_deadline(started_at))
+        fail($sformatf("%s: poll %0d, %0.0f ns after %s, still captured %s", what, polls, u_tap.capture_time - started_at,
+                       origin, mbist_fields(captured[9:0])));
+    end
+    if (captured[9:2] !== expected_fail)
+      fail($sformatf("%s: done with fail mask %h, expected %h", what, captured[9:2], expected_fail));
+    $display("%s: done %0.0f ns after %s, %0d polls, fail mask %h", what, u_tap.capture_time - started_at, origin,
+             polls, captured[9:2]);
+  endtask
+
+  // One run on the slices that power_at_request leaves open, with POWER
+  // written power_cycle cycles after the request and opened again at
+  // reopen_cycle unless that is negative.
+  task automatic power_bist_run(input string what, input logic [1:0] power_at_request, input logic [1:0] power_value,
+                                input int power_cycle, input int reopen_cycle, input logic [9:0] held_capture,
+                                input logic [7:0] expected_fail);
+    realtime requested_at;
+    int      request_cycle;
+
+    // the group leaves GROUP_RESET idle until the next frame_start
+    bench.write_expect(REG_POWER, 32'(power_at_request), {what, ": POWER before the request"});
+    bench.wait_cycle(bench.current_cycle + 2 * FRAME_CYCLES);
+
+    scan_expect(64'h1, 1'b0, held_capture, {what, ": capture before the request"});
+    requested_at = u_tap.update_time;
+    bist_owned(requested_at);
+    request_cycle = bench.time_to_cycle(requested_at);
+    fork
+      begin
+        bench.wait_cycle(request_cycle + power_cycle);
+        bench.write_expect(REG_POWER, 32'(power_value), {what, ": POWER write during the run"});
+        if (reopen_cycle >= 0) begin
+          bench.wait_cycle(request_cycle + reopen_cycle);
+          bench.write_expect(REG_POWER, 32'h0, {what, ": POWER opened during the run"});
+        end
+      end
+      bist_poll(what, requested_at, "the request", 1'b0, expected_fail);
+    join
+
+    scan_expect(64'h0, 1'b0, {expected_fail, 2'b11}, {what, ": capture before request 0"});
+    wait_bist_select(1'b0, {what, ": STATUS after request 0"});
+    bench.bist_owns = 1'b0;
+  endtask
+
+  // the runs below share the mbist run, each from a fresh core and TAP
+  task automatic mbist_fresh_start();
+    core_reset_pulse(40.0);
+    bench.wait_bridge_ready();
+    bench.read_lanes();
+    u_tap.pulse_trst(20.0);
+  endtask
+
+  task automatic mbist_power_cases();
+    logic [3:0] instruction;
+    logic [7:0] planted;
+    logic [7:0] closed_failed;
+    logic [7:0] open_only;
+    planted = planted_faults();
+    if (planted[3:0] == 4'h0)
+      fail("bench: mbist_power needs a planted SRAM fault in slice 0, 1, 2 or 3");
+    closed_failed = {4'hF, planted[3:0]};
+    open_only = {4'h0, planted[3:0]};
+    u_tap.idle_from_reset();
+    u_tap.scan_ir(IR_MBIST, instruction);
+
+    power_bist_run("clamp at cycle 100", 2'b00, 2'b01, 100, -1, 10'h000, closed_failed);
+    power_bist_run("group reset at cycle 850", 2'b00, 2'b10, 850, -1, {closed_failed, 2'b10}, closed_failed);
+    power_bist_run("clamp and group reset at cycle 1600", 2'b00, 2'b11, 1600, -1, {closed_failed, 2'b10}, closed_failed);
+    power_bist_run("clamp at cycle 400, opened at cycle 900", 2'b00, 2'b01, 400, 900, {closed_failed, 2'b10},
+                   closed_failed);
+    power_bist_run("group reset at cycle 400, released at cycle 900", 2'b00, 2'b10, 400, 900, {closed_failed, 2'b10},
+                   closed_failed);
+
+    // slices 4 to 7 closed at the request are not started
+    power_bist_run("group closed at the request, opened at cycle 400", 2'b11, 2'b00, 400, -1, {closed_failed, 2'b10},
+                   open_only);
+  endtask
+
+  // a completed run on all eight slices, from a TAP in Test-Logic-Reset
+  task automatic first_bist_run(input logic [7:0] expected_fail);
+    logic [3:0] instruction;
+    realtime    requested_at;
+    bench.write_expect(REG_POWER, 32'h0, "POWER opened for BIST");
+    bench.wait_cycle(bench.current_cycle + 2 * FRAME_CYCLES);
+    u_tap.idle_from_reset();
+    u_tap.scan_ir(IR_MBIST, instruction);
+    scan_expect(64'h1, 1'b0, 10'h000, "first run: capture before the request");
+    requested_at = u_tap.update_time;
+    bist_owned(requested_at);
+    bist_poll("first run", requested_at, "the request", 1'b0, expected_fail);
+  endtask
+
+  task automatic mbist_repoll_cases();
+    logic [3:0] instruction;
+    logic [7:0] expected_fail;
+    realtime    requested_at;
+    expected_fail = planted_faults();
+    if (expected_fail == 8'h00)
+      fail("bench: mbist_repoll needs a planted SRAM fault");
+    first_bist_run(expected_fail);
+
+    // request 0, then 1 by the shortest path
+    scan_expect(64'h0, 1'b0, {expected_fail, 2'b11}, "request 0 then 1: capture before request 0");
+    wait_bist_select(1'b0, "request 0 then 1: STATUS after request 0");
+    bench.bist_owns = 1'b0;
+    scan_expect(64'h1, 1'b1, {expected_fail, 2'b10}, "request 0 then 1: capture before request 1");
+    requested_at = u_tap.update_time;
+    bist_owned(requested_at);
+    bist_poll("request 0 then 1", requested_at, "the Update-DR that raised request", 1'b1, expected_fail);
+
+    // request 0 and 1 back to back from a run done with request at 1
+    scan_expect(64'h0, 1'b1, {expected_fail, 2'b11}, "back to back: capture before request 0");
+    scan_expect(64'h1, 1'b1, {expected_fail, 2'b10}, "back to back: capture right after request 0");
+    requested_at = u_tap.update_time;
+    bist_poll("back to back", requested_at, "the Update-DR that raised request", 1'b1, expected_fail);
+
+    // a TAP reset drops the request, and done and fail hold in the core
+    u_tap.idle_from_update();
+    u_tap.pulse_trst(20.0);
+    u_tap.idle_from_reset();
+    u_tap.scan_ir(IR_MBIST, instruction);
+    scan_expect(64'h0, 1'b0, {expected_fail, 2'b10}, "capture after a TAP reset");
+    wait_bist_select(1'b0, "STATUS after a TAP reset");
+    bench.bist_owns = 1'b0;
+  endtask
+
+  // core_rst_n asserted lead ns before a Capture-DR edge and held for 40 ns
+  task automatic reset_before_capture(input string what, input real lead, input logic request, input logic [7:0] held_fail,
+                                      output realtime asserted_at, output realtime released_at);
+    logic [63:0] captured;
+    realtime     capture_at;
+    @(posedge test_clk);
+    capture_at = $realtime + 3 * TEST_PERIOD;
+    asserted_at = off_all_edges(capture_at - lead);
+    fork
+      begin
+        #(asserted_at - $realtime);
+        core_reset_assert();
+        #(bench.off_core_edge(asserted_at + 40.0) - $realtime);
+        core_reset_release();
+        released_at = $realtime;
+      end
+      u_tap.scan_dr({63'h0, request}, 10, captured);
+    join
+    if (u_tap.capture_time != capture_at)
+      fail($sformatf("bench: capture edge at %0.3f ns, planned at %0.3f ns", u_tap.capture_time, capture_at));
+    if (captured[0] !== request || (captured[1] !== 1'b0 && captured[9:1] !== {held_fail, 1'b1}))
+      fail($sformatf("%s: capture %0.1f ns after core_rst_n fell read %s, expected done 0, or done 1 with fail mask %h",
+                     what, capture_at - asserted_at, mbist_fields(captured[9:0]), held_fail));
+    $display("%s: capture %0.1f ns after core_rst_n fell read %s", what, capture_at - asserted_at,
+             mbist_fields(captured[9:0]));
+  endtask
+
+  // A request held at 1 starts a run when the core leaves reset. Until done
+  // has been seen low, a capture may still show the done of the run before.
+  task automatic poll_restarted(input string what, input realtime asserted_at, input realtime released_at,
+                                input logic [7:0] held_fail, input logic [7:0] expected_fail);
+    logic [63:0] captured;
+    int          polls;
+    polls = 0;
+    captured = 64'h2;
+    while (captured[1] !== 1'b0) begin
+      u_tap.scan_dr(64'h1, 10, captured);
+      polls++;
+      if (captured[0] !== 1'b1 || (captured[1] === 1'b1 && captured[9:2] !== held_fail))
+        fail($sformatf("%s: poll %0d, %0.0f ns after core_rst_n fell, captured %s, expected done 0, or done 1 with fail mask %h",
+                       what, polls, u_tap.capture_time - asserted_at, mbist_fields(captured[9:0]), held_fail));
+      if (captured[1] !== 1'b0 && u_tap.capture_time >= bist_earliest(released_at))
+        fail($sformatf("%s: poll %0d, %0.0f ns after core_rst_n fell, captured %s, done never fell after the core reset",
+                       what, polls, u_tap.capture_time - asserted_at, mbist_fields(captured[9:0])));
+    end
+    bist_poll(what, released_at, "core_rst_n rose", 1'b0, expected_fail);
+  endtask
+
+  task automatic mbist_reset_cases();
+    logic [63:0] captured;
+    logic [7:0]  planted;
+    logic [7:0]  held_fail;
+    logic [7:0]  restarted_fail;
+    realtime     asserted_at;
+    realtime     released_at;
+    string       what;
+    planted = planted_faults();
+    if (planted[3:0] == 4'h0)
+      fail("bench: mbist_reset needs a planted SRAM fault in slice 0, 1, 2 or 3");
+    first_bist_run(planted);
+
+    // A core reset sets POWER to 3, so a restarted run tests slices 0 to 3
+    // only. Each reset follows a completed run.
+    held_fail = planted;
+    restarted_fail = {4'h0, planted[3:0]};
+    for (int lead = 58; lead > 0; lead -= 5) begin
+      what = $sformatf("core reset %0d ns before a capture", lead);
+      reset_before_capture(what, real'(lead), 1'b1, held_fail, asserted_at, released_at);
+      bist_owned(released_at);
+      poll_restarted(what, asserted_at, released_at, held_fail, restarted_fail);
+      held_fail = restarted_fail;
+    end
+
+    // a core reset in the middle of a restarted run
+    reset_before_capture("core reset before a run to be cut", 21.0, 1'b1, held_fail, asserted_at, released_at);
+    bist_owned(released_at);
+    bench.wait_cycle(1000);
+    reset_before_capture("core reset during a restarted run", 16.0, 1'b1, held_fail, asserted_at, released_at);
+    bist_owned(released_at);
+    poll_restarted("core reset during a restarted run", asserted_at, released_at, held_fail, restarted_fail);
+
+    // with request at 0 no run starts when the core leaves reset
+    scan_expect(64'h0, 1'b0, {held_fail, 2'b11}, "request 0: capture before request 0");
+    wait_bist_select(1'b0, "request 0: STATUS after request 0");
+    bench.bist_owns = 1'b0;
+    reset_before_capture("core reset with request at 0", 13.0, 1'b0, held_fail, asserted_at, released_at);
+    captured = 64'h2;
+    while (captured[1] !== 1'b0) begin
+      u_tap.scan_dr(64'h0, 10, captured);
+      if (captured[0] !== 1'b0 || (captured[1] !== 1'b0 && captured[9:2] !== held_fail))
+        fail($sformatf("core reset with request at 0: capture %0.0f ns after core_rst_n fell read %s, %s %h",
+                       u_tap.capture_time - asserted_at, mbist_fields(captured[9:0]),
+                       "expected done 0, or done 1 with fail mask", held_fail));
+      if (captured[1] !== 1'b0 && u_tap.capture_time >= bist_earliest(released_at))
+        fail($sformatf("core reset with request at 0: capture %0.0f ns after core_rst_n fell read %s, done never fell",
+                       u_tap.capture_time - asserted_at, mbist_fields(captured[9:0])));
+    end
+    bench.wait_bridge_ready();
+    wait_bist_select(1'b0, "core reset with request at 0: STATUS");
+    scan_expect(64'h0, 1'b0, 10'h000, "core reset with request at 0: capture after the bridge is ready");
+  endtask
+
   initial begin
     #0.001;
     case (bench.test_name)
@@ -3087,7 +3389,15 @@ module dds_top_tb;
       "reset_all": test_reset_all();
       "backpressure": test_backpressure();
       "access": test_access();
-      "mbist": test_mbist();
+      "mbist": begin
+        test_mbist();
+        mbist_fresh_start();
+        mbist_power_cases();
+        mbist_fresh_start();
+        mbist_repoll_cases();
+        mbist_fresh_start();
+        mbist_reset_cases();
+      end
       default: fail($sformatf("unknown test %s", bench.test_name));
     endcase
     pass();

@@ -92,6 +92,14 @@ module tap_driver (
   endtask
 
   task automatic scan_dr(input logic [63:0] value, input int width, output logic [63:0] captured);
+    scan_dr_linked(value, width, captured);
+    idle_from_update();
+  endtask
+
+  // Starts from Run-Test/Idle or Update-DR and stays in Update-DR, so that
+  // the next scan leaves it straight through Select-DR-Scan. Its capture
+  // edge is then three test clocks after the previous update_time.
+  task automatic scan_dr_linked(input logic [63:0] value, input int width, output logic [63:0] captured);
     logic bit_out;
     logic unused;
     captured = '0;
@@ -105,6 +113,10 @@ module tap_driver (
     end
     step(1'b1, 1'b0, unused);
     update_time = $realtime;
+  endtask
+
+  task automatic idle_from_update();
+    logic unused;
     step(1'b0, 1'b0, unused);
   endtask
 
