@@ -23,6 +23,11 @@ logic at each level, and runs the level's bench on each. In run ci-1
      - 20 of 20
      - 26 of 30
      - 18 of 20
+   * - mbist-tap-3 (commit 57d56b5), top only
+     -
+     -
+     - 26 of 30
+     - 18 of 20
 
 Every survivor of ci-1 was read and answered with a test where an input
 sequence that the specification allows makes it visible. The new stimulus:
@@ -38,7 +43,8 @@ second only in its final r0 element, so they catch a march that skips
 addresses or reads.
 
 Survivors at the top that no port shows under the specification, listed
-as weaknesses of the bench:
+as weaknesses of the bench. mbist-tap-3, after the change of the MBIST
+controller and the TAP, drew the same six, with the last numbered 104:
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +68,10 @@ as weaknesses of the bench:
      - the clock only runs more often, and a write still needs its enable
    * - 92
      - slice 6's ``bist_fail`` changes after done
-     - the MBIST controller samples every slice's fail bit once, in the
-       cycle in which all started slices finish; the slice bench checks
-       that the bit holds
-   * - 103
+     - the MBIST controller takes each slice's fail bit once, in the cycle
+       in which it sees that slice's done; the slice bench checks that the
+       bit holds
+   * - 103, 104 in mbist-tap-3
      - slice 7 latches its request address every cycle
      - the top holds the request fields until its next request
 
