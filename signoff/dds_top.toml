@@ -119,8 +119,8 @@ reason = "the flow swaps the top's flops for their scan twins and stitches its t
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_bridge.core_up", "u_host_bridge.fabric_up", "u_host_bridge.u_request_fifo.read_gray", "u_host_bridge.u_request_fifo.write_gray", "u_host_bridge.u_response_fifo.read_gray", "u_host_bridge.u_response_fifo.read_binary[1]", "u_host_bridge.u_response_fifo.write_gray", "u_host_bridge.u_response_fifo.write_binary[1]", "u_mbist_ctrl.done", "u_tap.u_request.g_bit[0].g_reset.u_flop"]
-reason = "bridge handshake flags and Gray pointers, the BIST done flag and the TAP's BIST request, each into a two-flop synchronizer; bit 1 of each response pointer is its own Gray bit, which synthesis may merge with the binary bit and name after it (the read pointer since the first pass, the write pointer since the scan-output change)"
+from = ["u_host_bridge.core_up", "u_host_bridge.fabric_up", "u_host_bridge.u_request_fifo.read_gray", "u_host_bridge.u_request_fifo.read_binary[1]", "u_host_bridge.u_request_fifo.write_gray", "u_host_bridge.u_request_fifo.write_binary[1]", "u_host_bridge.u_response_fifo.read_gray", "u_host_bridge.u_response_fifo.read_binary[1]", "u_host_bridge.u_response_fifo.write_gray", "u_host_bridge.u_response_fifo.write_binary[1]", "u_mbist_ctrl.done", "u_tap.u_request.g_bit[0].g_reset.u_flop"]
+reason = "bridge handshake flags and Gray pointers, the BIST done flag and the TAP's BIST request, each into a two-flop synchronizer; bit 1 of each FIFO pointer is its own Gray bit, which synthesis may merge with the binary bit and name after it"
 
 [[crossing]]
 scheme = "qualified"
