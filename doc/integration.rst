@@ -472,7 +472,7 @@ Shift runs with ``scan_mode`` and ``scan_en`` high, at 10 ns on
 ``core_clk`` and ``fabric_clk``, as the ``scan_shift`` mode constrains it.
 Each chain has its own ports, and no chain crosses a clock or power domain.
 The TAP is not scanned. Lengths and inversion were measured in run
-closing-3, which shifted a pattern through all 19 chains of the final
+closing-9, which shifted a pattern through all 19 chains of the final
 netlists with ``POWER`` at 0x3.
 
 .. list-table::
@@ -491,13 +491,13 @@ netlists with ``POWER`` at 0x3.
    * - 16
      - top, core domain
      - ``core_clk``
-     - 1,303
-     - inverted
+     - 1,310
+     - same
    * - 17
      - top, core domain
      - ``core_clk``
-     - 1,304
-     - same
+     - 1,311
+     - inverted
    * - 18
      - top, fabric domain
      - ``fabric_clk``
@@ -840,8 +840,8 @@ afresh, so a rerun repeats it.
      - ``none``
      - the change, whose patches are ``eco/NAME/*.patch``, and the folder ``build/eco_metal/LEVEL/NAME``
    * - ``ECO_RELEASE``
-     - ``32c8915``
-     - the release commit from which the start database is built, with the release's own thread counts (release 1.1: the commit that run closing-7 built, whose flow and RTL are 249c0dc's)
+     - ``57d56b5``
+     - the release commit from which the start database is built, with the release's own thread counts (release 1.2, which run closing-9 built)
    * - ``ECO_START_DB``
      - the release build's ``6_final.odb``
      - a start database already built

@@ -566,6 +566,12 @@ RTL change needs a reason from a report, a review or a failing test.
        saw ``scan_out[15:8]`` unknown once the clamps opened after
        power-up, and ``scan_out[4]`` unknown throughout, because the last
        flop of a slice chain has no reset
+   * - memory BIST controller and TAP in ``dds_top``: per-slice finished
+       and failed flags, the TAP's own copy of the fail mask, and the
+       masking of ``done`` after a new request
+     - bench cases (run mbist-tap-1) in which ``done`` never came after a
+       ``POWER`` write during a run, and a capture soon after a new request
+       or a core reset read ``done`` with a cleared fail mask
 
 Budgets
 -------

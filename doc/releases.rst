@@ -227,3 +227,106 @@ The metal-only ECO flow has run only with no change, so the cone copy
 onto spares and the reroute of changed nets have not been exercised on a
 database with spares. The spare check treats every spare cell as unused,
 so a fix that connects spares must rename them or teach the check.
+
+Release 1.2
+-----------
+
+Release 1.2 is the design of commit 57d56b5. It holds release 1.1's slice
+and flow files, and the top's RTL with two faults of memory BIST mended
+(``runs/mbist_tap.rst``):
+
+- A started slice that is clamped or put in group reset before it
+  finishes counts as finished, and its fail bit is set. Before, ``done``
+  never came after such a ``POWER`` write.
+- The TAP keeps its own copy of the fail mask and captures ``done`` only
+  once it has crossed and been confirmed, and not from the Update-DR that
+  raises ``request`` until the old ``done`` has fallen. Before, a capture
+  soon after a new request or a core reset could read ``done`` with a
+  cleared mask. ``done`` now reaches the capture at most seven test clocks
+  after the core sets it.
+
+The top was laid out again from synthesis. The slice was built again from
+unchanged inputs and gave release 1.1's sign-off figures.
+
+.. list-table:: runs of release 1.2
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what was run
+     - result
+   * - mbist-tap-1 to -3
+     - 57d56b5
+     - the top's bench with the new memory BIST cases, on the previous controller and TAP and on the mended ones; coverage and mutants
+     - fails on the previous RTL, passes on the mended one; coverage and mutants pass
+   * - closing-9
+     - 76571a5, with 45e2a6e to 57d56b5 (the mend) pulled before the top's synthesis
+     - ``make signoff SIGNOFF_RECORD=--record`` on a fresh clone with an empty build folder, beside the locked limits
+     - slice SIGNOFF PASS (29 passed); top 29 passed, crossings failed on two flops that synthesis had renamed and the configuration did not name; every own check passes but the clock check (pending), memory BIST on the final netlists among them (fail mask 00 fault-free, d7 with six planted faults)
+   * - release-6
+     - e1d1bed
+     - ``signoff run --release`` at both levels on closing-9's databases, with the two names listed (27fb39d)
+     - SIGNOFF PASS for ``dds_slice`` (30 passed) and ``dds_top`` (31 passed)
+   * - handoff-11
+     - e1d1bed
+     - ``make handoff`` on the exports of release-6, clean checkout
+     - not ended when this was written
+
+.. list-table:: sign-off figures of closing-9 (ps)
+   :header-rows: 1
+
+   * - level
+     - setup WNS SS
+     - setup WNS FF
+     - hold WNS SS
+     - hold WNS FF
+   * - ``dds_slice``, func and mbist
+     - +105.5
+     - +253.2
+     - +26.4
+     - +4.8
+   * - ``dds_top``, func, func_swoff and mbist
+     - +30.5
+     - +233.5
+     - +3.6
+     - +5.8
+
+Setup TNS is 0 at both levels. The top's worst hold is +2.9 ps at TT, on
+the path from ``link0_ready`` into the link's valid register. The static
+IR drop at the workload's peak is 0.495% on ``VDD`` and 0.460% on ``VSS``
+in the slice, and 1.06% on ``VDD``, 1.66% on ``VDD_SW`` and 1.15% on
+``VSS`` at the top. The block draws 238.7 mW over the peak window at TT.
+Both levels have no DRC or router violation, are LVS clean and end
+global route without overflow.
+
+Changed from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's setup slack at SS rose from +6.9 to +30.5 ps, and its hold
+slack at SS fell from +24.2 to +3.6 ps, both on the sample links' ready
+inputs. The top's routed wire grew from 177,226 to 221,123 um and its
+clock-pin slew at TT from 32.7 to 55.6 ps; the cause was not examined.
+The tree and global route took 156 and 49 hold buffers (161 and 20 in
+release 1.1), and the ECO stage found nothing to repair. Synthesis
+merged bit 1 of each request FIFO pointer's Gray code with its binary
+bit, so the crossing configuration names both flops.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree targets of the implementation plan are still missed, so
+by the closing criteria release 1.2 is not signed off, although the
+sign-off command passes both levels in release-6. In closing-9 every
+slice lies within 11.1 ps of the top's port registers at SS, but the flat
+insertion at SS is 355.8 ps (limit 355.6), slice 3 lies 27.2 ps from the
+top registers on its edge at SS, and at FF slices 0, 2, 3 and 7 lie 22.0
+to 25.9 ps after the port registers (limit 20). The same flow files gave
+342.8 ps of insertion and other slices out of range in release 1.1, so the
+tree's outcome moves with the top's placement. The miss stands in
+``signoff/pending``.
+
+Closing-9's own ``make signoff`` failed at the top's crossings check alone
+(two unnamed flops), so release 1.2's sign-off verdict is release-6's, on
+the same databases with the configuration of 27fb39d. The metal-only ECO
+flow has not run on release 1.2. The top's record rows for its ECO
+sign-off (``dds_top_eco``) are still release 1.0's.

@@ -7,7 +7,7 @@
 ECO_LEVEL ?= slice
 ECO_NAME ?= none
 ECO_PATCHES ?= eco/$(ECO_NAME)
-ECO_RELEASE ?= 32c8915
+ECO_RELEASE ?= 57d56b5
 ECO_THREADS = 4
 
 ifeq ($(ECO_LEVEL),slice)

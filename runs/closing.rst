@@ -924,3 +924,110 @@ PASS and passed 38 of 38 read-backs. Since the spare check failed,
 closing-8 is not release 1.1: release 1.1 stays closing-7's build of
 249c0dc, with release-4 and handoff-9, and ``runs/signoff.csv`` keeps
 closing-7's figures. The flow files went back to 249c0dc's.
+
+Run closing-9
+-------------
+
+Closing-9 built the memory BIST mend (``mbist_tap.rst``) by one ``make
+signoff SIGNOFF_RECORD=--record`` on a fresh clone beside the locked
+limits, with an empty build folder, begun at 13:38 UTC at commit 76571a5
+with the thread counts of the Makefile (8 for the flow and sign-off). The
+mend's commits (45e2a6e to 57d56b5: controller, TAP, SDC bound of the
+fail-mask crossing, bench, and the top's synthesis stamp without
+``design.json``) were pulled while the slice was built, before the top's
+synthesis began at 14:58. The slice's inputs did not change. Every flow
+file is release 1.1's, so release 1.2 is the design of 57d56b5.
+
+The slice reached GDS at 14:37 and passed sign-off at 14:58 with release 1.1's figures (its rows of
+``runs/signoff.csv`` were written again unchanged). The top's tree stage
+put 156 hold buffers in and 77 delay buffers ahead of the taps and slice
+pins, its ECO stage found nothing to repair (setup +29.9 ps at SS on the
+flow's own extraction), it reached GDS at 16:46 and its sign-off ended at
+17:38::
+
+    SIGNOFF PASS dds_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF FAIL dds_top: 29 passed; failed: crossings; not applicable: frozen, antenna, rebuilt, record
+
+The crossings check found two crossings that the configuration did not
+name::
+
+    fail unlisted/func: 2 crossings with no [[crossing]] entry: u_host_bridge.u_request_fifo.read_binary[1] (core_clk) to u_host_bridge.u_request_fifo.u_read_pointer_sync.stage_first[1] (fabric_clk), u_host_bridge.u_request_fifo.write_binary[1] (fabric_clk) to u_host_bridge.u_request_fifo.u_write_pointer_sync.stage_first[1] (core_clk).
+
+Synthesis of the changed top merged bit 1 of each request FIFO pointer's
+Gray code with the same bit of its binary count, as it had done for the
+response FIFO before, and named the flop after the binary bit. Both names
+were added to the synchronizer entry (27fb39d), and ``signoff run --only
+crossings`` on closing-9's top then passed 12 of 12 items. The other 29
+checks passed, lock among them.
+
+The own checks ended at 18:55::
+
+    own check clock-check: FAIL, pending
+    own checks: 10 run, failed: clock-check
+
+Flat timing passed 24 of 24 (setup +21.9 ps SS, hold +8.8 ps SS and
++4.8 ps FF, the slice views at most 2.1 ps above flat), the sample path 4
+of 4 (hop 2 hold +9.9 ps at FF), the SLVT share 31.77% for the chip,
+static IR on ``VDD`` with ``VDD_SW`` off 1.064%, the four-state reset 84
+probes, the scan shift 19 chains (the top's core chains now 1,310 and
+1,311 flops), and memory BIST on the final netlists fail mask 00 with no
+fault and d7 with six planted faults. The switched-off run passed with
+unknown and with random power-up, channels 0 to 3 bit-exact over 340
+sample periods. The spare check passed at both levels::
+
+    dds_slice: 481 spares of 28043 standard cells, 1.72% (limits 1.5% to 2.0%)
+    dds_top: 253 spares of 13017 standard cells, 1.94% (limits 1.5% to 2.0%)
+
+The flow placed 23 groups at the top (21 in closing-7), and the worst
+distance to a spare of a kind is 46.1 um there (limit 50) and 22.7 um in
+the slice (limit 30). The clock check failed at both corners::
+
+    flat_func_slow: FAIL flat slow: insertion delay of core_clk (latest clock pin) 355.8 ps is over the limit of 355.6 ps
+    flat_func_slow: FAIL flat slow: mean arrival of u_slice3 registers less that of the top registers on its edge, absolute 27.2 ps is over the limit of 20.0 ps
+    flat_func_fast: FAIL flat fast: mean arrival of u_slice3 registers less that of the top's port registers, absolute 25.9 ps is over the limit of 20.0 ps
+
+At SS every slice lies within 11.1 ps of the top's port registers, which
+closing-7 missed. The pending row carries the figures.
+
+.. list-table:: closing-9 against closing-7 (ps, mW, um)
+   :header-rows: 1
+
+   * - figure
+     - closing-7
+     - closing-9
+   * - top setup WNS SS / FF
+     - +6.9 / +244.2
+     - +30.5 / +233.5
+   * - top hold WNS SS / FF
+     - +24.2 / +5.1
+     - +3.6 / +5.8
+   * - top routed wire
+     - 177,226
+     - 221,123
+   * - top clock-pin slew at TT
+     - 32.7
+     - 55.6
+   * - hold buffers at the top, tree + global route + ECO
+     - 161 + 20 + 5
+     - 156 + 49 + 0
+   * - flat insertion SS, skew SS
+     - 342.8, 62.3
+     - 355.8, 88.5
+   * - block power at the workload's peak (TT)
+     - 238.6
+     - 238.7
+
+The wire growth and the clock-pin slew were not examined further. The
+slice's sign-off figures equal closing-7's.
+
+``signoff run --release`` on closing-9's databases (run release-6, from a
+clean checkout at e1d1bed beside the locked limits, with the crossing
+names of 27fb39d, each level into ``build/signoff_release``) gave::
+
+    SIGNOFF PASS dds_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS dds_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+in 12 and 53 minutes beside the own checks.
+
+``make handoff`` on release-6's exports (run handoff-11, the same
+checkout) began at 18:49 and had not ended when this was written.

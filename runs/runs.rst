@@ -1023,6 +1023,105 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - mbist-tap-1
+     - 57d56b5
+     - top
+     - bench on the previous MBIST controller and TAP (76571a5's) with the new cases: FAIL, run test=mbist, done never came after a clamp written at cycle 100
+     -
+     -
+     -
+     -
+     -
+     -
+     - mbist_tap
+   * - mbist-tap-2
+     - 57d56b5
+     - top
+     - bench on the mended RTL: PASS, 12 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - mbist_tap
+   * - mbist-tap-3
+     - 57d56b5
+     - top
+     - coverage PASS; mutants PASS, 26 of 30 and 18 of 20, the same six survivors
+     -
+     -
+     -
+     -
+     -
+     -
+     - mbist_tap
+   * - ci-20
+     - 9713194
+     - both
+     - CI on a clean clone with only HOME and PATH set, beside closing-9: pass in 46 min 48 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - closing-9
+     - 57d56b5
+     - slice
+     - make signoff SIGNOFF_RECORD=--record on a clean clone beside the locked limits, slice inputs as release 1.1: SIGNOFF PASS (29 passed, record not applicable), figures as release 1.1
+     - +105.5
+     - 0
+     - +4.8 at FF
+     - 0
+     - 0
+     - 3,886
+     - closing
+   * - closing-9
+     - 57d56b5
+     - top
+     - the same run, the memory BIST mend laid out from synthesis: 29 passed, crossings failed on two flops renamed by synthesis and not listed (bit 1 of the request FIFO's pointers), record not applicable; own checks pass but the clock check (SS insertion 355.8 ps, slice 3 27.2 ps from the registers on its edge, FF slices 0, 2, 3 and 7 up to 25.9 ps after the port registers), spare check 2 of 2 (top 23 groups, 1.94%, 46.1 um)
+     - +30.5
+     - 0
+     - +2.9 at TT
+     - 0
+     - 0
+     - 2,159
+     - closing
+   * - crossings-9
+     - 27fb39d
+     - top
+     - signoff run --only crossings on closing-9's top with the two names listed: PASS, 12 of 12 items
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - release-6
+     - e1d1bed
+     - both
+     - signoff run --release on closing-9's databases from a clean checkout beside the locked limits: SIGNOFF PASS, slice 30 and top 31 passed (lock, crossings and record among them)
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - handoff-11
+     - e1d1bed
+     - both
+     - make handoff on release-6's exports, clean checkout: not ended when this was written
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -563,3 +563,13 @@ it are bounded in the flow. The FF miss stays in ``signoff/pending``. What
 remains for the tree is what the reading of the fourth attempt names:
 less wire in slice 3's path or as much in the port registers' path,
 balanced on the extraction of the routed database.
+
+Closing-9 (release 1.2) built the top again with release 1.1's tree
+scripts after the memory BIST mend changed the top's RTL. The tree stage
+balanced every point to 333.3 ps at SS and 240.0 ps at FF with 77 delay
+buffers. On sign-off's extraction every slice lies within 11.1 ps of the
+port registers at SS, which closing-7 missed, but the flat insertion at SS
+is 355.8 ps (limit 355.6), slice 3 lies 27.2 ps from the top registers on
+its edge at SS, and slices 0, 2, 3 and 7 lie 22.4, 24.0, 25.9 and 22.0 ps
+after the port registers at FF. The same scripts thus give different
+misses with a small change of the top's placement.

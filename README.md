@@ -10,41 +10,51 @@ slices on the switched supply. There are 48 SRAMs.
 
 ![routed top level](doc/images/dds_top_final.png)
 
-Release 1.1 is the design of commit 249c0dc: release 1.0 with spare
-cells at both levels, its design faults listed in sign-off, every clock's
-Liberty clock tree paths taken from the registers, and a fourth attempt
-at the clock tree targets. One `make signoff` on a clean clone with an
-empty build folder built and judged it (run closing-7, `runs/closing.rst`):
-**SIGNOFF PASS for both `dds_slice` and `dds_top`**, and every own check
-passed but the clock check, which stands in the pending list. `signoff
-run --release` on its databases gave **SIGNOFF PASS** at both levels (run
-release-4), and `make handoff` on the release runs' exports wrote all 49
-views, each with the verdict PASS in its manifest, and passed all 38
-read-backs (run handoff-9). Closing-6, the first build of the same
-databases, had been started again at the top's ECO stage. Release 1.0
-(commit d46a252, runs closing-3, release-2 and handoff-5) stays buildable
-from its commit. The notes of both releases are in `doc/releases.rst`.
+Release 1.2 is the design of commit 57d56b5: release 1.1 with two faults
+of memory BIST mended in the top's RTL. A started slice that is clamped or
+reset before it finishes now counts as finished with its fail bit set, so
+`done` comes after a `POWER` write during a run, and the TAP keeps its own
+copy of the fail mask, so no capture pairs a `done` with another run's
+mask (`runs/mbist_tap.rst`). The top was laid out again from synthesis
+with release 1.1's flow files, and the slice, whose inputs did not change,
+was built again with release 1.1's sign-off figures. One `make signoff`
+on a clean clone with an empty build folder built it (run closing-9,
+`runs/closing.rst`): **SIGNOFF PASS for `dds_slice`**, and the top passed
+29 checks and failed crossings only because the configuration did not
+name two flops that synthesis had renamed (bit 1 of the request FIFO's
+pointers). With the names added, `signoff run --release` on closing-9's
+databases gave **SIGNOFF PASS** at both levels (slice 30, top 31
+checks, lock and record among them; run release-6). `make handoff` on
+release-6's exports (run handoff-11) had not ended when this was
+written. Release 1.1
+(commit 249c0dc, runs closing-7, release-4 and handoff-9) and release 1.0
+(commit d46a252) stay buildable from their commits. The notes of every
+release are in `doc/releases.rst`.
 
 One target of the implementation plan still misses after four attempts,
 so by the closing criteria the design is **not signed off**, although the
-sign-off command passes both levels. The fourth attempt brought the flat
-insertion at SS within its limit (342.8 ps against 355.6, 357.6 in
-release 1.0), but left slices further from the top's port registers: at
-SS slices 5, 6 and 7 lie 20.3 to 24.2 ps before them, and at FF slices 0,
-2 and 3 lie 23.3 to 28.2 ps after them, against 20 (own clock check, in
-`signoff/pending` with its cause, `runs/top_clock_tree.rst`).
+sign-off command passes both levels. In closing-9 every slice lies within
+11.1 ps of the top's port registers at SS, but the flat insertion at SS is
+355.8 ps against 355.6, slice 3 lies 27.2 ps from the top registers on its
+edge at SS, and at FF slices 0, 2, 3 and 7 lie 22.0 to 25.9 ps after the
+port registers, against 20 (own clock check, in `signoff/pending` with its
+cause, `runs/top_clock_tree.rst`). Every other own check passed.
 
 Both levels carry spare cells for metal-only fixes, which serve no
 function until a fix connects them: 37 groups of 13 cells in the slice
-(481 spares, 1.72% of its standard cells) and 21 groups of 11 at the top
-(231 spares, 1.80%), named `spare_<group>_<kind>_<index>`. They
+(481 spares, 1.72% of its standard cells) and 23 groups of 11 at the top
+(253 spares, 1.94%), named `spare_<group>_<kind>_<index>`. They
 stand by region of the data flow and along the channels, within 30 um of
 every slice cell and 50 um of every top cell, and are framed in magenta in
 the layout pictures (implementation plan, section Spare cells; integration
 manual, sections Spare cells and Metal-only ECOs). The metal-only ECO flow
-(`make eco-metal`) ran on release 1.1 with no change: at the slice its own
-sign-off gave SIGNOFF PASS with the base layers, placement and clock tree
-unchanged, and at the top its frozen check passed (run eco-metal-5).
+(`make eco-metal`, with `eco/none`, the only change in `eco/`) builds its
+start database from `ECO_RELEASE`, which is release 1.2's commit 57d56b5;
+`ECO_RELEASE=32c8915` runs it on release 1.1. It stays outside `make
+signoff` and CI, and has not run on release 1.2. On release 1.1 with no
+change, the slice's ECO sign-off gave SIGNOFF PASS with the base layers,
+placement and clock tree unchanged, and the top's frozen check passed (run
+eco-metal-5).
 
 ![top clock tree](doc/images/dds_top_clock_tree.png)
 
@@ -54,11 +64,11 @@ chains balanced to the slices' measured insertion (`runs/top_clock_tree.rst`).
 
 ## Status
 
-The current release is 1.1, and the notes of every release are in
+The current release is 1.2, and the notes of every release are in
 `doc/releases.rst`.
 
-Every figure is from run closing-7 (flow and RTL of commit 249c0dc), whose
-sign-off figures equal those of closing-6, unless the row names another.
+Every figure is from run closing-9 (flow and RTL of commit 57d56b5),
+unless the row names another.
 Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | limit | measured |
@@ -68,23 +78,23 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | mutants, coverage, the design's own faults | as the sign-off command sets them | pass at both levels, 4 of 4 faults caught |
 | slice setup WNS, every mode | not negative | +105.5 ps SS, +253.2 ps FF, TNS 0 |
 | slice hold WNS, every mode | not negative | +26.4 ps SS, +4.8 ps FF |
-| top setup WNS, every mode | not negative | +6.9 ps SS, +244.2 ps FF, TNS 0 (+26.2 ps SS in release 1.0) |
-| top hold WNS, every mode | not negative | +24.2 ps SS, +5.1 ps FF |
-| flat setup and hold, every mode and corner | not negative | setup +5.2 ps SS, hold +24.2 ps SS and +4.1 ps FF (359 spare flop clock pins unclocked by design) |
+| top setup WNS, every mode | not negative | +30.5 ps SS, +233.5 ps FF, TNS 0 (+6.9 ps SS in release 1.1) |
+| top hold WNS, every mode | not negative | +3.6 ps SS, +2.9 ps TT, +5.8 ps FF |
+| flat setup and hold, every mode and corner | not negative | setup +21.9 ps SS, hold +8.8 ps SS and +4.8 ps FF (365 spare flop clock pins unclocked by design) |
 | slice views against flat timing | at most 5 ps better | +2.1 ps at worst |
-| slice output register to formatter register | two cycles | two register stages on all 256 bits, every hop positive, hop 2 hold +9.0 ps at FF |
-| port registers against the mean clock arrival (top) | 44.4 ps | 26.6 ps at SS (`core_clk`), 12.1 ps at FF |
-| data slew | 320 ps | 313.5 ps top, 316.4 ps slice, at SS |
-| clock-pin slew at TT | 60 ps | 23.1 ps slice, 32.7 ps top |
-| hold buffers at the top, tree, global route and ECO | fewer than the stock tree's 1,450 | 161 + 20 + 5 = 186 |
-| clock tree targets at SS (`doc/plan.rst`) | see the plan | flat insertion 342.8 ps (355.6), skew 62.3 ps (88.9); **slices 5, 6 and 7 at 24.2, 22.8 and 20.3 ps from the top's port registers (20), open** |
-| clock tree targets at FF | see the plan | **slices 3, 0 and 2 at 28.2, 23.8 and 23.3 ps from the top's port registers (20), open**; insertion 235.8 ps, skew 53.5 ps |
-| spare cells, share of each level's standard cells | 1.5% to 2% | slice 481 (1.72%), top 231 (1.80%) |
-| nearest spare of each kind from any logic cell | 30 um slice, 50 um top | 22.7 um slice, 48.9 um top (`make spare-check`) |
-| SLVT share | at most 35% | slice 32.76%, top 23.67%, chip 32.27% |
+| slice output register to formatter register | two cycles | two register stages on all 256 bits, every hop positive, hop 2 hold +9.9 ps at FF |
+| port registers against the mean clock arrival (top) | 44.4 ps | 21.5 ps at SS (`core_clk`), 19.2 ps at FF |
+| data slew | 320 ps | 297.1 ps top, 316.4 ps slice, at SS |
+| clock-pin slew at TT | 60 ps | 23.1 ps slice, 55.6 ps top |
+| hold buffers at the top, tree, global route and ECO | fewer than the stock tree's 1,450 | 156 + 49 + 0 = 205 |
+| clock tree targets at SS (`doc/plan.rst`) | see the plan | **flat insertion 355.8 ps (355.6), open**; skew 88.5 ps (88.9); slices within 11.1 ps of the top's port registers (20); **slice 3 27.2 ps from the top registers on its edge (20), open** |
+| clock tree targets at FF | see the plan | **slices 3, 2, 0 and 7 at 25.9, 24.0, 22.4 and 22.0 ps from the top's port registers (20), open**; insertion 237.9 ps, skew 51.4 ps |
+| spare cells, share of each level's standard cells | 1.5% to 2% | slice 481 (1.72%), top 253 (1.94%) |
+| nearest spare of each kind from any logic cell | 30 um slice, 50 um top | 22.7 um slice, 46.1 um top (`make spare-check`) |
+| SLVT share | at most 35% | slice 32.76%, top 14.83%, chip 31.77% |
 | static IR, slice, at the workload's peak | 0.5% | 0.495% `VDD`, 0.460% `VSS` |
 | static IR, top, at the peak, bumps as sources | 1.9% | 1.06% `VDD`, 1.66% `VDD_SW`, 1.15% `VSS` |
-| static IR on `VDD` with `VDD_SW` off | 1.9% | 1.06% (7.44 mV) |
+| static IR on `VDD` with `VDD_SW` off | 1.9% | 1.06% (7.45 mV) |
 | DRC (kit deck, judged rules) and router violations | 0 | 0 and 0 at both levels |
 | LVS (metal traced to the cells' pins) | clean | clean at both levels |
 | global route overflow | 0 | 0 at both levels |
@@ -93,12 +103,12 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
 | whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known |
-| hand-off views read back | every read-back passes | 38 of 38, 49 views with the verdict PASS (run handoff-9) |
-| power at the workload's peak (TT) | | 28.90 mW a slice, 238.6 mW the block |
+| hand-off views read back | every read-back passes | release 1.2: run handoff-11 not ended when this was written; release 1.1: 38 of 38, 49 views with the verdict PASS (run handoff-9) |
+| power at the workload's peak (TT) | | 28.90 mW a slice, 238.7 mW the block |
 
-RTL freeze: the RTL is frozen at commit de7d4e7. One change since, named
-in the plan's RTL freeze section, holds the slices' scan outputs low
-outside scan.
+RTL freeze: the RTL is frozen at commit de7d4e7. Two changes since, named
+in the plan's RTL freeze section, hold the slices' scan outputs low
+outside scan and mend memory BIST's controller and TAP.
 
 ## Using it
 
@@ -106,8 +116,9 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-40 minutes on 15 cores with only HOME and PATH set (run ci-19, commit
-7b8cb14, beside other runs; 23 minutes in ci-16).
+47 minutes on 15 cores with only HOME and PATH set (run ci-20, commit
+9713194, beside the layout run closing-9; 23 minutes in ci-16 on a quiet
+machine).
 
 | target | what it does |
 |---|---|
@@ -172,30 +183,33 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-- The clock tree targets of the plan (four attempts): in closing-7 the
-  flat insertion at SS meets its limit, but slices 5 to 7 lie up to
-  24.2 ps before the top's port registers at SS and slices 0, 2 and 3 up
-  to 28.2 ps after them at FF (limit 20). On the extraction slice 3 is
-  19.0 ps early at SS and 28.2 ps late at FF, a difference that no delay
-  chain can bring within 20 ps at both corners, since a chain adds about
-  0.6 ps at FF for each ps at SS: slice 3's path keeps 0.75 of its SS
-  latency at FF and the port registers' 0.62, because slice 3's holds the
-  most trunk wire. The placement and global-route estimates, on which the
-  balance is made, put the trunk's upper arm 8 to 45 ps later than the
-  extraction, and the balance's SS allowance let the root region lie
-  30 ps after its target (`runs/top_clock_tree.rst`). Less wire in the
-  far slices' paths (the kit's wide wire on the trunk, not tried) and a
-  balance on the extraction of the routed database are what remain. A
-  fifth build without the balance at both corners and the SLVT slice tree
-  (run closing-8, commit 25a9204) met every SS target and gave the top
-  +45.6 ps of setup at SS, but put slice 3 45.5 ps after the top's port
-  registers at FF, and failed the spare check (below), so it was not
-  taken as the release.
-- The balance at both corners cost the top setup margin: +6.9 ps at SS in
-  release 1.1 against +26.2 ps in release 1.0, on a path from the control
-  bus into slice 5. Neither it nor the SLVT slice tree improved the clock
-  check at both corners; they are in release 1.1 because its databases
-  were built with them.
+- The clock tree targets of the plan (four attempts): in closing-9 the
+  flat insertion at SS is 355.8 ps (limit 355.6), slice 3 lies 27.2 ps
+  from the top registers on its edge at SS, and slices 0, 2, 3 and 7 lie
+  up to 25.9 ps after the top's port registers at FF (limit 20). Release
+  1.1's build of the same flow files (closing-7) met the insertion and
+  missed other slices, so the outcome moves with the top's placement. On
+  closing-7's extraction slice 3 was 19.0 ps early at SS and 28.2 ps late
+  at FF, a difference that no delay chain can bring within 20 ps at both
+  corners, since a chain adds about 0.6 ps at FF for each ps at SS: slice
+  3's path keeps 0.75 of its SS latency at FF and the port registers' 0.62,
+  because slice 3's holds the most trunk wire. The placement and
+  global-route estimates, on which the balance is made, put the trunk's
+  upper arm 8 to 45 ps later than the extraction
+  (`runs/top_clock_tree.rst`). Less wire in the far slices' paths (the
+  kit's wide wire on the trunk, not tried) and a balance on the
+  extraction of the routed database are what remain. A build without the
+  balance at both corners and the SLVT slice tree (run closing-8, commit
+  25a9204) met every SS target but put slice 3 45.5 ps after the top's
+  port registers at FF and failed the spare check, so it was not taken.
+- The top's setup margin at SS is +30.5 ps in release 1.2 (+6.9 ps in
+  release 1.1, +26.2 ps in release 1.0), and its hold margin at SS fell
+  from +24.2 to +3.6 ps, on the sample links' ready inputs. The top's
+  routed wire grew from 177,226 to 221,123 um and its clock-pin slew at TT
+  from 32.7 to 55.6 ps against release 1.1; the cause was not examined.
+- Closing-9's own `make signoff` failed the top's crossings check on two
+  flops that synthesis had renamed; the configuration now names them, and
+  release 1.2's verdict is that of release-6 on the same databases.
 - OpenSTA passes no clock edge through a clock gate whose `SE` is held
   at 1, as the slice's `scan_shift` SDCs hold the eight SRAM clock gates:
   the hand-off read-back and the flat checks set `SE` to 0 on those gates
@@ -207,14 +221,14 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
   spares and routing the changed nets have not been exercised on a
   database with spares (`runs/eco_metal.rst`).
 - The spare groups follow the placement: with closing-8's tree the flow
-  placed 24 groups at the top in place of 21 (2.07% of its standard
-  cells, against at most 2%), and three cells that repair added after the
-  spares stood up to 69.2 um from the nearest spare (limit 50). Neither
-  the group count nor the cells placed after the spares is bounded in the
-  flow; release 1.1's own build passes the check.
+  placed 24 groups at the top (2.07% of its standard cells, against at
+  most 2%), and three cells that repair added after the spares stood up to
+  69.2 um from the nearest spare (limit 50). Release 1.2's build placed 23
+  (1.94%, worst 46.1 um) and passes the check. Neither the group count nor
+  the cells placed after the spares is bounded in the flow.
 - The ECO sign-off's recorded rows of the top (`dds_top_eco` in
-  `runs/signoff.csv`) are release 1.0's; release 1.1's top differs from
-  them by more than the record allows, so the first ECO on release 1.1
+  `runs/signoff.csv`) are release 1.0's; later releases' tops differ from
+  them by more than the record allows, so the first ECO on release 1.2
   must record them from its start database (`runs/eco_metal.rst`).
 - The ECO stage can stop with DRT-1231 where it places new cells beside a
   crowded pin (`runs/eco.rst`). In closing-2 it routed its 68 new buffers
