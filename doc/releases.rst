@@ -270,7 +270,7 @@ unchanged inputs and gave release 1.1's sign-off figures.
    * - handoff-11
      - e1d1bed
      - ``make handoff`` on the exports of release-6, clean checkout
-     - not ended when this was written
+     - all 49 views with the verdict PASS in the manifest and 38 of 38 read-backs pass
 
 .. list-table:: sign-off figures of closing-9 (ps)
    :header-rows: 1

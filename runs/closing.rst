@@ -1030,4 +1030,5 @@ names of 27fb39d, each level into ``build/signoff_release``) gave::
 in 12 and 53 minutes beside the own checks.
 
 ``make handoff`` on release-6's exports (run handoff-11, the same
-checkout) began at 18:49 and had not ended when this was written.
+checkout) wrote all 49 views with the verdict PASS and commit e1d1bed in
+the manifest, and passed all 38 read-backs, in 16.5 minutes.

@@ -1114,7 +1114,7 @@ area of the level, without macros or slices.
    * - handoff-11
      - e1d1bed
      - both
-     - make handoff on release-6's exports, clean checkout: not ended when this was written
+     - make handoff on release-6's exports, clean checkout: 49 views with the verdict PASS in the manifest, 38 of 38 read-backs pass
      -
      -
      -

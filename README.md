@@ -25,8 +25,8 @@ name two flops that synthesis had renamed (bit 1 of the request FIFO's
 pointers). With the names added, `signoff run --release` on closing-9's
 databases gave **SIGNOFF PASS** at both levels (slice 30, top 31
 checks, lock and record among them; run release-6). `make handoff` on
-release-6's exports (run handoff-11) had not ended when this was
-written. Release 1.1
+release-6's exports wrote all 49 views, each with the verdict PASS in its
+manifest, and passed all 38 read-backs (run handoff-11). Release 1.1
 (commit 249c0dc, runs closing-7, release-4 and handoff-9) and release 1.0
 (commit d46a252) stay buildable from their commits. The notes of every
 release are in `doc/releases.rst`.
@@ -103,7 +103,7 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | four-state reset of the final netlists, `test_clk` stopped | no unknown control output | pass, 84 probes known |
 | memory BIST through the TAP on all 48 SRAMs of the final netlists | fail mask exact | 00 fault-free, d7 with six planted faults |
 | whole chip with `VDD_SW` off and on, final netlists | channels 0 to 3 exact, no unknown at always-on flops and ports | pass with unknown and with random power-up: channels 0 to 3 bit-exact over 340 sample periods, channels 4 to 7 at the clamped value while off, 177 host transfers answered as specified, no always-on bit unknown once known |
-| hand-off views read back | every read-back passes | release 1.2: run handoff-11 not ended when this was written; release 1.1: 38 of 38, 49 views with the verdict PASS (run handoff-9) |
+| hand-off views read back | every read-back passes | 38 of 38, 49 views with the verdict PASS (run handoff-11) |
 | power at the workload's peak (TT) | | 28.90 mW a slice, 238.7 mW the block |
 
 RTL freeze: the RTL is frozen at commit de7d4e7. Two changes since, named
