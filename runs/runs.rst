@@ -1122,6 +1122,17 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - test-21
+     - baaa55f
+     - both
+     - make lint test on a clean clone with only HOME and PATH set (the test command of CI, without the flow): pass in 183 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the
