@@ -102,10 +102,11 @@ SLICE_ABSTRACT = $(SLICE_VIEWS)/dds_slice.lef \
 # holds a hash of the input files and settings and is rewritten only when
 # that hash changes, so file dates play no part. a stage's stamp includes
 # the stamp of the stage before it, whose result is only an order-only
-# prerequisite.
+# prerequisite. paths inside the checkout are hashed relative to it, so
+# that a clone elsewhere gets the same stamps.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(patsubst $(CURDIR)/%,%,$(1)); echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 

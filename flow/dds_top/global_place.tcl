@@ -70,9 +70,10 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # spare groups by unit
 # beside the formatter, the clamps of each switched slice, the host
-# bridge, the sequencer, memory BIST and the TAP, and then along the
-# channels and the west strip wherever a cell is still more than 45 um
-# from a group. The placement differs with the slice views that it reads
+# bridge, and the frame timer, sequencer, memory BIST and TAP, which stand
+# together at the west end of the lower channel and share one group, and
+# then along the channels and the west strip wherever a cell is still more
+# than 45 um from a group. The placement differs with the slice views that it reads
 # (the placed slice's in CI took more than 16 such groups at 42 um), so
 # the limit on their number is set well above the 13 or so that a routed
 # slice's views take, and the spare check judges the count at the end. a group holds one inverter, buffer, NAND2,
@@ -82,9 +83,7 @@ set spare_regions {
   {formatter {^u_formatter[./]} 1}
   {clamps {^g_switched} 3}
   {bridge {^u_host_(bridge|executor)[./]} 1}
-  {sequencer {^u_(move_sequencer|frame_timer)[./]} 1}
-  {mbist {^u_mbist_ctrl[./]} 1}
-  {tap {^u_tap[./]} 1}
+  {control {^u_(move_sequencer|frame_timer|mbist_ctrl|tap)[./]} 1}
 }
 set spare_cells {
   {inv INVx2_ASAP7_75t_R 1}
