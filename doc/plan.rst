@@ -362,9 +362,10 @@ detailed placer legalizes them with the rest.
        OAI21x1 and AO22x1, one SDFHx1, one TIELOx1
    * - ``dds_top``
      - the formatter (1), the clamps of the switched slices (3), the host
-       bridge (1), the frame timer and move sequencer (1), memory BIST
-       (1), the TAP (1), then up to 16 more along the channels and the
-       west strip where a cell is over 42 um from every group
+       bridge (1), the frame timer, move sequencer, memory BIST and TAP
+       at the west end of the lower channel (1), then up to 30 more along
+       the channels and the west strip where a cell is over 45 um from
+       every group
      - one each of INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and
        AO22x1, one each of SDFHx1, DFFHQNx1 and DFFASRHQNx1, one TIELOx1
 
