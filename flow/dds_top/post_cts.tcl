@@ -102,19 +102,16 @@ proc point_arrival {point corner} {
 # have, and a point may lie at most slow_allowance after the target at SS.
 # 16 ps is where the slices' distances from the top's port registers at SS
 # and at FF come out equal for a gap of 27 ps at FF on the extraction and
-# chains that keep 0.6 of their SS delay (27 - 0.6 x 16 = 17). Past the
-# allowance the error is the excess alone, above every error within it,
-# so that no buffer can take a point further past it, however much closer
-# to the FF target that would bring the point.
+# chains that keep 0.6 of their SS delay (27 - 0.6 x 16 = 17).
 proc point_error {point} {
   upvar target target full full sampled sampled slow_allowance slow_allowance
   set slow [point_arrival $point slow]
   set fast [point_arrival $point fast]
-  set excess [expr {$slow - $target(slow) - $slow_allowance}]
-  if {$excess > 0} {
-    return [expr {1000.0 + $excess}]
+  set error [expr {max(abs($slow - $target(slow)), abs($fast - $target(fast)))}]
+  if {$slow - $target(slow) > $slow_allowance} {
+    set error [expr {$error + 1000.0}]
   }
-  return [expr {max(abs($slow - $target(slow)), abs($fast - $target(fast)))}]
+  return $error
 }
 set slow_allowance 16.0
 
