@@ -1133,6 +1133,116 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - place-r11
+     - 249c0dc
+     - top
+     - detailed placement of release 1.1's RTL with release 1.1's flow, in a clone of its own: HPWL 152,533 um, 21 spare groups
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - place-1
+     - e315b34
+     - top
+     - closing-9's placement again (release 1.2's RTL, routability mode on): HPWL 193,519 um, equal to closing-9's, 23 spare groups
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - place-2
+     - e315b34, the setting given on make's command line
+     - top
+     - routability mode off: HPWL 150,523 um, divergence check returned to iteration 305, 21 spare groups
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - place-3
+     - e315b34, the setting given on make's command line
+     - top
+     - density 0.70, routability mode on: HPWL 152,193 um, west strip cells up to y 275 um, 22 spare groups
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - place-4
+     - e315b34, the setting given on make's command line
+     - top
+     - density 0.70 and routability mode off: HPWL 150,819 um, 24 spare groups
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - place-5
+     - 249c0dc
+     - top
+     - release 1.1's RTL with the routability mode off: HPWL 145,379 um, 24 spare groups
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - ci-22
+     - 39e15f9
+     - both
+     - CI on a clean clone with only HOME and PATH set, beside closing-10: pass in 40 min 22 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
+   * - clock-route-1
+     - 39e15f9
+     - top
+     - the own clock check run by hand on closing-9's sign-off layout and extraction: the same figures and misses as closing-9's own check
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - clock-route-2
+     - 39e15f9
+     - top
+     - the own clock check on closing-10's routed top before its ECO stage, with the flow's extraction: insertion 346.8 ps SS, every slice within 15.9 ps of the registers on its edge, slices up to 20.6 ps from the port registers at SS and 29.4 ps at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_placement
+   * - tree-penalty-1
+     - 5e0b299
+     - top
+     - closing-10's placement with a growing penalty past the SS allowance, stopped in its ECO stage; own clock check on the routed top with the flow's extraction: slices up to 21.0 ps from the port registers at SS and 33.2 ps at FF
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_clock_tree
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

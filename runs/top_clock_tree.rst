@@ -573,3 +573,60 @@ is 355.8 ps (limit 355.6), slice 3 lies 27.2 ps from the top registers on
 its edge at SS, and slices 0, 2, 3 and 7 lie 22.4, 24.0, 25.9 and 22.0 ps
 after the port registers at FF. The same scripts thus give different
 misses with a small change of the top's placement.
+
+Closing-9's misses came from its placement, not from the tree
+(``top_placement.rst``): the spread west strip put 143 registers over
+94 by 80 um into region upper4, which became the latest point and the
+target of the balance. With the placement mended (closing-10) upper4
+holds 39 registers, slice 3 is again the latest point before balancing
+(328.3 ps SS, 247.3 ps FF on the placement estimate), and the tree stage
+put 61 delay buffers and 171 hold buffers in.
+
+The second pass showed the fault named above once more. The root region,
+18.5 ps past slice 3's SS target before the pass, took a buffer that put
+it 35.2 ps past, since it lowered its FF distance::
+
+    [INFO FLW-0774] clock tree: pass 2, region root from 343.9 / 202.8 to 360.6 / 213.2 ps at SS / FF with 1 buffers
+
+Run tree-penalty-1 built the same placement with an error that grows
+with the excess past the allowance, so the root region kept its place.
+On the flow's extraction of each routed top, before the ECO stage, the
+own clock check read:
+
+.. list-table:: own clock check on the routed tops, flow's extraction (ps)
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - closing-10 (clock-route-2)
+     - tree-penalty-1
+   * - insertion at SS
+     - 355.6
+     - 346.8
+     - 349.0
+   * - top's port registers, mean at SS / FF
+     -
+     - 319.5 / 198.0
+     - 315.8 / 196.1
+   * - slices against the port registers at SS, worst
+     - 20
+     - 20.6 (slice 3)
+     - 21.0 (slice 2)
+   * - slices against the port registers at FF, worst
+     - 20
+     - 29.4 (slice 2), also 26.7 (slice 0) and 25.3 (slice 3)
+     - 33.2 (slice 2), also 31.4 (slice 3) and 30.3 (slice 0)
+   * - slices against the registers on their edge, worst
+     - 20
+     - 14.2 SS, 15.9 FF
+     - within 20 at both
+
+The extra buffer in front of the root region thus moved the port
+registers' mean by 3.7 ps at SS and 1.9 ps at FF, and the routes of the
+two runs moved the slices by as much again. The growing penalty made the
+FF balance worse, so the release keeps the constant one. On the
+extraction the slices along the lower channel (0, 1, 2 and 4) arrive 6
+to 36 ps after those on the upper channel at SS (slice 2 334.6 ps, slice
+3 298.9 ps), which is the error of the placement estimate on the trunk's
+upper arm found in the fourth attempt, and at FF every slice arrives 11
+to 29 ps after the port registers.
