@@ -907,7 +907,7 @@ hand-off was run handoff-6 on the release runs release-2 of closing-3
    * - item
      - state
    * - clock tree
-     - the latest clock pin sees ``core_clk`` at 342.8 ps at SS (355.6 in the implementation plan, met), but slices 5, 6 and 7 see it up to 24.2 ps before the top's port registers at SS and slices 3, 0 and 2 up to 28.2 ps after them at FF (20 at both corners; run closing-7); in the pending list
+     - in release 1.2 the latest clock pin sees ``core_clk`` at 355.8 ps at SS (355.6 in the implementation plan), slice 3 sees it 27.2 ps from the top registers on its edge at SS, and slices 0, 2, 3 and 7 up to 25.9 ps after the top's port registers at FF (20 at both corners; run closing-9); in the pending list
    * - Liberty views
      - timing only, with no power, and the supplies appear as plain inputs without arcs instead of power pins
    * - SRAMs

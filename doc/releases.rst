@@ -305,7 +305,9 @@ Changed from release 1.1
 The top's setup slack at SS rose from +6.9 to +30.5 ps, and its hold
 slack at SS fell from +24.2 to +3.6 ps, both on the sample links' ready
 inputs. The top's routed wire grew from 177,226 to 221,123 um and its
-clock-pin slew at TT from 32.7 to 55.6 ps; the cause was not examined.
+clock-pin slew at TT from 32.7 to 55.6 ps. Both came from the top's
+placement, which the placer's routability mode spread along the west
+strip (``runs/top_placement.rst``).
 The tree and global route took 156 and 49 hold buffers (161 and 20 in
 release 1.1), and the ECO stage found nothing to repair. Synthesis
 merged bit 1 of each request FIFO pointer's Gray code with its binary
@@ -330,3 +332,12 @@ Closing-9's own ``make signoff`` failed at the top's crossings check alone
 the same databases with the configuration of 27fb39d. The metal-only ECO
 flow has not run on release 1.2. The top's record rows for its ECO
 sign-off (``dds_top_eco``) are still release 1.0's.
+
+The head of main places the top without the routability mode and gives
+the frame timer, sequencer, memory BIST and TAP one spare group. Its
+build of release 1.2's RTL (run closing-10, flow of 39e15f9) passes the
+sign-off command at both levels, the flat insertion (346.8 ps at SS) and
+the balance against the edge registers (within 15.8 ps), but at FF slice
+2 lies 29.4 ps after the top's port registers and the spare check fails
+on one long-wire buffer placed after the spares (69.3 um from the nearest
+spare inverter, limit 50), so it is not a release.

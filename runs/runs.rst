@@ -1243,6 +1243,28 @@ area of the level, without macros or slices.
      -
      -
      - top_clock_tree
+   * - closing-10
+     - 39e15f9
+     - slice
+     - make signoff-slice on closing-9's slice database, whose stamps matched: SIGNOFF PASS (30 passed, lock and record among them)
+     - +105.5
+     - 0
+     - +4.8 at FF
+     - 0
+     - 0
+     - 3,886
+     - closing
+   * - closing-10
+     - 39e15f9
+     - top
+     - make signoff-top SIGNOFF_RECORD=--record from synthesis, placement mended: SIGNOFF PASS (30 passed, record not applicable); own checks pass but the clock check (slices up to 20.7 ps from the port registers at SS and 29.4 ps at FF) and the spare check (one long-wire buffer 71.6 um from a spare); insertion 346.8 ps, edge balance within 15.8 ps, routed wire 176,212 um
+     - +38.7
+     - 0
+     - +7.4 at FF
+     - 0
+     - 0
+     - 2,056
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

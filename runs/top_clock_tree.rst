@@ -627,6 +627,11 @@ two runs moved the slices by as much again. The growing penalty made the
 FF balance worse, so the release keeps the constant one. On the
 extraction the slices along the lower channel (0, 1, 2 and 4) arrive 6
 to 36 ps after those on the upper channel at SS (slice 2 334.6 ps, slice
-3 298.9 ps), which is the error of the placement estimate on the trunk's
-upper arm found in the fourth attempt, and at FF every slice arrives 11
-to 29 ps after the port registers.
+3 298.9 ps), and at FF every slice arrives 11 to 29 ps after the port
+registers. This is the error of the placement estimate found in the
+fourth attempt. On closing-10's sign-off extraction (``make
+clock-points``) the points on the trunk's upper arm (upper0 to upper4 and
+slices 3, 5, 6 and 7) read 11 to 19 ps earlier at SS than at the end of
+the balance, and slices 0, 1, 2 and 4 on the lower channel 4 to 9 ps
+later, while the balance had put slice 3 at 325.4 ps and every other slice
+between 334.0 and 343.9 ps.

@@ -136,3 +136,20 @@ channel, their three groups 17 to 39 um apart in place-2, so they now
 share one group in place of three (at 81.1, 120.7 um in closing-10). On
 the placements above that takes 19 to 22 groups (place-2 20), each cell
 still within 45 um of a group.
+
+Result
+------
+
+Closing-10 built the top with both changes (``closing.rst``). Its
+placement ended at 150,510 um of HPWL with 20 spare groups and its routed
+wire at 176,212 um (closing-9 221,123, closing-7 177,226). Region upper4
+holds 39 registers, the worst register clock pin at TT is 24.9 ps
+(``u_cfg_bus.return_rdata[12]``), the flat insertion at SS is 346.8 ps
+and every slice lies within 15.8 ps of the top registers on its edge at
+both corners.
+
+Two figures got worse. The spare check fails on one long-wire buffer
+that the tree stage placed after the spares (``wire1964``, 69.3 um from
+the nearest spare inverter), and at FF slice 2 arrives 29.4 ps after the
+top's port registers (``top_clock_tree.rst``). Both are in
+``signoff/pending``.

@@ -58,12 +58,10 @@ export SCAN_CHAINS = {scan_in[16] scan_out[16] core_clk} {scan_in[17] scan_out[1
 export SCAN_CHAIN_END_AVOID = *stage_first* *reset_sync.stages*
 
 # placement
-# The routability mode is left out. Its congestion estimate stays near
-# 1.06 over a third of the tiles whatever the placer does, so it never
-# reaches its target, and it ends by putting the cells back at an earlier
-# snapshot. In run closing-9 the iterations after that step spread the
-# west strip's logic over the whole edge and raised the wire length by a
-# quarter. Without it the placer runs straight to its density target.
+# The routability mode is left out. Its congestion estimate counts the
+# slices' own routing, never reaches its target and ends by putting the
+# cells back at an earlier snapshot, after which the last iterations can
+# spread the west strip's logic along the whole edge.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
