@@ -37,15 +37,35 @@ sign-off command passes both levels. In closing-9 every slice lies within
 11.1 ps of the top's port registers at SS, but the flat insertion at SS is
 355.8 ps against 355.6, slice 3 lies 27.2 ps from the top registers on its
 edge at SS, and at FF slices 0, 2, 3 and 7 lie 22.0 to 25.9 ps after the
-port registers, against 20 (own clock check, in `signoff/pending` with its
-cause, `runs/top_clock_tree.rst`). Every other own check passed.
+port registers, against 20 (own clock check, `runs/top_clock_tree.rst`).
+Every other own check passed.
+
+Those misses came from the top's placement. In closing-9 the placer's
+routability mode ended by going back to an earlier snapshot, and the last
+iterations after it spread the west strip's logic along the whole edge,
+so that the placed HPWL was 193,519 um against 152,533 um for release
+1.1's RTL, and one region of the clock tree took 143 registers over 94 by
+80 um (`runs/top_placement.rst`). The head of main places the top without
+the routability mode and gives the frame timer, sequencer, memory BIST
+and TAP one spare group. Its build, run closing-10 (RTL of release 1.2,
+flow of 39e15f9, `runs/closing.rst`), gave **SIGNOFF PASS** at both levels
+(slice 30, top 30 checks, record not applicable at the top), a routed
+wire of 176,212 um against 221,123, and the flat insertion (346.8 ps),
+the skew and the balance against the edge registers (within 15.8 ps)
+pass at both corners. Two figures are worse than in release 1.2, so
+closing-10 is not a release: at FF slice 2 lies 29.4 ps after the top's
+port registers (listed at 28.2 ps), and the spare check fails on one
+long-wire buffer that the tree stage placed after the spares, 69.3 um
+from the nearest spare inverter (limit 50). Both stand in
+`signoff/pending` with their cause. The pictures are of closing-10.
 
 Both levels carry spare cells for metal-only fixes, which serve no
 function until a fix connects them: 37 groups of 13 cells in the slice
 (481 spares, 1.72% of its standard cells) and 23 groups of 11 at the top
-(253 spares, 1.94%), named `spare_<group>_<kind>_<index>`. They
+in release 1.2 (253 spares, 1.94%; 20 groups and 1.76% in closing-10),
+named `spare_<group>_<kind>_<index>`. They
 stand by region of the data flow and along the channels, within 30 um of
-every slice cell and 50 um of every top cell, and are framed in magenta in
+every slice cell and, in release 1.2, 50 um of every top cell, and are framed in magenta in
 the layout pictures (implementation plan, section Spare cells; integration
 manual, sections Spare cells and Metal-only ECOs). The metal-only ECO flow
 (`make eco-metal`, with `eco/none`, the only change in `eco/`) builds its
@@ -106,6 +126,32 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | hand-off views read back | every read-back passes | 38 of 38, 49 views with the verdict PASS (run handoff-11) |
 | power at the workload's peak (TT) | | 28.90 mW a slice, 238.7 mW the block |
 
+The head of main builds the top that run closing-10 laid out (RTL of
+release 1.2, flow of 39e15f9). Its slice is release 1.2's. Where its
+figures differ from the table above:
+
+| target | limit | closing-10 |
+|---|---|---|
+| top setup WNS, every mode | not negative | +38.7 ps SS, +219.9 ps FF, TNS 0 |
+| top hold WNS, every mode | not negative | +18.8 ps SS, +12.9 ps TT, +7.4 ps FF |
+| flat setup and hold, every mode and corner | not negative | setup +36.7 ps SS, hold +19.7 ps SS and +4.7 ps FF |
+| port registers against the mean clock arrival (top) | 44.4 ps | 22.4 ps at SS (`core_clk`), 15.3 ps at FF |
+| data slew | 320 ps | 276.1 ps top at SS |
+| clock-pin slew at TT | 60 ps | 24.9 ps top (registers) |
+| hold buffers at the top, tree, global route and ECO | fewer than the stock tree's 1,450 | 171 + 31 + 4 = 206 |
+| clock tree targets at SS | see the plan | insertion 346.8 ps (355.6); skew 56.6 ps (88.9); every slice within 14.2 ps of the top registers on its edge (20); **slice 3 20.7 ps before the top's port registers (20), open** |
+| clock tree targets at FF | see the plan | insertion 235.8 ps, skew 53.8 ps; every slice within 15.8 ps of the top registers on its edge; **slices 2, 0 and 3 29.4, 26.6 and 25.3 ps after the top's port registers (20), open** |
+| spare cells, share of the top's standard cells | 1.5% to 2% | 220 (1.76%) |
+| nearest spare of each kind from any top logic cell | 50 um | **71.6 um at one long-wire buffer (`wire1964`), open**; every other cell within 50 um |
+| SLVT share | at most 35% | top 14.92%, chip 31.82% |
+| static IR, top, at the peak, bumps as sources | 1.9% | 1.06% `VDD`, 1.66% `VDD_SW`, 1.15% `VSS`; 1.06% on `VDD` with `VDD_SW` off |
+| routed wire of the top | | 176,212 um (221,123 in release 1.2) |
+| power at the workload's peak (TT) | | 238.65 mW the block |
+
+Scan shift through all 19 chains, the four-state reset (84 probes), memory
+BIST (00 and d7) and the whole chip with `VDD_SW` off and on passed on
+closing-10's final netlists, and the two-cycle sample path passed 4 of 4 (hop 2 hold +12.6 ps at FF).
+
 RTL freeze: the RTL is frozen at commit de7d4e7. Two changes since, named
 in the plan's RTL freeze section, hold the slices' scan outputs low
 outside scan and mend memory BIST's controller and TAP.
@@ -116,8 +162,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-47 minutes on 15 cores with only HOME and PATH set (run ci-20, commit
-9713194, beside the layout run closing-9; 23 minutes in ci-16 on a quiet
+40 minutes on 15 cores with only HOME and PATH set (run ci-22, commit
+39e15f9, beside the layout run closing-10; 23 minutes in ci-16 on a quiet
 machine).
 
 | target | what it does |
@@ -183,30 +229,35 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-- The clock tree targets of the plan (four attempts): in closing-9 the
-  flat insertion at SS is 355.8 ps (limit 355.6), slice 3 lies 27.2 ps
-  from the top registers on its edge at SS, and slices 0, 2, 3 and 7 lie
-  up to 25.9 ps after the top's port registers at FF (limit 20). Release
-  1.1's build of the same flow files (closing-7) met the insertion and
-  missed other slices, so the outcome moves with the top's placement. On
-  closing-7's extraction slice 3 was 19.0 ps early at SS and 28.2 ps late
-  at FF, a difference that no delay chain can bring within 20 ps at both
-  corners, since a chain adds about 0.6 ps at FF for each ps at SS: slice
-  3's path keeps 0.75 of its SS latency at FF and the port registers' 0.62,
-  because slice 3's holds the most trunk wire. The placement and
-  global-route estimates, on which the balance is made, put the trunk's
-  upper arm 8 to 45 ps later than the extraction
-  (`runs/top_clock_tree.rst`). Less wire in the far slices' paths (the
-  kit's wide wire on the trunk, not tried) and a balance on the
-  extraction of the routed database are what remain. A build without the
-  balance at both corners and the SLVT slice tree (run closing-8, commit
-  25a9204) met every SS target but put slice 3 45.5 ps after the top's
-  port registers at FF and failed the spare check, so it was not taken.
-- The top's setup margin at SS is +30.5 ps in release 1.2 (+6.9 ps in
-  release 1.1, +26.2 ps in release 1.0), and its hold margin at SS fell
-  from +24.2 to +3.6 ps, on the sample links' ready inputs. The top's
-  routed wire grew from 177,226 to 221,123 um and its clock-pin slew at TT
-  from 32.7 to 55.6 ps against release 1.1; the cause was not examined.
+- The clock tree targets of the plan. In closing-10, whose placement is
+  mended, every target is met but the balance of the slices against the
+  top's port registers: slice 3 lies 20.7 ps before them at SS, and
+  slices 2, 0 and 3 lie 29.4, 26.6 and 25.3 ps after them at FF (limit
+  20), against 25.9 ps at FF in release 1.2 and 28.2 ps in release 1.1.
+  Slice 3's path holds the most trunk wire, which keeps its delay at FF
+  while the delay chains in front of the port registers' regions fall to
+  about 0.6 of their SS delay, so no chain can bring it within 20 ps at
+  both corners. The balance is made on the placement estimate, which in
+  closing-10 put the trunk's upper arm 11 to 19 ps later and the slices
+  on the lower channel 4 to 9 ps earlier than sign-off's extraction, so
+  slice 2 comes out the latest at both corners (`runs/top_clock_tree.rst`).
+  A balance on the extraction of the routed database, as an ECO stage,
+  and less wire in the far slices' paths are what remain. A growing
+  penalty past the SS allowance (run tree-penalty-1) made the FF balance
+  worse (33.2 ps) and was not kept.
+- In closing-10 one long-wire buffer that the tree stage placed after the
+  spares (`wire1964`, on a scan input of slice 1) stands 67.6 to 71.6 um
+  from the nearest spare of each kind (limit 50 um), about 50 um off the
+  straight path of its net. No step of the flow covers cells placed after
+  the spares, and the group count follows the placement (20 to 24 groups
+  on the placements of `runs/top_placement.rst`).
+- Slice 3's clock pin hangs on the trunk without a delay buffer, since
+  it is the point that the others are balanced to, and sees 64.5 ps of
+  slew at TT in closing-10. Sign-off's clock-pin slew covers registers
+  only (24.9 ps, limit 60), and the flat checks time the slice's tree with
+  that slew.
+- The ECO stage's router took 60 minutes in closing-10 for four hold
+  buffers, because its first pass over the whole top left 204 violations.
 - Closing-9's own `make signoff` failed the top's crossings check on two
   flops that synthesis had renamed; the configuration now names them, and
   release 1.2's verdict is that of release-6 on the same databases.
@@ -220,12 +271,6 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
   metal-only ECO flow has run only on no change: copying cones onto
   spares and routing the changed nets have not been exercised on a
   database with spares (`runs/eco_metal.rst`).
-- The spare groups follow the placement: with closing-8's tree the flow
-  placed 24 groups at the top (2.07% of its standard cells, against at
-  most 2%), and three cells that repair added after the spares stood up to
-  69.2 um from the nearest spare (limit 50). Release 1.2's build placed 23
-  (1.94%, worst 46.1 um) and passes the check. Neither the group count nor
-  the cells placed after the spares is bounded in the flow.
 - The ECO sign-off's recorded rows of the top (`dds_top_eco` in
   `runs/signoff.csv`) are release 1.0's; later releases' tops differ from
   them by more than the record allows, so the first ECO on release 1.2
