@@ -1265,6 +1265,17 @@ area of the level, without macros or slices.
      - 0
      - 2,056
      - closing
+   * - ci-23
+     - f3e2463
+     - both
+     - CI on a clean clone with only HOME and PATH set, beside closing-10's own checks: pass in 39 min 1 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -162,8 +162,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-40 minutes on 15 cores with only HOME and PATH set (run ci-22, commit
-39e15f9, beside the layout run closing-10; 23 minutes in ci-16 on a quiet
+39 minutes on 15 cores with only HOME and PATH set (run ci-23, commit
+f3e2463, beside closing-10's own checks; 23 minutes in ci-16 on a quiet
 machine).
 
 | target | what it does |
