@@ -311,6 +311,23 @@ other points somewhat later than slice 3 at SS and somewhat earlier at FF,
 which costs insertion at SS that the slice's shallow SRAM clocks leave
 room for. The route moves the points by up to about 20 ps.
 
+The slice pins are balanced once more on the routed database, ahead of
+its ECO. The placement estimate puts more delay on the long trunk wires
+than the extraction, so the slices on the lower channel come out later
+than planned. On the extracted parasitics, one corner a session, every
+Vt choice of the last three delay buffers in front of each slice pin is
+timed, and the choice that brings the slice's register mean closest to
+the port registers' mean and to that of the top registers on its edge, at
+SS and FF, is kept. The slice's register mean is its pin's arrival plus
+the slice's own mean insertion without the derate, which grows by 0.18 ps
+(SS) and 0.12 ps (FF) for each ps of pin slew over the slice view's
+22.5 ps. No choice may bring a hold or setup slack of the slice's own
+paths below 5 ps, or move the pin more than 1 ps later at SS. An SLVT
+buffer gains about three times as much at SS as at FF, so the swap closes
+the gap at SS much faster than at FF. A slice that hangs on the trunk with
+no chain of its own (slice 3) keeps its arrival. The swaps keep every
+footprint, so no wire changes.
+
 .. list-table:: Clock tree and utilization targets, held by the project's own check
    :header-rows: 1
 
@@ -344,7 +361,9 @@ Both levels carry spare cells for metal-only fixes after the base layers
 are final. They serve no function until a fix uses them. The flow places
 them in groups after global placement, first by region of the data flow
 and then wherever a logic cell is still far from every group, and the
-detailed placer legalizes them with the rest.
+detailed placer legalizes them with the rest. Cells that the tree's
+repair and the ECO add later can stand far from every group, so the top's
+ECO places a copy of a group at each such cell before it legalizes.
 
 .. list-table:: Spare groups
    :header-rows: 1
@@ -365,7 +384,8 @@ detailed placer legalizes them with the rest.
        bridge (1), the frame timer, move sequencer, memory BIST and TAP
        at the west end of the lower channel (1), then up to 30 more along
        the channels and the west strip where a cell is over 45 um from
-       every group
+       every group, and in the ECO up to 4 more where a cell placed since
+       is over 45 um from every group
      - one each of INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1, OAI21x1 and
        AO22x1, one each of SDFHx1, DFFHQNx1 and DFFASRHQNx1, one TIELOx1
 
@@ -376,9 +396,9 @@ clock tree. The gates and tie cells are dont_touch. The flops are not,
 because a dont_touch flop stops the tree builder. Spares are LVT or RVT
 and take the supply of the rows they stand on, which is ``VDD`` at the top
 everywhere. A spare is named ``spare_<group>_<kind>_<index>``, for example
-``spare_lane0_table_3_nand2_1`` or ``spare_cover_4_sdfh_0``. A group
-counts 13 cells in the slice and 11 at the top, and the spares come to
-about 1.5 to 2% of each level's cells.
+``spare_lane0_table_3_nand2_1``, ``spare_cover_4_sdfh_0`` or, from the
+ECO, ``spare_eco_0_inv_0``. A group counts 13 cells in the slice and 11 at
+the top, and the spares come to about 1.5 to 2% of each level's cells.
 
 A fix wires a spare into a path over a detour of twice the distance to
 the spare. A spare gate of drive x1 to x2 at SS adds about 0.75 ps for
