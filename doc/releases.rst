@@ -333,11 +333,13 @@ the same databases with the configuration of 27fb39d. The metal-only ECO
 flow has not run on release 1.2. The top's record rows for its ECO
 sign-off (``dds_top_eco``) are still release 1.0's.
 
-The head of main places the top without the routability mode and gives
-the frame timer, sequencer, memory BIST and TAP one spare group. Its
-build of release 1.2's RTL (run closing-10, flow of 39e15f9) passes the
-sign-off command at both levels, the flat insertion (346.8 ps at SS) and
-the balance against the edge registers (within 15.8 ps), but at FF slice
-2 lies 29.4 ps after the top's port registers and the spare check fails
-on one long-wire buffer placed after the spares (69.3 um from the nearest
-spare inverter, limit 50), so it is not a release.
+The head of main places the top without the routability mode, balances
+the slice pins once more on the routed database by the Vt of their delay
+buffers, and adds a spare group in the ECO wherever a cell placed after
+the spares stands far from every group. Its build of release 1.2's RTL
+(run closing-11, which took closing-10's top up to the route and release
+1.2's slice) passes the sign-off command at both levels and every own
+check but the clock check, whose insertion (337.8 ps at SS), skew and
+balance against the edge registers (within 13.6 ps) pass, while the
+slices lie up to 20.8 ps from the top's port registers at SS and 25.1 ps
+at FF. It is not a clean build, so it is not a release.

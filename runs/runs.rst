@@ -1276,6 +1276,50 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - balance-1
+     - c7576d6 (before)
+     - top
+     - the slice clock balance's sessions on closing-10's routed top and its extraction, outside the build: estimates within 0.3 ps of closing-10's flat clock check, 11 buffers to swap, FF port-register distance estimated at 25.4 ps (29.6 before)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_clock_tree
+   * - closing-11
+     - c7576d6
+     - slice
+     - make signoff-slice on release 1.2's slice: SIGNOFF PASS (30 passed)
+     - +105.5
+     - 0
+     - +4.8 at FF
+     - 0
+     - 0
+     - 3,886
+     - closing
+   * - closing-11
+     - c7576d6
+     - top
+     - closing-10's routed top through the slice clock balance, the ECO with its spare cover and GDS, then make signoff-top SIGNOFF_RECORD=--record: SIGNOFF PASS (30 passed, record not applicable); own checks pass but the clock check (slices up to 20.8 ps from the port registers at SS and 25.1 ps at FF); insertion 337.8 ps, edge balance within 13.6 ps, spares 21 groups, 1.85%, worst 42.4 um
+     - +38.6
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0
+     - 2,058
+     - closing
+   * - ci-25
+     - c7576d6
+     - both
+     - CI on a clean clone with only HOME and PATH set, beside closing-11's ECO and sign-off: pass in 47 min 4 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

@@ -34,19 +34,19 @@ dds_slice_eco,wire_length_um,122044
 dds_top,bench_peak_end_ns,62273
 dds_top,bench_peak_start_ns,57918
 dds_top,bench_sample_interval_cycles,24
-dds_top,cell_area_um2,2056.48
+dds_top,cell_area_um2,2058.23
 dds_top,core_area_um2,131989
 dds_top,die_area_um2,133564
 dds_top,excepted_endpoints,1352
 dds_top,exceptions,22
-dds_top,hold_slack_ns,0.007402
+dds_top,hold_slack_ns,0.006938
 dds_top,max_delays_ns,34.8889
 dds_top,period_ns,0.88889
-dds_top,power_mw,238.65
-dds_top,setup_slack_ns,0.038696
+dds_top,power_mw,238.659
+dds_top,setup_slack_ns,0.038605
 dds_top,synth_cells,10544
 dds_top,timed_endpoints,25052
-dds_top,wire_length_um,176212
+dds_top,wire_length_um,176219
 dds_top_eco,bench_peak_end_ns,62273
 dds_top_eco,bench_peak_start_ns,57918
 dds_top_eco,bench_sample_interval_cycles,24

@@ -635,3 +635,49 @@ slices 3, 5, 6 and 7) read 11 to 19 ps earlier at SS than at the end of
 the balance, and slices 0, 1, 2 and 4 on the lower channel 4 to 9 ps
 later, while the balance had put slice 3 at 325.4 ps and every other slice
 between 334.0 and 343.9 ps.
+
+Balance on the routed database
+------------------------------
+
+The error of the placement estimate is settled on the routed database,
+where the extraction is known. The step ``flow/dds_top/clock_balance.tcl``
+runs between the route and the ECO (``make top-balance``). One session a
+corner reads the routed top with the ECO's extraction and the functional
+constraints, and times every Vt choice (RVT, LVT, SLVT) of the last three
+delay buffers in front of each slice pin with ``replace_cell``, reading
+the arrival and slew at the pin and the worst hold and setup slack of the
+paths that leave and enter the slice. A last session keeps, for each
+slice, the choice with the smallest larger distance of the slice's
+register mean from the port registers' mean and from its edge registers'
+mean at SS and FF, with every slack of the slice's paths at 5 ps or more
+and the pin at most 1 ps later at SS. It swaps the masters by odb and
+writes the ECO's input, so the ECO reroutes no clock net for them.
+
+The slice's register mean is estimated as the pin's arrival (the mean of
+its early and late arrival) plus the view's mean insertion without its
+late derate, plus 0.18 ps at SS and 0.12 ps at FF for each ps of pin slew
+over 22.5 ps. On closing-10's extraction this gave every slice within
+0.3 ps of the flat clock check's figures, slice 3 (66.8 ps of pin slew at
+SS) among them.
+
+On closing-10's routed top, the step's report (run closing-11)::
+
+    slice     chain                                                            port          edge              port          edge
+                                                                                 SS     FF     SS     FF         SS     FF     SS     FF
+    u_slice0  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L                               6.1   26.8    5.3   13.1  ->   -3.7   23.8   -4.5   10.1  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+    u_slice1  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L             1.3   15.1    1.3    5.2  ->  -11.8   11.5  -11.8    1.6  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+    u_slice2  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R                              14.9   29.6   14.0   16.0  ->   -3.0   24.0   -3.9   10.4  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+    u_slice3  no chain                                                        -20.9   25.4   -7.8   13.5  ->  -20.9   25.4   -7.8   13.5  kept
+    u_slice4  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L             8.4   17.3    5.2    7.1  ->   -8.3   12.4  -11.5    2.2  BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+    u_slice5  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L                             -12.2   11.5   -1.6    7.5  ->  -12.2   11.5   -1.6    7.5  kept
+    u_slice6  BUFx4_ASAP7_75t_R                                               -10.6   15.3   -3.1    6.2  ->  -10.6   15.3   -3.1    6.2  kept
+    u_slice7  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R                              -4.8   13.9    6.9   10.2  ->  -12.1   11.6   -0.4    7.9  BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L
+      11 buffers swapped
+
+An SLVT BUFx4 in place of an LVT or RVT one gains about three times as
+much at SS as at FF (slice 2: 17.9 ps at SS, 5.6 ps at FF), so a swap that
+lowers the FF distance by a few ps takes the SS distance through zero,
+and the choice stops where the two meet or where the chain has no faster
+buffer left. Slice 3 has no chain, since its pin hangs on the trunk, and
+stays 20.9 ps before the port registers at SS and 25.4 ps after them at
+FF, the largest distance left.

@@ -31,41 +31,40 @@ manifest, and passed all 38 read-backs (run handoff-11). Release 1.1
 (commit d46a252) stay buildable from their commits. The notes of every
 release are in `doc/releases.rst`.
 
-One target of the implementation plan still misses after four attempts,
-so by the closing criteria the design is **not signed off**, although the
-sign-off command passes both levels. In closing-9 every slice lies within
-11.1 ps of the top's port registers at SS, but the flat insertion at SS is
-355.8 ps against 355.6, slice 3 lies 27.2 ps from the top registers on its
-edge at SS, and at FF slices 0, 2, 3 and 7 lie 22.0 to 25.9 ps after the
-port registers, against 20 (own clock check, `runs/top_clock_tree.rst`).
-Every other own check passed.
+One target of the implementation plan still misses, so by the closing
+criteria the design is **not signed off**, although the sign-off command
+passes both levels: the mean clock arrival at each slice's registers
+against the top's port registers (limit 20 ps). In release 1.2 (closing-9)
+the flat insertion (355.8 ps against 355.6) and the balance against the
+top registers on slice 3's edge (27.2 ps) miss as well, and slices 0, 2,
+3 and 7 lie up to 25.9 ps after the port registers at FF (own clock check,
+`runs/top_clock_tree.rst`). Every other own check passed.
 
-Those misses came from the top's placement. In closing-9 the placer's
-routability mode ended by going back to an earlier snapshot, and the last
-iterations after it spread the west strip's logic along the whole edge,
-so that the placed HPWL was 193,519 um against 152,533 um for release
-1.1's RTL, and one region of the clock tree took 143 registers over 94 by
-80 um (`runs/top_placement.rst`). The head of main places the top without
-the routability mode and gives the frame timer, sequencer, memory BIST
-and TAP one spare group. Its build, run closing-10 (RTL of release 1.2,
-flow of 39e15f9, `runs/closing.rst`), gave **SIGNOFF PASS** at both levels
-(slice 30, top 30 checks, record not applicable at the top), a routed
-wire of 176,212 um against 221,123, and the flat insertion (346.8 ps),
-the skew and the balance against the edge registers (within 15.8 ps)
-pass at both corners. Two figures are worse than in release 1.2, so
-closing-10 is not a release: at FF slice 2 lies 29.4 ps after the top's
-port registers (listed at 28.2 ps), and the spare check fails on one
-long-wire buffer that the tree stage placed after the spares, 69.3 um
-from the nearest spare inverter (limit 50). Both stand in
-`signoff/pending` with their cause. The pictures are of closing-10.
+The head of main builds release 1.2's RTL unchanged, with three changes
+of the top's flow: the placer runs without its routability mode, which
+had spread the west strip's logic in closing-9 (`runs/top_placement.rst`);
+the slice pins are balanced once more on the routed database, by the Vt
+of the delay buffers in front of them; and the ECO adds a spare group
+wherever a cell placed after the spares stands far from every group. Its
+build, run closing-11 (`runs/closing.rst`), gave **SIGNOFF PASS** at both
+levels and passed every own check but the clock check, in which the flat
+insertion (337.8 ps), the skew (47.7 ps) and the balance against the edge
+registers (within 13.6 ps) pass at both corners, and the slices lie at
+most 20.8 ps from the port registers at SS (slice 3, before them) and
+25.1 ps at FF (slice 3, after them). The miss stands in `signoff/pending`
+with its cause. Closing-11 reused closing-10's top up to the route and
+release 1.2's slice, so it is not a clean build, and release 1.2 stays the
+current release until a clean `make signoff` of the head of main. The
+pictures are of closing-11.
 
 Both levels carry spare cells for metal-only fixes, which serve no
 function until a fix connects them: 37 groups of 13 cells in the slice
 (481 spares, 1.72% of its standard cells) and 23 groups of 11 at the top
-in release 1.2 (253 spares, 1.94%; 20 groups and 1.76% in closing-10),
-named `spare_<group>_<kind>_<index>`. They
-stand by region of the data flow and along the channels, within 30 um of
-every slice cell and, in release 1.2, 50 um of every top cell, and are framed in magenta in
+in release 1.2 (253 spares, 1.94%; 21 groups, 231 spares and 1.85% in
+closing-11, one of them from the ECO), named
+`spare_<group>_<kind>_<index>`. They stand by region of the data flow and
+along the channels, within 30 um of every slice cell and 50 um of every
+top cell, and are framed in magenta in
 the layout pictures (implementation plan, section Spare cells; integration
 manual, sections Spare cells and Metal-only ECOs). The metal-only ECO flow
 (`make eco-metal`, with `eco/none`, the only change in `eco/`) builds its
@@ -80,7 +79,8 @@ eco-metal-5).
 
 The top's clock tree is the project's own: a trunk along the channels
 from the `core_clk` pin, a tap for each region of top registers and delay
-chains balanced to the slices' measured insertion (`runs/top_clock_tree.rst`).
+chains balanced to the slices' measured insertion, whose Vt is chosen
+again on the routed database (`runs/top_clock_tree.rst`).
 
 ## Status
 
@@ -126,31 +126,32 @@ Figures that rest on the SRAMs' typical-only views are estimates.
 | hand-off views read back | every read-back passes | 38 of 38, 49 views with the verdict PASS (run handoff-11) |
 | power at the workload's peak (TT) | | 28.90 mW a slice, 238.7 mW the block |
 
-The head of main builds the top that run closing-10 laid out (RTL of
-release 1.2, flow of 39e15f9). Its slice is release 1.2's. Where its
+The head of main builds the top that run closing-11 laid out (RTL of
+release 1.2, flow of c7576d6). Its slice is release 1.2's. Where its
 figures differ from the table above:
 
-| target | limit | closing-10 |
+| target | limit | closing-11 |
 |---|---|---|
-| top setup WNS, every mode | not negative | +38.7 ps SS, +219.9 ps FF, TNS 0 |
-| top hold WNS, every mode | not negative | +18.8 ps SS, +12.9 ps TT, +7.4 ps FF |
-| flat setup and hold, every mode and corner | not negative | setup +36.7 ps SS, hold +19.7 ps SS and +4.7 ps FF |
-| port registers against the mean clock arrival (top) | 44.4 ps | 22.4 ps at SS (`core_clk`), 15.3 ps at FF |
+| top setup WNS, every mode | not negative | +38.6 ps SS, +218.8 ps FF, TNS 0 |
+| top hold WNS, every mode | not negative | +18.1 ps SS, +12.8 ps TT, +6.9 ps FF |
+| flat setup and hold, every mode and corner | not negative | setup +36.6 ps SS, hold +11.7 ps SS and +4.7 ps FF; slice views at most 2.1 ps above flat |
+| slice output register to formatter register | two cycles | two register stages on all 256 bits, every hop positive, hop 2 hold +12.6 ps at FF |
+| port registers against the mean clock arrival (top) | 44.4 ps | 22.3 ps at SS (`core_clk`), 15.7 ps at FF |
 | data slew | 320 ps | 276.1 ps top at SS |
 | clock-pin slew at TT | 60 ps | 24.9 ps top (registers) |
 | hold buffers at the top, tree, global route and ECO | fewer than the stock tree's 1,450 | 171 + 31 + 4 = 206 |
-| clock tree targets at SS | see the plan | insertion 346.8 ps (355.6); skew 56.6 ps (88.9); every slice within 14.2 ps of the top registers on its edge (20); **slice 3 20.7 ps before the top's port registers (20), open** |
-| clock tree targets at FF | see the plan | insertion 235.8 ps, skew 53.8 ps; every slice within 15.8 ps of the top registers on its edge; **slices 2, 0 and 3 29.4, 26.6 and 25.3 ps after the top's port registers (20), open** |
-| spare cells, share of the top's standard cells | 1.5% to 2% | 220 (1.76%) |
-| nearest spare of each kind from any top logic cell | 50 um | **71.6 um at one long-wire buffer (`wire1964`), open**; every other cell within 50 um |
-| SLVT share | at most 35% | top 14.92%, chip 31.82% |
+| clock tree targets at SS | see the plan | insertion 337.8 ps (355.6); skew 47.7 ps (88.9); every slice within 11.7 ps of the top registers on its edge (20); **slice 3 20.8 ps before the top's port registers (20), open** |
+| clock tree targets at FF | see the plan | insertion 231.6 ps, skew 49.6 ps; every slice within 13.6 ps of the top registers on its edge; **slices 3, 2 and 0 25.1, 23.9 and 23.7 ps after the top's port registers (20), open** |
+| spare cells, share of the top's standard cells | 1.5% to 2% | 231 (1.85%), 21 groups |
+| nearest spare of each kind from any top logic cell | 50 um | 42.4 um |
+| SLVT share | at most 35% | top 14.98%, chip 31.82% |
 | static IR, top, at the peak, bumps as sources | 1.9% | 1.06% `VDD`, 1.66% `VDD_SW`, 1.15% `VSS`; 1.06% on `VDD` with `VDD_SW` off |
-| routed wire of the top | | 176,212 um (221,123 in release 1.2) |
-| power at the workload's peak (TT) | | 238.65 mW the block |
+| routed wire of the top | | 176,219 um (221,123 in release 1.2) |
+| power at the workload's peak (TT) | | 238.66 mW the block |
 
 Scan shift through all 19 chains, the four-state reset (84 probes), memory
-BIST (00 and d7) and the whole chip with `VDD_SW` off and on passed on
-closing-10's final netlists, and the two-cycle sample path passed 4 of 4 (hop 2 hold +12.6 ps at FF).
+BIST (00 and d7) and the whole chip with `VDD_SW` off and on (with unknown
+and with random power-up) passed on closing-11's final netlists.
 
 RTL freeze: the RTL is frozen at commit de7d4e7. Two changes since, named
 in the plan's RTL freeze section, hold the slices' scan outputs low
@@ -162,9 +163,9 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-39 minutes on 15 cores with only HOME and PATH set (run ci-23, commit
-f3e2463, beside closing-10's own checks; 23 minutes in ci-16 on a quiet
-machine).
+47 minutes on 15 cores with only HOME and PATH set (run ci-25, commit
+c7576d6, beside closing-11's ECO and sign-off; 23 minutes in ci-16 on a
+quiet machine).
 
 | target | what it does |
 |---|---|
@@ -180,6 +181,7 @@ machine).
 | `make ir-swoff`, `make ir-test`, `make ir-maps` | static IR on VDD with VDD_SW off, its bad-input test, the IR maps in `doc/images/ir/` |
 | `make early`, `make floorplan-check floorplan-test` | `signoff run --early` at both levels, the floorplan check and its bad-input test |
 | `make layout-images`, `make final-images` | the placed and routed pictures in `doc/images/`, the top's clock tree among them |
+| `make top-balance` | the top's slice clock balance on the routed database, which the top's ECO stage takes as its input |
 | `make top-eco`, `make slice-eco` | the ECO stage on the routed database, which `top-final` and `slice-final` run before GDS |
 | `make eco-metal`, `make eco-metal-signoff` (`ECO_LEVEL`, `ECO_NAME`) | a metal-only ECO of a release on its spare cells, to GDS, and its own sign-off run (integration manual, section Metal-only ECOs) |
 | `make eco-metal-test` | the metal-only ECO of a change on a database without spares, which must stop at the spare search |
@@ -229,35 +231,31 @@ and Python 3 with pytest and NumPy. `.ci/run` installs jq and pytest.
 
 ## Open items
 
-- The clock tree targets of the plan. In closing-10, whose placement is
-  mended, every target is met but the balance of the slices against the
-  top's port registers: slice 3 lies 20.7 ps before them at SS, and
-  slices 2, 0 and 3 lie 29.4, 26.6 and 25.3 ps after them at FF (limit
-  20), against 25.9 ps at FF in release 1.2 and 28.2 ps in release 1.1.
-  Slice 3's path holds the most trunk wire, which keeps its delay at FF
-  while the delay chains in front of the port registers' regions fall to
-  about 0.6 of their SS delay, so no chain can bring it within 20 ps at
-  both corners. The balance is made on the placement estimate, which in
-  closing-10 put the trunk's upper arm 11 to 19 ps later and the slices
-  on the lower channel 4 to 9 ps earlier than sign-off's extraction, so
-  slice 2 comes out the latest at both corners (`runs/top_clock_tree.rst`).
-  A balance on the extraction of the routed database, as an ECO stage,
-  and less wire in the far slices' paths are what remain. A growing
-  penalty past the SS allowance (run tree-penalty-1) made the FF balance
-  worse (33.2 ps) and was not kept.
-- In closing-10 one long-wire buffer that the tree stage placed after the
-  spares (`wire1964`, on a scan input of slice 1) stands 67.6 to 71.6 um
-  from the nearest spare of each kind (limit 50 um), about 50 um off the
-  straight path of its net. No step of the flow covers cells placed after
-  the spares, and the group count follows the placement (20 to 24 groups
-  on the placements of `runs/top_placement.rst`).
-- Slice 3's clock pin hangs on the trunk without a delay buffer, since
-  it is the point that the others are balanced to, and sees 64.5 ps of
-  slew at TT in closing-10. Sign-off's clock-pin slew covers registers
-  only (24.9 ps, limit 60), and the flat checks time the slice's tree with
-  that slew.
-- The ECO stage's router took 60 minutes in closing-10 for four hold
-  buffers, because its first pass over the whole top left 204 violations.
+- The clock tree targets of the plan. In closing-11 every target is met
+  but the balance of the slices against the top's port registers: slice
+  3 lies 20.8 ps before them at SS, and slices 3, 2 and 0 lie 25.1, 23.9
+  and 23.7 ps after them at FF (limit 20). Slice 3's pin hangs on the
+  trunk with no delay buffer of its own, behind the most trunk wire,
+  whose delay stays at FF while the buffers in front of the port
+  registers' regions fall to about 0.6 of their SS delay, so it is early
+  at SS and late at FF at once. The balance on the routed database moves
+  the other slices by the Vt of their delay buffers, which gains about
+  three times as much at SS as at FF (`runs/top_clock_tree.rst`). Less
+  wire delay on slice 3's path, such as a repeater on the upper3 trunk
+  net, is what remains.
+- Slice 3's clock pin sees 64.5 ps of slew at TT at the end of the upper3
+  trunk net. Sign-off's clock-pin slew covers registers only (24.9 ps,
+  limit 60), and the flat checks time the slice's tree with that slew.
+- The ECO stage's router took 46 minutes on 8 threads in closing-11 for
+  four hold buffers and one spare group, because its first pass goes over
+  the whole top.
+- Closing-11 reused closing-10's top up to the route and release 1.2's
+  slice. A clean `make signoff` of the head of main, the next release's
+  build, has not run.
+- The spare placement of `flow/common/spares.tcl` and the ECO's spare
+  cover (`flow/dds_top/eco.tcl`) place a group's cells by two pieces of
+  code; they can share one at the next change of the placement stage,
+  which rebuilds both levels.
 - Closing-9's own `make signoff` failed the top's crossings check on two
   flops that synthesis had renamed; the configuration now names them, and
   release 1.2's verdict is that of release-6 on the same databases.
