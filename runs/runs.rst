@@ -1320,6 +1320,17 @@ area of the level, without macros or slices.
      -
      -
      - closing
+   * - ci-26
+     - 1db8202
+     - both
+     - CI on a clean clone with only HOME and PATH set, nothing else running: pass in 47 min 5 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - closing
 
 The DRC count of the runs up to slice-route-1 is the router's own. From
 slice-signoff-1 on it is the kit's deck as sign-off judges it, and the

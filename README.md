@@ -163,9 +163,8 @@ The test command is `make test`: the model's tests, the check of the
 generated cases, and `signoff run --only lock,design,bench` at both
 levels. `.ci/run` runs it with lint, coverage, mutants, the slice and top
 flows through placement, the early sign-off and the floorplan check, in
-47 minutes on 15 cores with only HOME and PATH set (run ci-25, commit
-c7576d6, beside closing-11's ECO and sign-off; 23 minutes in ci-16 on a
-quiet machine).
+47 minutes on 15 cores with only HOME and PATH set and nothing else
+running (run ci-26, commit 1db8202).
 
 | target | what it does |
 |---|---|
